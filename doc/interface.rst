@@ -1,0 +1,542 @@
+Kimbolton-QM interface
+======================
+
+This page gives what is seen at the ports and registers of ``kimbolton_qm``,
+fully enough to build a testbench from it. The design itself, its units and
+their timing are in the specification. Byte counts are unsigned and saturate,
+timestamps are 16-bit and wrap, and every field is little-endian within its
+bus (bit 0 is the least significant bit of the lowest field).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 900 MHz, through clock controller A
+   * - ``clk_mem``
+     - in
+     - 1
+     -
+     - south
+     - memory clock, 800 MHz, through clock controller B
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - south
+     - APB clock, 100 MHz
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - south
+     - scan clock, 100 MHz, test modes only
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - south
+     - core domain reset, active low
+   * - ``rst_mem_n``
+     - in
+     - 1
+     - async
+     - south
+     - memory domain reset, active low
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - south
+     - APB domain reset, active low
+   * - ``enq_valid``
+     - in
+     - 1
+     - clk_core
+     - west
+     - enqueue descriptor valid
+   * - ``enq_desc``
+     - in
+     - 64
+     - clk_core
+     - west
+     - enqueue descriptor
+   * - ``enq_ready``
+     - out
+     - 1
+     - clk_core
+     - west
+     - the block takes a descriptor in this cycle if ``enq_valid`` is high
+   * - ``deq_valid``
+     - in
+     - 1
+     - clk_core
+     - west
+     - dequeue event valid (no ready)
+   * - ``deq_event``
+     - in
+     - 48
+     - clk_core
+     - west
+     - dequeue event
+   * - ``verdict_valid``
+     - out
+     - 1
+     - clk_core
+     - west
+     - verdict valid, one per accepted descriptor, in order
+   * - ``verdict_data``
+     - out
+     - 16
+     - clk_core
+     - west
+     - verdict
+   * - ``evict_valid``
+     - out
+     - 1
+     - clk_mem
+     - east
+     - eviction command valid
+   * - ``evict_cmd``
+     - out
+     - 64
+     - clk_mem
+     - east
+     - eviction command
+   * - ``evict_ready``
+     - in
+     - 1
+     - clk_mem
+     - east
+     - the HBM side takes the command in this cycle
+   * - ``cpl_valid``
+     - in
+     - 1
+     - clk_mem
+     - east
+     - completion valid (no ready)
+   * - ``cpl_data``
+     - in
+     - 32
+     - clk_mem
+     - east
+     - completion
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - in
+     - 12, 1, 1, 1, 32
+     - pclk
+     - south
+     - APB requester side
+   * - ``prdata``, ``pready``, ``pslverr``
+     - out
+     - 32, 1, 1
+     - pclk
+     - south
+     - APB completer side
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 0 in functional mode, 1 in shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - south
+     - shift enable, used only when ``test_mode`` is 1
+   * - ``scan_in``
+     - in
+     - 16
+     - scan_clk
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan_clk
+     - south
+     - scan chain outputs
+
+A valid/ready transfer takes place at a rising edge at which both are high.
+``deq_valid`` and ``cpl_valid`` have no ready: every event presented is taken,
+except as stated under resets below.
+
+Enqueue descriptor
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - ``voq``
+     - virtual output queue, 0 to 1,023
+   * - 12:10
+     - ``class``
+     - traffic class, 0 to 7, fixed for a VOQ by the packet pipeline
+   * - 26:13
+     - ``length``
+     - packet length in bytes, 0 to 16,383
+   * - 42:27
+     - ``ts``
+     - arrival timestamp in the slice's time base
+   * - 63:43
+     - reserved
+     - ignored
+
+Each accepted descriptor is judged against the queue word of its VOQ as left
+by every earlier accepted descriptor and every earlier dequeue event, in the
+order in which they were taken (an arrival and a dequeue taken at the same
+edge: the dequeue first). With ``Q`` the VOQ's on-chip plus off-chip bytes
+before the arrival, ``R`` the class's reciprocal drain rate and ``L`` the
+class's byte limit (see the registers):
+
+- the arrival is dropped when ``Q > L``, and admitted otherwise;
+- an admitted arrival adds ``length`` to on-chip bytes, saturating at
+  16,777,215;
+- if ``Q`` was zero, an admitted arrival sets the head timestamp to ``ts``;
+- if on-chip bytes were zero and are not any more, the VOQ is filed in the age
+  wheel under bucket ``head_ts[15:11]``.
+
+A dropped arrival changes nothing but the drop counter.
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15
+     - ``drop``
+     - 1 if the arrival was dropped
+   * - 14:0
+     - ``sojourn``
+     - predicted sojourn ``min((Q * R) >> 10, 32767)``, the same ``Q`` as the decision
+
+One verdict comes out for each accepted descriptor, in acceptance order.
+Without contention for its bank, ``verdict_valid`` is high in the eighth cycle
+after the accepting edge: a descriptor taken at edge ``n`` gives its verdict
+in the cycle that begins at edge ``n + 8``. Each cycle that the arrival waits
+for its bank adds one. ``verdict_data`` is zero whenever ``verdict_valid`` is
+low.
+
+Dequeue event
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - ``voq``
+     - virtual output queue
+   * - 23:10
+     - ``bytes``
+     - bytes sent, 0 to 16,383
+   * - 39:24
+     - ``head_ts``
+     - arrival timestamp of the VOQ's new head packet
+   * - 47:40
+     - reserved
+     - ignored
+
+A dequeue takes ``bytes`` from off-chip bytes first, because the evicted part
+is the older part of the queue, and any remainder from on-chip bytes, in one
+update. If the remainder is more than the on-chip bytes, both counts become
+zero and the sticky ``deq_underflow`` bit is set. The head timestamp becomes
+``head_ts``. A dequeue does not touch the age wheel: a queue left without
+on-chip bytes keeps its wheel bit until a pick finds it stale.
+
+Eviction command
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - ``voq``
+     - virtual output queue whose bytes move
+   * - 23:10
+     - ``page``
+     - 64 KB page in HBM, 0 to 16,383
+   * - 39:24
+     - ``offset``
+     - byte offset within the page
+   * - 51:40
+     - ``length``
+     - bytes, 1 to 2,048
+   * - 54:52
+     - ``channel``
+     - pseudo-channel, equal to ``page[2:0]``
+   * - 58:55
+     - ``slot``
+     - command slot, 0 to 15, returned by the completion
+   * - 60:59
+     - ``epoch``
+     - memory-reset epoch, returned by the completion. It is 0 after
+       ``rst_core_n`` and ``rst_mem_n`` have been low together, and advances
+       by one at the end of every other reset of the engine
+   * - 63:61
+     - reserved
+     - zero
+
+A command never crosses a 64 KB page: ``offset + length`` is at most 65,536.
+The commands of one VOQ go out in order, and each continues where the last one
+of that VOQ ended, so that the VOQ's data in HBM is one list of pages. A
+command goes out only when its pseudo-channel's token bucket holds at least
+2,048 tokens, and takes ``length`` tokens.
+
+Completion
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``slot_valid``
+     - the completion returns a command slot
+   * - 4:1
+     - ``slot``
+     - the command's slot
+   * - 6:5
+     - ``epoch``
+     - the command's epoch
+   * - 7
+     - ``free_valid``
+     - the completion frees a page
+   * - 21:8
+     - ``free_page``
+     - the page that the HBM side has drained
+   * - 31:22
+     - reserved
+     - ignored
+
+A returned slot of the current epoch becomes free for a new command. A slot of
+an earlier epoch is dropped and counted in ``old_completions``. A page free is
+applied whatever the epoch, because the page's data has left HBM either way.
+
+Registers
+---------
+
+The APB interface is APB4 without ``pprot`` and ``pstrb``. Accesses are 32-bit
+words, ``paddr[1:0]`` are ignored, and an address that no register uses reads
+zero and returns ``pslverr`` high. Writes to read-only registers are ignored
+without an error. ``pready`` is high in the access phase except during a
+write to ``RATE`` or ``BOUND``, which holds it low for 40 cycles or less while
+the byte limit is computed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4B514D01
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``evict_enable``, [11:8] ``ts_shift``
+   * - 0x008
+     - ``FILL_THRESHOLD``
+     - RW
+     - 0xFFFFFFFF
+     - on-chip fill in bytes above which selection runs
+   * - 0x00C
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] ``deq_underflow`` (W1C), [1] ``sweep_late`` (W1C), [8] ``core_clearing``, [9] ``mem_init``
+   * - 0x010
+     - ``DROPS``
+     - RO
+     - 0
+     - dropped arrivals, wraps
+   * - 0x014
+     - ``DEQ_DISCARDS``
+     - RO
+     - 0
+     - dequeue events discarded during a core reset and clear, wraps
+   * - 0x018
+     - ``STALE_PICKS``
+     - RO
+     - 0
+     - picks dropped or filed again by validation, wraps
+   * - 0x01C
+     - ``OLD_COMPLETIONS``
+     - RO
+     - 0
+     - completions of an earlier epoch, wraps
+   * - 0x020
+     - ``FILL``
+     - RO
+     - 0
+     - on-chip bytes over all VOQs, saturated to 32 bits
+   * - 0x024
+     - ``COMMANDS``
+     - RO
+     - 0
+     - eviction commands issued, wraps
+   * - 0x100 + 16c
+     - ``RATE[c]``
+     - RW
+     - 0
+     - [15:0] reciprocal drain rate of class ``c``
+   * - 0x104 + 16c
+     - ``BOUND[c]``
+     - RW
+     - 0
+     - [31:0] sojourn bound of class ``c``
+   * - 0x108 + 16c
+     - ``LIMIT[c]``
+     - RO
+     - 16,760,832
+     - [23:0] byte limit of class ``c``
+   * - 0x200 + 8p
+     - ``TOKEN_RATE[p]``
+     - RW
+     - 0x0100
+     - [15:0] tokens added per clk_mem cycle to pseudo-channel ``p``, in 1/256 byte
+   * - 0x204 + 8p
+     - ``TOKEN_DEPTH[p]``
+     - RW
+     - 0x2000
+     - [23:0] largest token count of pseudo-channel ``p``, in bytes
+
+The byte limit of a class is ``floor(BOUND / RATE)``, capped at
+16,760,832 (2^24 - 1 - 16,383, so that an admitted arrival never saturates a
+count). With ``RATE`` zero the limit is the cap. Counters are 32-bit
+snapshots of the core and memory domains, at most 64 pclk cycles old.
+
+``CTRL``, ``FILL_THRESHOLD``, the limits and the token settings reach the core
+and memory domains as one set after each APB write, at most 64 pclk cycles
+later. An arrival is judged by the limit in force when it reaches the
+decision stage, so arrivals around a write may see either value, but never a
+mix of bits of the two. The order of an APB write and traffic is otherwise
+free.
+
+Age wheel and eviction
+----------------------
+
+The time base ``now`` is a 16-bit counter in the core domain that advances by
+one every ``2^ts_shift`` core cycles. The current bucket is ``now[15:11]``.
+The age of bucket ``b`` is ``(now[15:11] - b) mod 32``. The packet pipeline
+stamps descriptors and dequeue events with the same time base.
+
+Selection runs while ``evict_enable`` is 1 and ``FILL`` is above
+``FILL_THRESHOLD``. It picks a VOQ from the oldest non-empty bucket of some
+lane. Which lane's pick goes first is free. A pick is checked against the
+queue word:
+
+- no on-chip bytes: the pick is stale, its wheel bit is cleared and nothing
+  moves;
+- a head timestamp whose bucket is younger than the pick's bucket: the VOQ is
+  filed again under its head's bucket and nothing moves;
+- otherwise ``m = min(on-chip, 2048)`` bytes move from on-chip to off-chip
+  bytes at once, and an eviction request of ``m`` bytes is queued toward the
+  memory domain. If no on-chip bytes are left, the wheel bit is cleared.
+
+Before ``now`` enters bucket ``k``, every head timestamp in bucket ``k`` is
+moved to ``{k + 1, 11'b0}`` and the wheel's bits of bucket ``k`` are merged
+into bucket ``k + 1``, so that a head older than the wheel stays the oldest.
+If this is not finished when ``now`` enters the bucket, ``sweep_late`` is set.
+
+At most eight eviction requests are outstanding. A request stays outstanding
+until its last command has issued on the east port.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer of
+its own domain. The minimum assertion is 4 cycles of the slowest clock that
+the reset must clear, given per reset below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``rst_core_n``
+     - 100 ns
+     - Clears every queue word and the age wheel (128 core cycles after the
+       release), the core's counters other than ``DEQ_DISCARDS``, and the
+       outstanding requests. The memory domain's engine is reset with it, and
+       its epoch advances. ``enq_ready``
+       is low and dequeue events are discarded and counted in
+       ``DEQ_DISCARDS``, from the assertion to the end of the clear.
+       ``DEQ_DISCARDS`` is cleared only by ``presetn``. Flushes
+       the request crossing from both sides. After it, the memory domain
+       initializes the free pages (all free) and tail pages (all empty), and
+       takes no request until that is done (256 clk_mem cycles).
+   * - ``rst_mem_n``
+     - 100 ns
+     - Clears the engine's queues, command slots and token buckets, and the
+       request crossing from both sides. ``evict_valid`` is low from the
+       assertion until the engine runs again. The free pages and tail pages
+       are kept. The epoch advances, so completions of commands issued before
+       it are dropped and counted. The core rolls back, in the queue words,
+       the bytes of outstanding requests that had not yet issued as commands,
+       and restores its eviction credits.
+   * - ``presetn``
+     - 100 ns
+     - Sets every register to its reset value, clears ``DEQ_DISCARDS``, and
+       sends the register set to the core and memory domains as after a
+       write.
+
+The first access after a reset ends is taken normally: an arrival with
+``enq_ready`` high in the first cycle after the clear, a dequeue in that
+cycle, a completion in the first clk_mem cycle after the engine runs, and an
+APB access in the first pclk cycle after ``presetn`` rises.
+
+Test modes
+----------
+
+With ``test_mode`` 1 and ``scan_en`` 1, every flip-flop shifts on
+``scan_clk`` along one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``.
+Each clock controller has a control register clocked by ``scan_clk``: bit 0
+set asks for two capture pulses, clear for one. It shifts only in shift mode
+and holds otherwise, and it is the first element of chain 0 (controller A)
+and chain 15 (controller B). ``test_mode`` is held for a whole test session.
+
+A capture starts when ``scan_en`` falls. It may fall up to 4 ns after a rising
+edge of ``scan_clk``, which then stays high for 5 ns. Each controller samples
+``scan_en`` through a latch that is transparent while ``scan_clk`` is low,
+synchronizes it to its PLL clock and waits four PLL cycles, so that
+``scan_en`` has settled at every flip-flop. It then releases exactly one or two
+PLL pulses, each a whole PLL period, and no more until ``scan_en`` has risen
+and fallen again. ``scan_en`` must stay low for at least two ``scan_clk``
+periods. No clock pulse or phase shorter than half a period of its clock
+reaches a flip-flop at any change between shift and capture.
