@@ -525,7 +525,9 @@ Test modes
 ----------
 
 With ``test_mode`` 1 and ``scan_en`` 1, every flip-flop shifts on
-``scan_clk`` along one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``.
+``scan_clk`` along one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``,
+except the first stages of synchronizers, the reset synchronizers and the
+clock controllers' own counters and synchronizers.
 Each clock controller has a control register clocked by ``scan_clk``: bit 0
 set asks for two capture pulses, clear for one. It shifts only in shift mode
 and holds otherwise, and it is the first element of chain 0 (controller A)
@@ -540,3 +542,125 @@ PLL pulses, each a whole PLL period, and no more until ``scan_en`` has risen
 and fallen again. ``scan_en`` must stay low for at least two ``scan_clk``
 periods. No clock pulse or phase shorter than half a period of its clock
 reaches a flip-flop at any change between shift and capture.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is given
+below, or the order is stated to be free. Where the order is free, either
+order may be seen, and each gives the outcome of applying the two requests
+one after the other in that order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Requests
+     - Outcome
+   * - An arrival and a dequeue to one VOQ, taken at one edge
+     - They merge into one read-modify-write, dequeue first. The arrival is
+       judged on ``Q`` after the dequeue and its verdict reports that ``Q``.
+       If that ``Q`` is zero, an admitted arrival sets the head timestamp to
+       its own ``ts``. For example, VOQ 17 holds 3,000 on-chip bytes, and a
+       dequeue of 1,000 bytes and an arrival of 500 bytes are taken at one
+       edge. The arrival sees ``Q`` = 2,000 and, if admitted, leaves 2,500
+       on-chip bytes.
+   * - An arrival and a dequeue to different VOQs of one bank, taken at one
+       edge
+     - One of them waits. Arrival and dequeue take turns, and the dequeue
+       goes first whenever three of the four places of the dequeue queue are
+       in use. A waiting arrival adds one cycle to its verdict for each cycle
+       it waits and can take ``enq_ready`` low. Waiting never changes the
+       order of the updates of one VOQ. An arrival is judged after every
+       dequeue of its VOQ taken before it and before every one taken after
+       it, also when one of the two has waited.
+   * - Back-to-back arrivals to one VOQ
+     - Each is judged on a ``Q`` that includes every earlier admitted
+       arrival, with no stall. For example, with ``L`` = 10,000 and 9,000
+       bytes in the VOQ, arrivals of 1,500 bytes taken at edges ``n`` and
+       ``n + 1`` see ``Q`` = 9,000 (admitted) and ``Q`` = 10,500 (dropped),
+       and their verdicts come in the cycles that begin at ``n + 8`` and
+       ``n + 9``.
+   * - A wheel set and a waiting clear of the same bit
+     - The set wins and the clear is cancelled, also when both would be
+       written in the same cycle. The set also reaches any lane that holds a
+       copy of the word, so the VOQ can be picked.
+   * - A pick and a dequeue that empties the queue
+     - The order is free. If the dequeue is applied first, the pick is
+       stale. ``STALE_PICKS`` counts it, its wheel bit is cleared, nothing
+       moves and no command goes out. If the validation is applied first,
+       ``m`` bytes move to off-chip bytes and their commands go out, the
+       dequeue then takes them from the off-chip bytes, and the wheel bit is
+       cleared because no on-chip bytes are left. Both orders end with both
+       counts at zero.
+   * - A pick and an arrival to the same VOQ
+     - The order is free, and the verdict is the same in both orders,
+       because a validation moves bytes between the two counts and leaves
+       ``Q`` as it is. If the arrival is applied first, its bytes can be part
+       of the ``m`` bytes moved. If the validation is applied first and takes
+       every on-chip byte, the arrival files the VOQ again under its head's
+       bucket, and that set cancels the clear that the validation queued.
+   * - A completion and a memory reset
+     - A completion presented from the assertion of ``rst_mem_n`` (or
+       ``rst_core_n``) until the engine runs again is not taken. Its slot
+       return and its page free are both lost, and it is not counted. A
+       completion presented at the fourth rising edge of ``clk_mem`` after
+       the later of the two resets rises, or later, is taken. The HBM side
+       holds its completions back until then.
+   * - A completion of an earlier epoch
+     - Its slot return is dropped and counted in ``OLD_COMPLETIONS``, and the
+       slot of the current epoch with the same number is not touched. Its
+       page free is applied. The epoch has two bits, so a completion is
+       known as old only until four more resets of the engine have ended.
+   * - An APB write during traffic
+     - The new set reaches the core and memory domains at most 64 ``pclk``
+       cycles after the write, and the order of the write and the traffic
+       around it is free. An arrival is judged by the limit in force when it
+       reaches the decision stage, old or new, never a mix. Clearing
+       ``evict_enable`` stops new picks, and picks already taken are
+       validated and their requests issue. A token count above a lowered
+       ``TOKEN_DEPTH`` is cut to the new depth in the next ``clk_mem`` cycle.
+       A write during a core or memory reset is taken, and the new setting is
+       in force when the domain takes its first transfer after the reset.
+   * - An APB access during a division
+     - None can happen. The write to ``RATE`` or ``BOUND`` that starts the
+       division holds ``pready`` low until the new limit is in ``LIMIT[c]``,
+       so the next access follows the division, and a read of ``LIMIT[c]``
+       then returns the new limit. ``presetn`` during a division ends it, and
+       every register takes its reset value.
+   * - A read and a write of one macro word in one cycle
+     - Nothing of it shows at the ports. The two-port banks and wheel macros
+       return the old word. The banks never use such a read, because the
+       bypass supplies any word that is still being written, and the wheel
+       ORs each set into the lanes' copies. The single-port engine memories
+       read, modify and write a word over two cycles, and a read of a word
+       whose write is pending gets the pending word. Every update is applied
+       as if the operations ran one after the other in the order taken.
+   * - Eviction requests of two VOQs that share a tail word (VOQs 4 and 5)
+     - Both updates are kept, because the second request reads the word with
+       the first one's update forwarded. Each VOQ continues its own tail. For
+       example, with VOQ 4 at offset 2,048 of page 10 and VOQ 5 at offset
+       10,000 of page 11, requests of 2,048 bytes give the commands (VOQ 4,
+       page 10, offset 2,048) and (VOQ 5, page 11, offset 10,000), and leave
+       the tails at 4,096 and 12,048.
+   * - A page free and an allocation of the same page
+     - An allocation takes a page whose free bit is set when the command that
+       uses it issues. A page freed in the same cycle can be allocated from
+       the next command on. A free and an allocation of different pages in
+       one bitmap word are both kept, and a free of a page that is already
+       free changes nothing.
+   * - A sweep and an arrival to the same VOQ
+     - The order is free and the result is the same. An arrival stamped with
+       ``now`` never lands in the bucket being swept, and a head that is in
+       it is moved whether the arrival comes before or after the sweep. A
+       head timestamp that an arrival or a dequeue writes while ``now`` is in
+       bucket ``k - 1``, with ``head_ts[15:11]`` equal to ``k``, is stored as
+       ``{k + 1, 11'b0}``, as the sweep would have moved it. So when ``now``
+       enters bucket ``k``, no head timestamp is in it.
+   * - A rollback and a dequeue to the same VOQ
+     - The order is free and the result is the same. The dequeue takes
+       off-chip bytes first and the rollback moves ``min(off-chip, n)``
+       bytes back, so both orders leave the same two counts. For example,
+       with 4,000 on-chip and 2,048 off-chip bytes, a dequeue of 1,500 bytes
+       and a rollback of 2,048 bytes leave 4,548 on-chip bytes and no
+       off-chip bytes in either order.

@@ -143,6 +143,23 @@ dequeue at the head of the dequeue queue and the maintenance operation:
 A losing arrival waits in a two-entry skid buffer and ``enq_ready`` falls when
 it is full. ``enq_ready`` is a register output.
 
+Updates of one VOQ are applied in the order taken, whatever waited:
+
+- an arrival and a dequeue of one VOQ at the heads of the skid buffer and the
+  dequeue queue merge, applied in the order in which they were taken (the
+  dequeue first when taken at the same edge);
+- an arrival is held while the dequeue queue holds an older dequeue of its
+  VOQ behind the head, and a dequeue is held while the skid buffer holds an
+  older arrival of its VOQ behind the head.
+
+A head timestamp that an arrival or a dequeue writes with
+``head_ts[15:11] == now_bucket + 1`` (the bucket that the sweep is clearing)
+is stored as ``{now_bucket + 2, 11'b0}``, and the wheel set of that arrival
+uses bucket ``now_bucket + 2``.
+
+Latency: a descriptor taken at edge ``n`` that waits for no bank gives
+``verdict_valid`` in the cycle that begins at edge ``n + 8``.
+
 Maintenance port, from ``evict_select``:
 
 .. list-table::

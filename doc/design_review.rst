@@ -1,0 +1,217 @@
+Kimbolton-QM design review
+==========================
+
+The plan was reviewed before any design work by reading only, against the
+requirements, and each finding was shown with a concrete failing case. Rows
+R1 to R16 come from that review and rows R17 to R22 from the review of later
+changes to the architecture. The fixes are those that *Kimbolton-QM
+interface* and *Kimbolton-QM microarchitecture* now state. Run names in the
+last column are the testbench's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 38 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A glitch-free mux between ``scan_clk`` and the PLL clock needs edges
+       of the clock it leaves. With ``scan_clk`` stopped after the last shift
+       no PLL pulse gets through, and with ``scan_clk`` running, slow pulses
+       reach the core flops in capture and the domains lose different
+       numbers of shift edges.
+     - serious
+     - Each controller's mux selects on the static ``test_mode`` only. In
+       test mode the clock is the OR of ``scan_clk`` gated by ``scan_en`` and
+       the PLL clock gated for exactly one or two pulses after ``scan_en``
+       falls.
+     - controller simulation, scan shift simulation
+   * - R2
+     - After ``rst_core_n``, a dequeue taken during the clear reads a word
+       from before the reset, writes it back over the cleared word and takes
+       the clear's write slot. Later dequeues of packets admitted before the
+       reset wrap a 24-bit count.
+     - serious
+     - Dequeue events are discarded and counted in ``DEQ_DISCARDS`` from the
+       assertion of ``rst_core_n`` to the end of the clear, and
+       ``enq_ready`` is low over the same time. Byte counts never go below
+       zero, and ``deq_underflow`` records the attempt.
+     - reset_core, resets_min
+   * - R3
+     - ``rst_mem_n`` alone with commands outstanding. HBM still returns their
+       completions, which become extra credits and overflow the request
+       FIFO, or the credits of flushed requests never return.
+     - serious
+     - Commands carry a slot and a reset epoch, which the completion returns.
+       A slot of an earlier epoch is dropped and counted in
+       ``OLD_COMPLETIONS``. The core rolls back the bytes that had not
+       issued. With R22 the credit return changed. The engine no longer
+       returns a credit when it takes a request, and the core's slot is freed
+       when the request has fully issued or has been rolled back.
+     - reset_mem, resets_min
+   * - R4
+     - Buckets are ``ts[15:11]``. The head of a paused queue ages past 31
+       buckets, its bucket becomes the current one, and every lane serves 31
+       younger buckets first.
+     - serious
+     - Before ``now`` enters a bucket, the wheel merges that bucket into the
+       next one, which is then the oldest. Validation accepts a head at least
+       as old as the pick's bucket. R18 completes the fix for the head
+       timestamps.
+     - wheel
+   * - R5
+     - A stale pick queues a lazy clear. An arrival to the same VOQ sets the
+       same bit, and the clear, written later, erases it. The queue then
+       holds bytes without a wheel bit and is never evicted. The summary
+       bits have the same race.
+     - serious
+     - A set cancels a waiting clear of its bit and is ORed into any lane
+       register that holds its word.
+     - wheel
+   * - R6
+     - A lane reads a word again after picking its only bit, picks the same
+       queue and validation drops the pick. Each dropped pick costs a credit
+       that never returns, and eviction stops after eight.
+     - serious
+     - A stale or refiled pick frees its slot at once. A word read again is
+       masked with the lane's picks not yet validated. Slots are no longer
+       freed when the engine takes a request (see R3 and R22).
+     - wheel, workload
+   * - R7
+     - Moves of up to 2 KB leave tail offsets off the 2 KB grid. A 2 KB move
+       at offset 64,088 writes 600 bytes past the end of the page.
+     - serious
+     - The engine splits a request at the page end into two commands, the
+       second at offset 0 of a new page. No command crosses a 64 KB page.
+     - engine
+   * - R8
+     - The kit's models of its 256x64 and 256x128 macros OR each write into
+       the old word, so free bits never clear and tail offsets read back
+       wrong. Two requests of VOQs that share a tail word lose an update.
+     - serious
+     - The project's own models overwrite. The engine's read-modify-write
+       takes two cycles and forwards a pending write to a read of the same
+       word.
+     - engine
+   * - R9
+     - A large bound over a small rate gives a byte limit above 2^24. A queue
+       admitted to 16,777,000 bytes wraps to 1,284 bytes on its next
+       arrival.
+     - minor
+     - The byte limit is capped at 16,760,832 (2^24 - 1 - 16,383) and the
+       counts saturate.
+     - admission
+   * - R10
+     - The macros have their pins on the long edge at the kit's pitch, about
+       21 um for a bank and 30 um for a wheel macro. Rows along the north
+       and south edges either turn the pins into 4 um gaps or need 137 um
+       for four turned banks in an 83 um region.
+     - serious
+     - The macros stand in upright columns facing their logic: two bank
+       columns around the pipeline channel and one wheel column facing the
+       lane channel.
+     - floorplan check, sign-off placement check
+   * - R11
+     - With the dequeue always first, uniform traffic loses 0.926 / 8 of the
+       arrival cycles, 796 Mpps against the 833 Mpps that 160-byte packets
+       need. Incast to one queue drops admission to 622 Mpps and starves
+       that queue's eviction.
+     - serious
+     - An access that hits the commit history skips the bank read, and an
+       arrival and a dequeue to one VOQ merge. Other conflicts alternate,
+       with a four-entry dequeue queue that wins at three entries.
+       Maintenance takes a bank by force after losing four times to an
+       arrival.
+     - linerate, conflicts, workload
+   * - R12
+     - The block meets 3% at its pins, and the top level's drop adds to it.
+     - serious as raised
+     - Not adopted. The block is one level and the requirements give 3% per
+       rail as its own target, so the whole 3% stays at this level. The
+       integration notes state that the top level's drop comes on top.
+     - sign-off ir check
+   * - R13
+     - The kit's Liberty gives the 256x128 about 2.3 mW at 800 MHz, not the
+       specification's 4 mW.
+     - serious as raised
+     - The drop check adds each stated macro power to what Liberty gives.
+       The two-port views state no internal power, and the two kit macros
+       are counted on the high side.
+     - sign-off ir check
+   * - R14
+     - The stage budget of 1,025 ps left out skew and the clock-path
+       derate.
+     - minor
+     - The stage budget is about 930 ps, derived in the specification.
+     - sign-off timing check
+   * - R15
+     - The memory column beside the 16.7 um macros left 2 um for the
+       engine.
+     - minor
+     - The memory block is about 35 um wide.
+     - floorplan check, sign-off placement check
+   * - R16
+     - With every third M7 track reserved, an M7 supply strap can only be one
+       32 nm wire.
+     - minor
+     - Stated in the plan. The number of M7 straps follows from the IR
+       budget.
+     - sign-off ir check, floorplan check
+   * - R17
+     - A pick moves bytes to off-chip, and a later dequeue of the same queue
+       subtracts only from on-chip bytes, stops at zero and leaves the
+       off-chip bytes counted for good. The queue then looks long and its
+       arrivals are dropped.
+     - serious
+     - A dequeue takes off-chip bytes first and then on-chip bytes, and sets
+       ``deq_underflow`` only when the total would go below zero.
+     - admission, workload
+   * - R18
+     - After the wheel wraps, a queue's head timestamp lies in the bucket
+       that has become the current one. Validation takes it for the newest
+       and files it again under the newest bucket.
+     - serious
+     - Before ``now`` enters a bucket, the sweeper moves every head
+       timestamp in it to the start of the next bucket through the
+       maintenance port, along with the wheel's merge. A sweep that ends late
+       sets ``sweep_late``.
+     - wheel
+   * - R19
+     - Capture pulses could start before ``scan_clk`` was low and before
+       ``scan_en`` had settled at the flops.
+     - serious
+     - A latch transparent while ``scan_clk`` is low samples ``scan_en``, a
+       synchronizer brings it to the PLL clock, and the controller waits four
+       PLL cycles before the pulses.
+     - controller simulation
+   * - R20
+     - Forced maintenance updates took bank slots from dequeues too, so the
+       dequeue queue could overflow and lose dequeues.
+     - serious
+     - A nearly full dequeue queue wins against everything, and maintenance
+       is forced only against arrivals.
+     - conflicts
+   * - R21
+     - A memory reset that initialized the page memories handed pages still
+       holding queue data in HBM to other queues.
+     - serious
+     - The free-page and tail-page memories are initialized only after a
+       core reset, which empties every queue, and are kept through a memory
+       reset alone. Page frees from completions of an earlier epoch are still
+       applied.
+     - reset_mem, resets_min
+   * - R22
+     - After a memory reset the core could not tell which requests to roll
+       back, because the engine had returned each credit when it took the
+       request.
+     - serious
+     - The core keeps each request in its slot until its last command has
+       issued. The engine records, per slot, the bytes issued and a done
+       toggle, in registers that only a core reset clears. The core reads
+       them once the memory domain is in reset and rolls back the rest. A
+       slot is freed when its request has fully issued or has been rolled
+       back, no longer when the engine takes it.
+     - reset_mem, resets_min
