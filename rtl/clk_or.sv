@@ -1,0 +1,15 @@
+// OR of two gated clocks
+
+module clk_or (
+  input  logic a,
+  input  logic b,
+  output logic y
+);
+
+  OR2x2_ASAP7_75t_R u_cell (
+    .A (a),
+    .B (b),
+    .Y (y)
+  );
+
+endmodule

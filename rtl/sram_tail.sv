@@ -1,0 +1,21 @@
+// Tail-page memory, one single-port 256x128 macro
+
+module sram_tail (
+  input  logic         clk,
+  input  logic         en,
+  input  logic [7:0]   addr,
+  input  logic         we,
+  input  logic [127:0] wr_data,
+  output logic [127:0] rd_data
+);
+
+  fakeram_256x128 u_cell (
+    .clk     (clk),
+    .ce_in   (en),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wr_data),
+    .rd_out  (rd_data)
+  );
+
+endmodule
