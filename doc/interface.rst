@@ -340,6 +340,10 @@ Completion
 A returned slot of the current epoch becomes free for a new command. A slot of
 an earlier epoch is dropped and counted in ``old_completions``. A page free is
 applied whatever the epoch, because the page's data has left HBM either way.
+Page frees are applied one every two clk_mem cycles from an eight-entry
+queue, so the HBM side may send them in every cycle for eight cycles, and no
+more than one in two cycles on average. A free that finds the queue full is
+lost. Completions presented while the engine is in reset are not taken.
 
 Registers
 ---------
