@@ -1,0 +1,63 @@
+# Command lines of the synthesis, router and equivalence tools
+
+SYNTH_TOOL := gatesyn
+ROUTER_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+
+# Synthesis
+SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+
+# One router session per stage. Under --no-guess a constraint that matches
+# nothing, or a check_setup finding, stops the run with a failure.
+ROUTER_STAGE = STAGE_CHECKS='$(2)' STAGE_SCRIPT=flow/$(1).tcl \
+	$(ROUTER_TOOL) -threads $(THREADS) -no_splash --no-guess $(ALLOW_$(1)) -exit tools/hooks/stage.tcl
+
+ROUTER_SCRIPT = $(ROUTER_TOOL) -threads $(THREADS) -no_splash --no-guess -exit $(1)
+
+# The timing script judges unconstrained endpoints itself, because the
+# router's check_setup also lists those that only a maximum delay bounds.
+# Inputs without a delay are the resets, which a maximum delay bounds, and
+# a clock port that its mode leaves unused.
+ALLOW_report_timing := --allow STA-9764,STA-9760
+
+# Checks by which each router stage ends
+CHECKS_floorplan :=
+CHECKS_pdn := power_grid
+CHECKS_scan_swap :=
+CHECKS_place := placement power_grid
+CHECKS_report_timing := clocked
+
+# Equivalence of a netlist with the RTL. The checker refuses paths through
+# links and inputs in its working folder, so it runs in the real build
+# folder with its inputs one folder below. $(1) names the job, $(2) is the
+# netlist.
+EQUIV_LIBS = $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib))
+
+define EQUIVALENCE
+	@rm -rf $(EQ_ROOT)/$(1) && mkdir -p $(EQ_ROOT)/$(1)/in
+	@$(SYNTH_TOOL) ref --top $(TOP) $(EQUIV_LIBS) -o $(EQ_ROOT)/$(1)/in/ref.v \
+		--findings $(EQ_ROOT)/$(1)/in/ref.findings $(RTL) > $(EQ_ROOT)/$(1)/ref.log 2>&1
+	@cp $(2) $(EQ_ROOT)/$(1)/in/net.v
+	@cp -r $(FLOW_DIR)/synth_stages $(EQ_ROOT)/$(1)/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(abspath $(lib))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk_core, clk_mem, pclk, scan_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eq.log"; } > $(EQ_ROOT)/$(1)/job.yaml
+	@cd $(EQ_ROOT)/$(1) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@grep -o "Verdict: [A-Z]*" $(EQ_ROOT)/$(1)/run.log
+endef
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(ROUTER_TOOL) --version; $(EQUIV_TOOL) --version; poppy --version

@@ -1,0 +1,49 @@
+# Simulation with Poppy: clock controllers and four-state reset
+
+SIM_DIR := build/sim
+SIM_THREADS := 2
+
+# Sources: the package first, the RTL, the project's macro models and the
+# kit's cell models used in place
+SIM_RTL := rtl/kqm_pkg.sv $(filter-out rtl/kqm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_VIEWS := $(sort $(wildcard views/*.v))
+SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELL_MODELS := \
+	$(SIM_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+	$(SIM_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	$(SIM_CELLS)/asap7sc7p5t_OA_RVT_TT_201020.v \
+	$(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(SIM_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
+# The cell models carry specify blocks with zero delays, which are left out.
+SIM_FLAGS := --timescale 1ns/1ps -nospecify --seed 1 \
+	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# A run passes only with exit status 0 and BENCH PASS as the last line.
+# $(call sim_run,log name,top,bench,plusargs)
+define sim_run
+	@mkdir -p $(SIM_DIR)
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set, so the cell models cannot be found"; exit 1; }
+	@ls $(SIM_CELL_MODELS) > /dev/null
+	poppy sim $(SIM_FLAGS) --top $(2) $(SIM_RTL) $(SIM_VIEWS) $(3) \
+		$(addprefix -v ,$(SIM_CELL_MODELS)) $(4) > $(SIM_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	cat $(SIM_DIR)/$(1).log; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(SIM_DIR)/$(1).log)" = "BENCH PASS"
+endef
+
+.PHONY: occ-sim occ-sim-bad xprop-sim xprop-sim-bad
+
+occ-sim:
+	$(call sim_run,occ,occ_tb,tb/occ_tb.sv,)
+
+# Expected to fail: every capture is checked against one pulse more than asked.
+occ-sim-bad:
+	$(call sim_run,occ_bad,occ_tb,tb/occ_tb.sv,+count_offset=1)
+
+xprop-sim:
+	$(call sim_run,xprop,xprop_tb,tb/xprop_tb.sv,)
+
+# Expected to fail: rst_core_n is never asserted.
+xprop-sim-bad:
+	$(call sim_run,xprop_bad,xprop_tb,tb/xprop_tb.sv,+skip_reset=core)
