@@ -1,0 +1,161 @@
+# Kimbolton-QM: synthesis, layout through placement, equivalence and checks
+
+TOP := kimbolton_qm
+THREADS ?= 4
+BUILD := build
+FLOW_DIR := $(BUILD)/flow
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR ?= /opt/signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+EQ_WALL_S ?= 1800
+
+RTL := rtl/kqm_pkg.sv $(filter-out rtl/kqm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+MODES := func shift capture
+
+CELL_LIBS := $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))))
+MACRO_LIBS := views/sram2p_128x64.lib views/sram2pm_128x64.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+MACRO_LEFS := views/sram2p_128x64.lef views/sram2pm_128x64.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+FLOW_SETTINGS := flow/settings.tcl flow/common.tcl
+
+RTL_FILES = $(RTL)
+export FLOW_HOME FLOW_DIR PLATFORM_DIR SIGNOFF_DIR THREADS RTL_FILES
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.DEFAULT_GOAL := all
+
+include $(sort $(wildcard tools/*.mk))
+
+EQ_ROOT := $(shell mkdir -p $(FLOW_DIR) && realpath $(FLOW_DIR))/eq
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all flow synth floorplan pdn scan_swap place timing equivalence early \
+	check_floorplan check_floorplan_fails bench_signoff ci versions clean FORCE
+
+all: flow
+
+flow: timing
+
+# A stage runs again only when the content of its inputs changes. Its hash
+# file is rewritten only when the hash differs, so its date tells make that.
+define input_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each stage logs to its own file and shows the end of it on a failure
+logged = @echo "$(1)"; $(2) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/$(1).log; exit 1; }
+
+# Synthesis
+synth: $(FLOW_DIR)/synth.v
+
+$(FLOW_DIR)/synth.hash: $(RTL) $(CONSTRAINTS) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(FLOW_SETTINGS) FORCE
+	$(call input_hash,$(TOP))
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
+	$(call logged,synth,$(SYNTHESIZE))
+	@cat $(FLOW_DIR)/cells_by_unit.txt
+
+# Floorplan, power grid and scan flops
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+scan_swap: $(FLOW_DIR)/scan.odb
+
+$(FLOW_DIR)/floorplan.hash: $(FLOW_DIR)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(MACRO_LEFS) FORCE
+	$(call input_hash)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.hash
+	$(call logged,floorplan,$(call ROUTER_STAGE,floorplan,$(CHECKS_floorplan)))
+	@grep '^floorplan:' $(FLOW_DIR)/floorplan.log
+
+$(FLOW_DIR)/pdn.hash: $(FLOW_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS) FORCE
+	$(call input_hash)
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.hash
+	$(call logged,pdn,$(call ROUTER_STAGE,pdn,$(CHECKS_pdn)))
+
+$(FLOW_DIR)/scan.hash: $(FLOW_DIR)/pdn.odb flow/scan_swap.tcl $(FLOW_SETTINGS) FORCE
+	$(call input_hash)
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.hash
+	$(call logged,scan_swap,$(call ROUTER_STAGE,scan_swap,$(CHECKS_scan_swap)))
+	@grep '^scan_swap:' $(FLOW_DIR)/scan_swap.log
+
+# Placement, and timing of the placed design in each mode
+place: $(FLOW_DIR)/placed.odb
+
+$(FLOW_DIR)/place.hash: $(FLOW_DIR)/scan.odb flow/place.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
+	$(call input_hash)
+
+$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/place.hash
+	$(call logged,place,$(call ROUTER_STAGE,place,$(CHECKS_place)))
+	@grep 'utilization' $(FLOW_DIR)/place.log
+
+timing: $(FLOW_DIR)/timing/summary.txt
+
+$(FLOW_DIR)/timing/%.hash: $(FLOW_DIR)/placed.odb flow/report_timing.tcl $(FLOW_SETTINGS) $(CONSTRAINTS) FORCE
+	$(call input_hash,$*)
+
+$(FLOW_DIR)/timing/%.summary.txt: $(FLOW_DIR)/timing/%.hash
+	$(call logged,timing_$*,TIMING_MODE=$* $(call ROUTER_STAGE,report_timing,$(CHECKS_report_timing)))
+
+$(FLOW_DIR)/timing/summary.txt: $(foreach mode,$(MODES),$(FLOW_DIR)/timing/$(mode).summary.txt)
+	@{ head -1 $<; for file in $^; do tail -n +2 $$file; done; } > $@
+	@cat $@
+
+# Equivalence of the synthesized and the placed netlist with the RTL
+equivalence: $(FLOW_DIR)/eq_synth.ok $(FLOW_DIR)/eq_placed.ok
+
+$(FLOW_DIR)/eq_synth.hash: $(FLOW_DIR)/synth.v $(RTL) $(MACRO_LIBS) FORCE
+	$(call input_hash,$(EQ_WALL_S))
+
+$(FLOW_DIR)/eq_synth.ok: $(FLOW_DIR)/eq_synth.hash
+	@echo "equivalence of the synthesized netlist"
+	$(call EQUIVALENCE,synth,$(FLOW_DIR)/synth.v)
+	@touch $@
+
+$(FLOW_DIR)/eq_placed.hash: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/synth.v $(RTL) $(MACRO_LIBS) FORCE
+	$(call input_hash,$(EQ_WALL_S))
+
+$(FLOW_DIR)/eq_placed.ok: $(FLOW_DIR)/eq_placed.hash
+	@echo "equivalence of the placed netlist"
+	$(call EQUIVALENCE,placed,$(FLOW_DIR)/placed.v)
+	@touch $@
+
+# Sign-off's early checks on the placed layout
+early: $(FLOW_DIR)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def
+
+# Floorplan and scan targets on the placed design, and the same check seen
+# to fail on a copy with one bank turned to face away from its channel
+check_floorplan: $(FLOW_DIR)/placed.odb
+	$(call logged,check_floorplan,CHECK_DB=$(FLOW_DIR)/placed.odb $(call ROUTER_SCRIPT,scripts/check_floorplan.tcl))
+	@grep '^check_floorplan' $(FLOW_DIR)/check_floorplan.log
+
+check_floorplan_fails: $(FLOW_DIR)/placed.odb
+	$(call logged,rotated_macro,$(call ROUTER_SCRIPT,tests/cases/rotated_macro.tcl))
+	@if CHECK_DB=$(FLOW_DIR)/rotated.odb $(call ROUTER_SCRIPT,scripts/check_floorplan.tcl) \
+		> $(FLOW_DIR)/check_floorplan_fails.log 2>&1; then \
+		echo "check_floorplan passed a rotated bank"; exit 1; fi
+	@grep 'faces' $(FLOW_DIR)/check_floorplan_fails.log
+
+# What CI runs on every landing
+bench_signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: bench_signoff timing equivalence early check_floorplan check_floorplan_fails
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(FLOW_DIR)
