@@ -134,14 +134,21 @@ Bank arbitration between the arrival at the head of the skid buffer, the
 dequeue at the head of the dequeue queue and the maintenance operation:
 
 - no conflict: all go;
-- the dequeue queue is nearly full (3 of 4 entries): the dequeue wins against
-  everything;
+- the dequeue queue is nearly full (3 of its 5 entries): the dequeue wins
+  against everything;
 - a maintenance operation that has lost four times to an arrival wins against
   the arrival;
 - otherwise arrival and dequeue alternate, and maintenance goes last.
 
-A losing arrival waits in a two-entry skid buffer and ``enq_ready`` falls when
-it is full. ``enq_ready`` is a register output.
+A losing arrival waits in a two-entry buffer (the port register and one skid
+register), and ``enq_ready`` falls when it is full or while the dequeue queue
+holds four or more entries. ``enq_ready`` is a register output.
+
+The dequeue queue has five entries, not the four of the plan, because a
+dequeue may have to wait for an older arrival of its VOQ. With no new
+arrivals, the two buffered ones can delay the queue by one cycle at most, and
+the fifth entry takes that cycle. A dequeue that still finds the queue full
+would be discarded and counted in ``DEQ_DISCARDS``, and an assertion fires.
 
 Updates of one VOQ are applied in the order taken, whatever waited:
 
