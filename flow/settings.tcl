@@ -12,7 +12,9 @@ set macro_views {
     fakeram_256x64  {PLATFORM/lef/fakeram_256x64.lef  PLATFORM/lib/NLDM/fakeram_256x64.lib}
     fakeram_256x128 {PLATFORM/lef/fakeram_256x128.lef PLATFORM/lib/NLDM/fakeram_256x128.lib}
 }
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* DHL* DLL*}
+# FAx1 is barred because synthesis chains it into ripple adders, which left
+# the 34-bit fill accumulator 60 ps short at placement.
+set dont_use_cells {FAx1_ASAP7* *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* DHL* DLL*}
 
 # Constraints, one file per mode (kimbolton_qm_func.sdc and so on)
 if {[info exists ::env(SDC_DIR)]} {

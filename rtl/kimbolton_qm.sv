@@ -1,7 +1,7 @@
 // Kimbolton-QM: age-based buffer admission and eviction manager, one slice
 
 module kimbolton_qm #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk_core,
   input  logic        clk_mem,

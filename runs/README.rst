@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst setup slack at
+the slow corner (SS, 0.63 V, 100 C) over the three modes, with ideal clocks
+and placement parasitics unless the stage says otherwise. Cells are placed
+cells without tap cells. The record of each run is beside this page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core / mem (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - r01
+     - c3a720c + wheel RTL
+     - placement
+     - -21.2 / +27.5
+     - not recorded
+     - not timed
+     - not routed
+     - not routed
+     - 53,524 (LANES 4)
+     - 53%
+   * - r02
+     - as r01, LANES 2
+     - placement
+     - -60.5 / -44.8
+     - not recorded
+     - not timed
+     - not routed
+     - not routed
+     - 49,111
+     - 53%
+   * - r03
+     - as r02, FAx1 barred
+     - placement
+     - +19.2 / +55.1
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 50,564
+     - 53.3%
