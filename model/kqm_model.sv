@@ -1,5 +1,7 @@
 // Kimbolton-QM reference model, written from the interface page
 
+`timescale 1ns/1ps
+
 package kqm_model_pkg;
 
   localparam int VOQS = 1024;
@@ -438,13 +440,6 @@ package kqm_model_pkg;
         high = 32'hFFFFFFFF;
     endfunction
 
-    function longint unsigned total_onchip_bound();
-      longint unsigned low;
-      longint unsigned high;
-      fill_bounds(low, high);
-      return high;
-    endfunction
-
     // Every queue that was never dequeued has had all of its bytes evicted
     function string check_all_evicted();
       foreach (queued[v]) begin
@@ -530,47 +525,53 @@ package kqm_model_pkg;
       token_depth[p] = depth;
     endfunction
 
-    // Check one command taken on the east port and record it
+    // Check one command taken on the east port and record it. The first
+    // rule broken is returned, and the command is recorded all the same so
+    // that one fault does not hide the next.
     function string command(logic [63:0] word);
       command_t c;
+      string message;
       c = unpack_command(word);
       commands++;
+      message = "";
       if (c.reserved != 0)
-        return $sformatf("reserved bits %0d set in command %h", c.reserved, word);
-      if (c.length < 1 || c.length > BURST_BYTES)
-        return $sformatf("length %0d out of range in command %h", c.length, word);
-      if (c.offset + c.length > PAGE_BYTES)
-        return $sformatf("command crosses page %0d: offset %0d length %0d", c.page, c.offset, c.length);
-      if (c.channel != c.page % CHANNELS)
-        return $sformatf("channel %0d is not page[2:0] of page %0d", c.channel, c.page);
-      if (c.epoch != epoch)
-        return $sformatf("epoch %0d, expected %0d", c.epoch, epoch);
-      if (slot_busy[c.slot])
-        return $sformatf("slot %0d reused before its completion", c.slot);
-      if (tokens[c.channel] < BURST_BYTES * 256)
-        return $sformatf("channel %0d issued with %0d.%0d tokens", c.channel,
-                         tokens[c.channel] / 256, (tokens[c.channel] % 256) * 100 / 256);
+        message = $sformatf("reserved bits %0d set in command %h", c.reserved, word);
+      else if (c.length < 1 || c.length > BURST_BYTES)
+        message = $sformatf("length %0d out of range in command %h", c.length, word);
+      else if (c.offset + c.length > PAGE_BYTES)
+        message = $sformatf("command crosses page %0d: offset %0d length %0d", c.page, c.offset, c.length);
+      else if (c.channel != c.page % CHANNELS)
+        message = $sformatf("channel %0d is not page[2:0] of page %0d", c.channel, c.page);
+      else if (c.epoch != epoch)
+        message = $sformatf("epoch %0d, expected %0d", c.epoch, epoch);
+      else if (slot_busy[c.slot])
+        message = $sformatf("slot %0d reused before its completion", c.slot);
+      else if (tokens[c.channel] < BURST_BYTES * 256)
+        message = $sformatf("channel %0d issued with %0d.%0d tokens", c.channel,
+                            tokens[c.channel] / 256, (tokens[c.channel] % 256) * 100 / 256);
 
-      if (has_tail[c.voq] && tail_end[c.voq] < PAGE_BYTES) begin
-        if (c.page != tail_page[c.voq] || c.offset != tail_end[c.voq])
-          return $sformatf("VOQ %0d continues at page %0d offset %0d, expected page %0d offset %0d",
-                           c.voq, c.page, c.offset, tail_page[c.voq], tail_end[c.voq]);
-      end else begin
-        if (c.offset != 0)
-          return $sformatf("VOQ %0d starts page %0d at offset %0d", c.voq, c.page, c.offset);
-        if (owner[c.page] >= 0)
-          return $sformatf("VOQ %0d takes page %0d, which VOQ %0d still uses", c.voq, c.page, owner[c.page]);
+      if (message == "") begin
+        if (has_tail[c.voq] && tail_end[c.voq] < PAGE_BYTES) begin
+          if (c.page != tail_page[c.voq] || c.offset != tail_end[c.voq])
+            message = $sformatf("VOQ %0d continues at page %0d offset %0d, expected page %0d offset %0d",
+                                c.voq, c.page, c.offset, tail_page[c.voq], tail_end[c.voq]);
+        end else begin
+          if (c.offset != 0)
+            message = $sformatf("VOQ %0d starts page %0d at offset %0d", c.voq, c.page, c.offset);
+          else if (owner[c.page] >= 0)
+            message = $sformatf("VOQ %0d takes page %0d, which VOQ %0d still uses", c.voq, c.page, owner[c.page]);
+        end
       end
 
       owner[c.page] = c.voq;
       has_tail[c.voq] = 1;
       tail_page[c.voq] = c.page;
       tail_end[c.voq] = c.offset + c.length;
-      if (tail_end[c.voq] == PAGE_BYTES)
+      if (tail_end[c.voq] >= PAGE_BYTES)
         closed.push_back(c.page);
       slot_busy[c.slot] = 1;
       tokens[c.channel] -= longint'(c.length) * 256;
-      return "";
+      return message;
     endfunction
 
     // A completion of the current epoch returns its slot
