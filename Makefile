@@ -152,7 +152,26 @@ check_floorplan_fails: $(FLOW_DIR)/placed.odb
 bench_signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-ci: bench_signoff timing equivalence early check_floorplan check_floorplan_fails
+# Own simulations, each also run on a bad input that it must fail
+sim_checks: occ-sim xprop-sim
+
+sim_checks_fail:
+	@for bad in occ-sim-bad xprop-sim-bad; do \
+		if $(MAKE) --no-print-directory $$bad > /dev/null 2>&1; then \
+			echo "$$bad passed a bad input"; exit 1; fi; \
+		echo "$$bad fails as it must"; done
+
+ci: bench_signoff sim_checks sim_checks_fail timing equivalence early check_floorplan check_floorplan_fails
+
+# README picture: the placed (later the routed) layout without supply wiring
+PICTURE_SOURCE ?= $(FLOW_DIR)/placed.def
+
+picture: $(PICTURE_SOURCE)
+	mkdir -p $(FLOW_DIR)/picture
+	awk '/^SPECIALNETS/{skip=1} !skip{print} /^END SPECIALNETS/{skip=0}' $(PICTURE_SOURCE) > $(FLOW_DIR)/picture/layout.def
+	PICTURE_DEF=$(FLOW_DIR)/picture/layout.def PICTURE_PNG=$(FLOW_DIR)/picture/layout_full.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	convert $(FLOW_DIR)/picture/layout_full.png -resize 520x doc/layout.png
 
 versions:
 	@$(TOOL_VERSIONS)
