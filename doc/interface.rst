@@ -520,6 +520,16 @@ the reset must clear, given per reset below.
        sends the register set to the core and memory domains as after a
        write.
 
+``enq_ready`` and ``verdict_valid`` are low from the first ``clk_core`` edge
+after ``rst_core_n`` falls. A dequeue is discarded and counted when its edge
+falls in the core reset, or in the clear while ``enq_ready`` is low; the
+cycle in which ``enq_ready`` first rises takes both an arrival and a
+dequeue. ``DROPS``, ``STALE_PICKS``, ``COMMANDS`` and ``OLD_COMPLETIONS`` are
+cleared by ``rst_core_n`` alone, so the last two survive a memory reset.
+The token buckets are empty after every engine reset. After a core reset the
+first command of each VOQ starts a free page at offset 0. The limit and the
+rate used for one verdict always come from the same register set.
+
 The first access after a reset ends is taken normally: an arrival with
 ``enq_ready`` high in the first cycle after the clear, a dequeue in that
 cycle, a completion in the first clk_mem cycle after the engine runs, and an
