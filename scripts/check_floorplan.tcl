@@ -336,9 +336,9 @@ proc source_of {net} {
             return [list none "" 0]
         }
         set master [[$driver getMaster] getName]
-        if {[string match BUF* $master]} {
+        if {[regexp {^(BUF|HB)} $master]} {
             set net [[$driver findITerm A] getNet]
-        } elseif {[string match INV* $master]} {
+        } elseif {[regexp {^(CK)?INV} $master]} {
             set net [[$driver findITerm A] getNet]
             incr inversions
         } elseif {[string match TIELO* $master]} {
