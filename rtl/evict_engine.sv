@@ -318,10 +318,17 @@ module evict_engine
     end
   end
 
-  // Tail word register, written back the cycle after the command issues
+  // Tail word register, written back the cycle after the command issues.
+  // Each entry is written through a constant select. A write at a variable
+  // offset became a negative-offset part-select in the flattened netlist,
+  // which Verilator evaluates as offset zero.
   always_comb begin
     tail_merged = tail_word;
-    tail_merged[32*req_voq[1:0] +: 32] = cmd_entry_q;
+    for (int i = 0; i < 4; i++) begin
+      if (req_voq[1:0] == 2'(i)) begin
+        tail_merged[32*i +: 32] = cmd_entry_q;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
