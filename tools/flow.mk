@@ -10,9 +10,16 @@ SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
 # One router session per stage. Under --no-guess a constraint that matches
 # nothing, or a check_setup finding, stops the run with a failure.
 ROUTER_STAGE = STAGE_CHECKS='$(2)' STAGE_SCRIPT=flow/$(1).tcl \
-	$(ROUTER_TOOL) -threads $(THREADS) -no_splash --no-guess $(ALLOW_$(1)) -exit tools/hooks/stage.tcl
+	$(ROUTER_TOOL) -threads $(or $(THREADS_$(1)),$(THREADS)) -no_splash --no-guess $(ALLOW_$(1)) -exit tools/hooks/stage.tcl
 
 ROUTER_SCRIPT = $(ROUTER_TOOL) -threads $(THREADS) -no_splash --no-guess -exit $(1)
+
+# The layout checks read both corners and every mode, as the later stages do
+ROUTER_CHECK = $(ROUTER_TOOL) -threads $(THREADS) -no_splash --no-guess $(ALLOW_SCENES) -exit $(1)
+
+# The detailed router runs on threads of its own
+ROUTE_THREADS ?= 8
+THREADS_drt = $(ROUTE_THREADS)
 
 # The timing script judges unconstrained endpoints itself, because the
 # router's check_setup also lists those that only a maximum delay bounds.
@@ -20,24 +27,46 @@ ROUTER_SCRIPT = $(ROUTER_TOOL) -threads $(THREADS) -no_splash --no-guess -exit $
 # a clock port that its mode leaves unused.
 ALLOW_report_timing := --allow STA-9764,STA-9760
 
+# The stages after placement time every mode at both corners in one session.
+# Each mode's scenes share the macros' only, typical, Liberty, which is read
+# once for each corner (STA-1140). The fast Liberty of the RVT SIMPLE cells
+# has other arcs than the slow one for XOR2 and XNOR2, which that corner
+# passes by (STA-1122), as sign-off's timer does. A command that names no
+# scene takes the first of its mode (STA-1556); the reports name theirs.
+ALLOW_SCENES := --allow STA-1140,STA-1122,STA-1556
+ALLOW_cts := $(ALLOW_SCENES)
+ALLOW_grt := $(ALLOW_SCENES)
+# The technology LEF gives M5 and Pad density limits that no router step
+# keeps (DRT-9890); density is a matter of fill.
+ALLOW_drt := $(ALLOW_SCENES),DRT-9890
+ALLOW_final := $(ALLOW_SCENES)
+
 # Checks by which each router stage ends
 CHECKS_floorplan :=
 CHECKS_pdn := power_grid
 CHECKS_scan_swap :=
 CHECKS_place := placement power_grid
 CHECKS_report_timing := clocked
+CHECKS_scan_stitch := placement
+CHECKS_cts := placement
+CHECKS_grt := placement
+CHECKS_drt := routed
+CHECKS_fill := placement routed
+CHECKS_final := placement routed
 
 # Equivalence of a netlist with the RTL. The checker refuses paths through
 # links and inputs in its working folder, so it runs in the real build
 # folder with its inputs one folder below. $(1) names the job, $(2) is the
-# netlist.
+# netlist, $(3) lists outputs that leave the comparison: they leave the
+# reference, and become plain wires in a copy of the netlist.
 EQUIV_LIBS = $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib))
 
 define EQUIVALENCE
 	@rm -rf $(EQ_ROOT)/$(1) && mkdir -p $(EQ_ROOT)/$(1)/in
 	@$(SYNTH_TOOL) ref --top $(TOP) $(EQUIV_LIBS) -o $(EQ_ROOT)/$(1)/in/ref.v \
-		--findings $(EQ_ROOT)/$(1)/in/ref.findings $(RTL) > $(EQ_ROOT)/$(1)/ref.log 2>&1
-	@cp $(2) $(EQ_ROOT)/$(1)/in/net.v
+		--findings $(EQ_ROOT)/$(1)/in/ref.findings $(addprefix --remove-port ,$(3)) $(RTL) > $(EQ_ROOT)/$(1)/ref.log 2>&1
+	@sed -e '' $(foreach port,$(3),-e '/^    $(port),$$/d' -e 's/^ output \(.*\) $(port);$$/ wire \1 $(port);/') \
+		$(2) > $(EQ_ROOT)/$(1)/in/net.v
 	@cp -r $(FLOW_DIR)/synth_stages $(EQ_ROOT)/$(1)/in/stages
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \

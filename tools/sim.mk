@@ -1,4 +1,4 @@
-# Simulation with Poppy: clock controllers and four-state reset
+# Simulation with Poppy: clock controllers, four-state reset and scan shift
 
 SIM_DIR := build/sim
 SIM_THREADS := 2
@@ -32,7 +32,7 @@ define sim_run
 	test $$status -eq 0 && test "$$(tail -n 1 $(SIM_DIR)/$(1).log)" = "BENCH PASS"
 endef
 
-.PHONY: occ-sim occ-sim-bad xprop-sim xprop-sim-bad
+.PHONY: occ-sim occ-sim-bad xprop-sim xprop-sim-bad scan-sim scan-sim-bad
 
 occ-sim:
 	$(call sim_run,occ,occ_tb,tb/occ_tb.sv,)
@@ -47,3 +47,34 @@ xprop-sim:
 # Expected to fail: rst_core_n is never asserted.
 xprop-sim-bad:
 	$(call sim_run,xprop_bad,xprop_tb,tb/xprop_tb.sv,+skip_reset=core)
+
+# Scan shift on the routed netlist and the chain list written beside it
+SCAN_NETLIST ?= $(FLOW_DIR)/stitched.v
+SCAN_CHAIN_LIST ?= $(FLOW_DIR)/chains.txt
+SCAN_SIM_DIR := $(SIM_DIR)/scan
+
+# Both inputs are prepared again on every run, so that a change of either
+# path takes effect. The kit has Verilog models of its RVT cells only, so
+# the LVT and SLVT cells of the netlist are mapped onto the RVT models,
+# which have the same functions.
+# $(call scan_run,log name,plusargs)
+define scan_run
+	@mkdir -p $(SCAN_SIM_DIR)
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set, so the cell models cannot be found"; exit 1; }
+	@ls $(SIM_CELL_MODELS) > /dev/null
+	tclsh scripts/scan_chains.tcl $(SCAN_CHAIN_LIST) $(SCAN_SIM_DIR)/scan_chains.svh
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SCAN_NETLIST) > $(SCAN_SIM_DIR)/netlist_rvt.v
+	poppy sim $(SIM_FLAGS) --top scan_tb +incdir+$(SCAN_SIM_DIR) \
+		$(SCAN_SIM_DIR)/netlist_rvt.v $(SIM_VIEWS) tb/scan_tb.sv \
+		$(addprefix -v ,$(SIM_CELL_MODELS)) $(2) > $(SIM_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	cat $(SIM_DIR)/$(1).log; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(SIM_DIR)/$(1).log)" = "BENCH PASS"
+endef
+
+scan-sim:
+	$(call scan_run,scan,)
+
+# Expected to fail: chain 3 is checked against one flip-flop more than listed.
+scan-sim-bad:
+	$(call scan_run,scan_bad,+longer_chain=3)
