@@ -97,3 +97,91 @@ set scan_plain_cells [list u_occ_core/* u_occ_mem/* {*/stage_q\[0\]*}]
 
 # Placement
 set place_density 0.60
+
+# Scan stitching. A flop belongs to the domain whose root its clock pin
+# reaches back through buffers, inverters and clock gates.
+set scan_domain_roots {
+    core u_occ_core/u_out_mux/u_cell
+    mem  u_occ_mem/u_out_mux/u_cell
+    pclk u_pclk_mux/u_cell
+}
+
+# Chains whose first element is a controller's control register, which the
+# RTL already wires between scan_in and scan_out: chain, domain, controller
+set scan_controller_chains {
+    0  core u_occ_core
+    15 mem  u_occ_mem
+}
+
+# Clock gates whose test enable stays as the RTL ties it: the controllers'
+# own gates, which must stay shut or open by scan_en and the pulse logic alone
+set scan_gates_kept {u_occ_core/u_scan_gate/u_cell u_occ_core/u_pll_gate/u_cell
+                     u_occ_mem/u_scan_gate/u_cell u_occ_mem/u_pll_gate/u_cell}
+
+# Height of the bands in which a chain snakes across its strip, 8 rows
+set scan_band_height 2.16
+
+# Timing after placement: every mode at both corners, setup judged at the
+# slow one and hold at both
+set timing_corners {slow fast}
+set corner_tags {slow SS fast FF}
+set timing_modes {func shift capture}
+
+# Clock trees. The skew bound leaves room below the specification's 80 ps
+# for routing and for the test paths through the controllers.
+set cts_max_skew 50
+set cts_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                 BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# Clock pins, each with a buffer of its own at the pin
+set cts_clock_ports {clk_core clk_mem pclk scan_clk}
+set cts_port_buffer BUFx12f_ASAP7_75t_SL
+
+# Each controller moves to the centroid of the registers of the clock at its
+# output, so that its tree starts in the middle of its domain
+set cts_controllers {
+    u_occ_core clk_core_out
+    u_occ_mem  clk_mem_out
+}
+
+# Sizes of the wrapper cells on the clock paths
+set cts_cell_sizes {
+    ICGx1_ASAP7_75t_R ICGx3_ASAP7_75t_SL
+    OR2x2_ASAP7_75t_R OR2x4_ASAP7_75t_SL
+}
+
+# Test input of the APB clock mux, off scan_clk while the trees are built
+set cts_scan_mux u_pclk_mux/u_cell
+set cts_scan_mux_pin B1
+
+# Repair after the tree, in ps. The setup margin is kept in hand for
+# routing, which cost about 16 ps of slack at the first global route.
+set setup_margin 20
+set hold_margin 10
+
+# Global routing. Detailed routing starts only from a route without
+# overflow and with setup slack no worse than this at every scene, in ps.
+set grt_least_setup_slack -20.0
+
+# Fill: plain fillers in every gap of every row, each gap with the filler
+# of its neighbours' flavour. Decaps are left out, because they can break
+# spacing to wires that are already routed.
+set fill_cells {}
+foreach vt $vt_flavours {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Clock checks: the specification's skew and insertion limits per fast
+# domain, and the clock that reaches the domain's registers in each mode
+set clock_skew_limit 80
+set clock_insertion_limit 350
+set clock_domains_by_mode {
+    func    {core clk_core_out   mem clk_mem_out}
+    shift   {core clk_core_shift mem clk_mem_shift}
+    capture {core clk_core_out   mem clk_mem_out}
+}
+
+# The specification's ceiling on the SLVT share of the standard cells,
+# fill, taps and decaps left out
+set slvt_limit 32.0

@@ -323,8 +323,10 @@ proc source_of {net} {
     # port, cell or constant; the name or value; whether it comes inverted
     set inversions 0
     while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} {
-            return [list port [[lindex [$net getBTerms] 0] getName] [expr {$inversions % 2}]]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName] [expr {$inversions % 2}]]
+            }
         }
         set driver ""
         foreach iterm [$net getITerms] {
