@@ -37,7 +37,7 @@ EQ_ROOT := $(shell mkdir -p $(FLOW_DIR) && realpath $(FLOW_DIR))/eq
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all flow synth floorplan pdn scan_swap place timing equivalence early \
+.PHONY: signoff power_sources all flow synth floorplan pdn scan_swap place timing equivalence early \
 	check_floorplan check_floorplan_fails bench_signoff ci versions clean FORCE \
 	scan_stitch cts route fill final clock_report clock_report_fails slvt_share slvt_share_fails layout \
 	equivalence_final
@@ -263,6 +263,19 @@ check_floorplan_fails: $(FLOW_DIR)/placed.odb
 # What CI runs on every landing
 bench_signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Feed points of the static drop check, from the final layout's M7 pins.
+# The file is committed, and make signoff fails when it is out of date.
+power_sources: $(FLOW_DIR)/final.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/final.def $(FLOW_DIR)/$(TOP).sources.toml
+	cmp -s $(FLOW_DIR)/$(TOP).sources.toml signoff/$(TOP).sources.toml || \
+		{ echo "signoff/$(TOP).sources.toml differs from the layout's; copy $(FLOW_DIR)/$(TOP).sources.toml"; exit 1; }
+
+# The whole sign-off: every level rebuilt to GDS, the sign-off command, and
+# the project's own checks on the final layout
+signoff: layout equivalence_final power_sources clock_report slvt_share
+	$(MAKE) --no-print-directory sim_checks sim_checks_fail SCAN_NETLIST=$(FLOW_DIR)/final.v
+	signoff run $(SIGNOFF_CONFIG)
 
 # Own simulations, each also run on a bad input that it must fail
 sim_checks: occ-sim xprop-sim scan-sim
