@@ -36,9 +36,16 @@ module kqm_tb;
     forever #(APB_PERIOD / 2.0) pclk = ~pclk;
   end
 
+  // The tester may hold scan_clk low, which stops it after its next fall.
+  bit scan_clk_hold = 0;
+
   initial begin
     #4.1;
-    forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      if (!scan_clk_hold || scan_clk)
+        scan_clk = ~scan_clk;
+    end
   end
 
   // Design under test
@@ -222,6 +229,11 @@ module kqm_tb;
   } event_t;
 
   event_t events[$];
+
+  // The functional scoreboards stand aside while a test-mode session drives
+  // the ports itself.
+  bit scan_session = 0;
+
   longint ccycle = 0;
   longint ts_base_cycle = 0;
   bit core_rst_edge = 1'b0;
@@ -343,6 +355,8 @@ module kqm_tb;
 
   function automatic void core_transfers();
     bit open;
+    if (scan_session)
+      return;
     open = core_rst_edge && !cycle_clearing;
     arrival_taken = 0;
     if (deq_valid) begin
@@ -359,6 +373,8 @@ module kqm_tb;
 
   function automatic void core_sample();
     event_t e;
+    if (scan_session)
+      return;
     if (!core_rst_edge) begin
       if (enq_ready)
         fail("enq_ready high in a cycle that began in core reset");
@@ -484,6 +500,8 @@ module kqm_tb;
     bit ok;
     logic [63:0] desc;
     logic [47:0] word;
+    if (scan_session)
+      return;
     if (!enq_valid || arrival_taken) begin
       desc = next_arrival(ok);
       enq_valid = ok;
@@ -562,6 +580,8 @@ module kqm_tb;
   realtime last_command_time = 0.0;
   int command_count[VOQS];
   int first_command_voq = -1;
+  bit log_commands = 0;
+  int command_log[$];
   int split_commands = 0;
   int pages_reused = 0;
   bit page_was_freed[PAGES];
@@ -612,6 +632,8 @@ module kqm_tb;
                $realtime, c.voq, c.page, c.offset, c.length, c.slot, c.epoch);
     if (first_command_voq < 0)
       first_command_voq = c.voq;
+    if (log_commands)
+      command_log.push_back(c.voq);
     last_command_time = $realtime;
 
     done.due = mcycle + random_range(cpl_delay_low, cpl_delay_high);
@@ -643,6 +665,8 @@ module kqm_tb;
   function automatic void mem_transfers();
     bit running;
     completion_t back;
+    if (scan_session)
+      return;
     running = mem_run_edges >= 3;
     if (evict_ready && smp_evict_valid) begin
       if (running)
@@ -663,6 +687,8 @@ module kqm_tb;
   endfunction
 
   function automatic void mem_sample();
+    if (scan_session)
+      return;
     if (mem_run_edges < 3 && rst_core_n && rst_mem_n && evict_valid)
       fail("evict_valid high before the engine runs again");
     if (mem_run_edges == 0 && evict_valid)
@@ -678,6 +704,8 @@ module kqm_tb;
   function automatic void mem_drive();
     int pick;
     bit may_run;
+    if (scan_session)
+      return;
     may_run = mem_run_edges >= 2 && rst_core_n && rst_mem_n;
     evict_ready = may_run && random_range(1, 100) <= evict_ready_pct;
     cpl_valid = 0;
@@ -1362,19 +1390,27 @@ module kqm_tb;
   //   reset_mem_alone        rst_mem_n with commands outstanding, late
   //                          completions, exact rollback, live pages     R3
   //   reset_apb_alone        presetn during a division, reset values in
-  //                          both domains, first APB access after it
+  //                          both domains, first APB access after it,
+  //                          a capture session in test mode with every
+  //                          reset: pulse counts and the epoch restart
   //   reset_min_crossing     100 ns resets alone and together in each
   //                          core cycle of an eviction request           R3
   //   reset_min_config       100 ns resets in each pclk cycle of a
   //                          configuration transfer
   //   wheel_wrap             a queue older than the wheel stays the
-  //                          first pick after the wheel wraps            R4
+  //                          first pick after the wheel wraps, no
+  //                          selection at FILL equal to the threshold,
+  //                          oldest bucket first over all buckets        R4
   //   stale_pick             stale picks raced by arrivals, one queue
-  //                          word under eviction for 6,000 cycles        R5 R6
+  //                          word under eviction for 6,000 cycles, no
+  //                          stale pick without dequeues while clears
+  //                          wait behind wheel sets                      R5 R6
   //   page_split_tail_word   off-grid offsets across page ends, VOQs 4
-  //                          to 7 in one tail word, page reuse           R7 R8
+  //                          to 7 in one tail word, page reuse with
+  //                          the first page held open                    R7 R8
   //   limit_cap_registers    largest bound at rate 1 up to the cap,
-  //                          register map, W1C, isolated latency         R9
+  //                          register map, W1C, isolated latency, an
+  //                          underflowing dequeue merged with arrivals   R9
   //   deq_flood_phantom      dequeue flood on one bank with arrivals and
   //                          evictions there, dequeues right after picks R11
   //
@@ -1653,6 +1689,124 @@ module kqm_tb;
     evict_quiet_after = $realtime;
     qm.settle();
     check_fill("reset_apb_alone");
+
+    // A test-mode session with every reset, then functional eviction again,
+    // whose commands must carry epoch 0
+    scan_capture_session();
+    check_counters("after the capture session", 0);
+    base_config(2);
+    all_classes_capped();
+    set_eviction(1, 0);
+    for (int i = 0; i < 24; i++)
+      send_arrival(random_range(0, VOQS - 1), random_range(500, 3000));
+    wait_lists_empty();
+    wait_all_evicted("after the capture session", 20000.0);
+    stop_eviction();
+    check_fill("after the capture session");
+    check_counters("eviction after the capture session", 0);
+  endtask
+
+  // The clock muxes of test mode switch only while every clock is low.
+  task automatic wait_clocks_low();
+    forever begin
+      #0.01;
+      if (!clk_core && !clk_mem && !pclk && !scan_clk) begin
+        #0.02;
+        if (!clk_core && !clk_mem && !pclk && !scan_clk)
+          break;
+      end
+    end
+  endtask
+
+  // One capture with scan_clk held low, so that no shift edge comes with it
+  task automatic scan_capture();
+    scan_en = 1;
+    #10.0;
+    scan_en = 0;
+    #30.0;
+  endtask
+
+  // Test mode through the ports. All three resets are asserted before the
+  // shift, which loads two capture pulses for controller A and one for B,
+  // and the capture that follows clears the whole block whatever the shift
+  // left in the flip-flops. With scan_clk then held low, each further
+  // capture gives exactly two core edges and one memory edge. The core
+  // counts a discarded dequeue at each of its edges, in reset and in the
+  // clear, and the engine an old completion at each of its edges once both
+  // resets are high. The resets are released one at a time, so the engine
+  // saw both low in test mode alone and must restart its epoch from zero.
+  task automatic scan_capture_session();
+    int core_edges;
+    int mem_edges;
+    int limit;
+    limit = 0;
+    while (completions.size() > 0 && limit < 2000) begin
+      @(negedge clk_mem);
+      limit++;
+    end
+    if (completions.size() > 0)
+      fail("completions still due before the capture session");
+
+    @(negedge clk_core);
+    scan_session = 1;
+    enq_valid = 0;
+    deq_valid = 0;
+    deq_event = '0;
+    cpl_valid = 0;
+    cpl_data = '0;
+    evict_ready = 0;
+    wait_clocks_low();
+    test_mode = 1;
+    #5.0;
+    rst_core_n = 0;
+    rst_mem_n = 0;
+    presetn = 0;
+
+    // shift, then a capture with every reset low
+    @(negedge scan_clk);
+    scan_en = 1;
+    repeat (3) @(negedge scan_clk);
+    scan_in[0] = 1'b1;
+    @(posedge scan_clk);
+    #2.0;
+    scan_en = 0;
+    scan_in = '0;
+    repeat (3) @(posedge scan_clk);
+    scan_clk_hold = 1;
+    wait (!scan_clk);
+    #2.0;
+    presetn = 1;
+
+    // counted captures
+    deq_event = pack_dequeue('{voq: 0, bytes: 0, head_ts: 16'h0});
+    deq_valid = 1;
+    repeat (3) scan_capture();
+    rst_mem_n = 1;
+    repeat (2) scan_capture();
+    rst_core_n = 1;
+    #1.0;
+    cpl_data = pack_completion(1, 0, (hm.epoch + 3) % EPOCHS, 0, 0);
+    cpl_valid = 1;
+    repeat (4) scan_capture();
+    core_edges = 2 * 9;
+    mem_edges = 4;
+    deq_valid = 0;
+    cpl_valid = 0;
+    cpl_data = '0;
+
+    // Back to functional mode, where the counts are read. The time base has
+    // counted the core edges of the last four captures, and the clear that
+    // began with them is not timed.
+    scan_clk_hold = 0;
+    @(posedge scan_clk);
+    wait_clocks_low();
+    test_mode = 0;
+    ts_base_cycle = ccycle - 2 * 4;
+    clear_cycles = 128;
+    expected_discards = core_edges;
+    old_completions_sent += mem_edges;
+    scan_session = 0;
+    note($sformatf("capture session: %0d core edges and %0d memory edges counted", core_edges, mem_edges));
   endtask
 
   // With the threshold at zero and every queue empty, one arrival starts a
@@ -1834,7 +1988,14 @@ module kqm_tb;
     send_arrival(younger, 3000);
     send_arrival(other, 2500);
     wait_lists_empty();
-    while (ccycle < start + 33 * 2048)
+
+    // Eviction enabled with FILL equal to the threshold selects nothing.
+    set_eviction(1, 8500);
+
+    // Selection starts late in a bucket period. Earlier in the period the
+    // sweep has moved the oldest head on but not yet merged its wheel bit,
+    // and a pick then is filed again instead of moved.
+    while (ccycle < start + 33 * 2048 + 400)
       @(negedge clk_core);
     no_commands = 0;
     first_command_voq = -1;
@@ -1847,6 +2008,80 @@ module kqm_tb;
     stop_eviction();
     check_fill("wheel_wrap");
     check_counters("wheel_wrap", 1);
+
+    // Oldest bucket first over the whole wheel, in a slice of the first
+    // lane and in one of a later lane
+    for (int block = 0; block < 2; block++) begin
+      check_pick_order(block * 512);
+      stop_eviction();
+    end
+    check_fill("pick order");
+    check_counters("pick order", 1);
+  endtask
+
+  // One VOQ of a 128-VOQ slice in every bucket but the one being swept, each
+  // with at most 2 KB, filed while selection is off. Starting selection must
+  // then give one command per VOQ, oldest bucket first. The slice lies in one
+  // lane for any lane count.
+  task automatic check_pick_order(int first_voq);
+    int buckets[$];
+    int bucket_of[int];
+    int now_bucket;
+    int swap;
+    int other;
+    int age;
+    int last_age;
+    int seen;
+    arrival_t a;
+
+    // early in a bucket period, with the current bucket past bucket 3
+    while ((ccycle - ts_base_cycle) % 2048 != 40 || ts_now() < 16'(4 * 2048) || ts_now() >= 16'(15 * 2048))
+      @(negedge clk_core);
+    now_bucket = int'(ts_now() >> 11);
+    for (int b = 0; b < 32; b++) begin
+      if (b != (now_bucket + 1) % 32)
+        buckets.push_back(b);
+    end
+    for (int i = buckets.size() - 1; i > 0; i--) begin
+      other = random_range(0, i);
+      swap = buckets[i];
+      buckets[i] = buckets[other];
+      buckets[other] = swap;
+    end
+
+    foreach (buckets[k]) begin
+      a.voq = first_voq + 4 * k;
+      a.cls = voq_class[a.voq];
+      a.length = random_range(500, 2048);
+      a.ts = (buckets[k] == now_bucket) ? ts_now() : {5'(buckets[k]), 11'(random_range(0, 2047))};
+      bucket_of[a.voq] = buckets[k];
+      arr_list.push_back(pack_arrival(a));
+    end
+    arr_mode = SRC_LIST;
+    wait_lists_empty();
+    command_log.delete();
+    log_commands = 1;
+    set_eviction(1, 0);
+    wait_fill_zero($sformatf("pick order from VOQ %0d", first_voq), 20000.0);
+    log_commands = 0;
+
+    last_age = 32;
+    seen = 0;
+    foreach (command_log[i]) begin
+      if (bucket_of.exists(command_log[i])) begin
+        seen++;
+        age = (now_bucket - bucket_of[command_log[i]] + 32) % 32;
+        if (age >= last_age)
+          fail($sformatf("VOQ %0d of bucket %0d (age %0d) evicted after a VOQ of age %0d, current bucket %0d",
+                         command_log[i], bucket_of[command_log[i]], age, last_age, now_bucket));
+        last_age = age;
+      end
+    end
+    if (seen != buckets.size())
+      fail($sformatf("%0d commands for %0d VOQs filed one per bucket", seen, buckets.size()));
+    else
+      note($sformatf("VOQs %0d to %0d evicted oldest bucket first, current bucket %0d", first_voq,
+                     first_voq + 4 * (buckets.size() - 1), now_bucket));
   endtask
 
   task automatic test_stale_pick();
@@ -1893,6 +2128,74 @@ module kqm_tb;
     stop_eviction();
     check_fill("stale_pick");
     check_counters("stale_pick", 1);
+
+    // Without dequeues no pick may find a queue empty: every queue that
+    // eviction empties has its wheel bit cleared before it can be picked
+    // again. Here the clears wait behind wheel sets of the same macros.
+    clears_behind_sets();
+    check_fill("clears behind sets");
+    check_counters("clears behind sets", 1);
+  endtask
+
+  // In each of macros 1 and 3 in turn, the first wheel word is filled under
+  // an older bucket and picked while arrivals to empty queues of the same
+  // macro take two write cycles in three. No command can issue meanwhile, so
+  // the slots stay taken until the clears are written. Then a slow stream of
+  // arrivals to empty queues lands while the lanes read the same words. The
+  // VOQ at bit 0 of each word stays empty throughout.
+  task automatic clears_behind_sets();
+    logic [31:0] stale_before;
+    logic [31:0] stale_after;
+    logic [31:0] fill;
+    arrival_t a;
+    int voq;
+
+    #(SETTLE_NS);
+    apb_read(REG_STALE_PICKS, stale_before);
+    for (int m = 1; m < 4; m += 2) begin
+      set_tokens_all(16'h0000, 24'h000000);
+      #(SETTLE_NS + 200.0);
+      for (int i = 1; i <= 8; i++) begin
+        a.voq = 256 * m + i;
+        a.cls = voq_class[a.voq];
+        a.length = 1000;
+        a.ts = ts_now() - 16'(2 * 2048);
+        arr_list.push_back(pack_arrival(a));
+      end
+      arr_mode = SRC_LIST;
+      wait_lists_empty();
+      #(SETTLE_NS);
+      apb_read(REG_FILL, fill);
+      set_eviction(1, fill);
+      #(SETTLE_NS);
+
+      // the first of these starts selection
+      for (int i = 0; i < 48; i += 2) begin
+        send_arrival(256 * m + 65 + i, 1000);
+        send_arrival(256 * m + 66 + i, 1000);
+        wait_core(3);
+      end
+      wait_lists_empty();
+      wait_core(300);
+      set_tokens_all(16'h8000, 24'h040000);
+      set_eviction(1, 0);
+      wait_fill_zero($sformatf("clears behind sets in macro %0d", m), 40000.0);
+      stop_eviction();
+    end
+
+    set_eviction(1, 0);
+    for (int i = 0; i < 150; i++) begin
+      voq = 256 + (i % 4) * 64 + 1 + (i / 4) % 63;
+      send_arrival(voq, random_range(200, 2048));
+      wait_core(2 + i % 3);
+    end
+    wait_lists_empty();
+    wait_fill_zero("arrivals under reads", 40000.0);
+    #(SETTLE_NS);
+    apb_read(REG_STALE_PICKS, stale_after);
+    if (stale_after != stale_before)
+      fail($sformatf("%0d stale picks without any dequeue", stale_after - stale_before));
+    stop_eviction();
   endtask
 
   task automatic test_page_split_tail_word();
@@ -1903,6 +2206,12 @@ module kqm_tb;
     cpl_delay_low = 10;
     cpl_delay_high = 80;
     set_eviction(1, 0);
+
+    // The first page stays open under VOQ 3 for the whole run, so a free
+    // applied to the wrong page would hand out a page in use.
+    send_arrival(3, 1000);
+    wait_lists_empty();
+    wait_all_evicted("open page", 20000.0);
 
     // 1,000-byte arrivals, slow enough that each pick moves an odd amount
     for (int i = 0; i < 90; i++) begin
@@ -2028,6 +2337,19 @@ module kqm_tb;
     probe(voqs);
     if (!qm.underflow)
       fail("the bench did not cause an underflow");
+
+    // A dequeue that underflows and an arrival taken at one edge merge, and
+    // the next arrival sees only the merged arrival's bytes.
+    voq = 8 * 1 + 5;
+    send_arrival(voq, 100);
+    wait_lists_empty();
+    send_dequeue(voq, 500);
+    send_arrival(voq, 300);
+    send_arrival(voq, 200);
+    wait_lists_empty();
+    voqs.delete();
+    voqs.push_back(voq);
+    probe(voqs);
     check_counters("after underflow", 1);
     apb_access(1, REG_STATUS, 32'h1, value, aborted);
     qm.underflow = 0;
