@@ -262,7 +262,7 @@ check_floorplan_fails: $(FLOW_DIR)/placed.odb
 
 # What CI runs on every landing
 bench_signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # Feed points of the static drop check, from the final layout's M7 pins.
 # The file is committed, and make signoff fails when it is out of date.

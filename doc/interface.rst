@@ -303,6 +303,9 @@ Eviction command
      - reserved
      - zero
 
+``evict_cmd`` holds no defined value while ``evict_valid`` is low, and
+its reserved bits are zero in every valid command.
+
 A command never crosses a 64 KB page: ``offset + length`` is at most 65,536.
 The commands of one VOQ go out in order, and each continues where the last one
 of that VOQ ended, so that the VOQ's data in HBM is one list of pages. A
