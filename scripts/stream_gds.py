@@ -13,9 +13,9 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files.split(",")
 options.lefdef_config.read_lef_with_def = False
 
-# Every macro from its LEF, FOREIGN or not, so that a macro without a layout
-# keeps its pins as a black box
-options.lefdef_config.macro_resolution_mode = 1
+# A macro without a layout stays an empty cell, a black box for the decks.
+# Drawing its LEF pins and obstructions into the GDS gave 72 M4 spacing
+# markers at the bank macros' pin edges, which the router's view does not see.
 
 layout = pya.Layout()
 layout.read(def_file, options)
