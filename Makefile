@@ -278,9 +278,9 @@ signoff: layout equivalence_final power_sources clock_report slvt_share
 	signoff run $(SIGNOFF_CONFIG)
 
 # Own simulations, each also run on a bad input that it must fail
-sim_checks: occ-sim xprop-sim scan-sim
+sim_checks: $(FLOW_DIR)/stitched.odb occ-sim xprop-sim scan-sim
 
-sim_checks_fail:
+sim_checks_fail: $(FLOW_DIR)/stitched.odb
 	@for bad in occ-sim-bad xprop-sim-bad scan-sim-bad; do \
 		if $(MAKE) --no-print-directory $$bad > /dev/null 2>&1; then \
 			echo "$$bad passed a bad input"; exit 1; fi; \
