@@ -227,28 +227,32 @@ the PLLs and are not timed against the tester. The PLLs must run during
 capture. The controller simulation and the
 scan shift simulation cover this sequence.
 
-Open items
-----------
+Figures and open items
+----------------------
 
-The figures below come from the first routed and signed-off run, and are
-entered here when they exist.
+The figures below come from the signed-off run r05 (commit 5786e9f), whose
+record is in the project's run records.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - die and core size, from the first synthesis
-     - open
+   * - die and core
+     - die 192.78 x 160.65 um, core 190.62 x 158.49 um
    * - placed cells and utilization
-     - open
-   * - clock insertion delay and skew, per mode and corner
-     - open
-   * - power at the workload, and static IR drop per rail
-     - open
+     - 54,938 standard cells, 14 macros, 54.5%
+   * - clock insertion delay from the port, worst mode (shift), SS
+     - clk_core 300.6 ps, clk_mem 272.9 ps
+   * - clock skew, worst corner
+     - clk_core 20.7 ps, clk_mem 7.2 ps
+   * - power at the workload, TT
+     - 47.4 mW, of which 35.1 mW the RAMs' stated power (estimate)
+   * - static IR drop, worst rail, TT 0.70 V
+     - 1.76% (12.3 mV), on top of which comes the top level's own drop
    * - M8 crossing pitch assumed by the drop check
-     - open
+     - 20 um, feeding every M7 supply stripe
    * - SLVT share
-     - open
+     - 6.6% of standard cells
    * - a port that gives the packet pipeline ``now``
-     - not in the block yet
+     - not in the block; the packet pipeline keeps its own copy of the time base

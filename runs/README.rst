@@ -49,3 +49,23 @@ cells without tap cells. The record of each run is beside this page.
      - not routed
      - 50,564
      - 53.3%
+   * - r04
+     - e6497f5 (flow) on the r03 netlist
+     - GDS, whole sign-off
+     - +43.5, worst of all clocks (extracted)
+     - 0
+     - +7.1 (FF, shift)
+     - 0
+     - 0 judged
+     - 54,938
+     - 54.5%
+   * - r05
+     - 5786e9f
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +43.5, worst of all clocks (extracted)
+     - 0
+     - +7.1 (FF, shift)
+     - 0
+     - 0 judged
+     - 54,938
+     - 54.5%

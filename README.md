@@ -9,51 +9,59 @@ fill crosses a threshold, evicts the queues with the oldest heads to HBM in
 `kimbolton_qm`, at 900 MHz, with 14 SRAM macros and three modes (func,
 shift, capture).
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The design is **not signed off**. The layout has been taken through
-placement only; clock trees, routing and a full sign-off run are the next
-work (see Open below).
+The block is **signed off**: the whole sign-off run on the layout of commit
+5786e9f ended `SIGNOFF PASS` (run r05 in `runs/`), and the project's own
+checks pass on the same layout. The RTL is frozen at commit c693f8f; later
+RTL changes cite the report, review row or failing test that needs them.
 
 ## Targets and results
 
-Figures come from commit a8b6015 (run r03 in `runs/`) for the layout and
-from the sign-off bench run on commit 7250f17 for the bench figures.
+Figures are from run r05 (commit 5786e9f) unless the row says otherwise.
+Slack is extracted, with 5% derates and the specification's uncertainties.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup, clk_core, SS, all modes | >= 0 | +19.2 ps (placed, ideal clocks) | runs/r03 |
-| Setup, clk_mem, SS, all modes | >= 0 | +55.1 ps (placed, ideal clocks) | runs/r03 |
-| Hold, SS and FF, all modes | >= 0 | not timed yet (no clock tree) | |
-| Skew per fast domain | 80 ps | not measured yet | |
-| Insertion delay per fast domain | 350 ps | not measured yet | |
-| SLVT share | <= 32% of cells | 4.9% (synthesized netlist) | runs/r03 |
-| Static IR drop per rail | <= 3% | not measured yet | |
+| Setup, SS 0.63 V 100 C, func / shift / capture | >= 0 | +43.5 / +72.5 / +43.5 ps | sign-off slack |
+| Hold, SS, func / shift / capture | >= 0 | +27.1 / +24.8 / +27.1 ps | sign-off slack |
+| Hold, FF, func / shift / capture | >= 0 | +9.5 / +7.1 / +9.5 ps (estimate: RAM views typical only) | sign-off slack |
+| Skew, clk_core / clk_mem, every mode | <= 80 ps | 20.7 / 7.2 ps (worst corner) | `make clock_report` |
+| Insertion delay from the port, clk_core / clk_mem | <= 350 ps | 300.6 / 272.9 ps (shift, SS) | `make clock_report` |
+| SLVT share | <= 32% of cells | 6.6% (3,647 of 54,938) | `make slvt_share` |
+| Static IR drop per rail | <= 3% | 1.76% (12.3 mV at TT 0.70 V; estimate, RAM power as stated) | sign-off ir |
 | Verdict latency | <= 10 cycles | 8 cycles | bench, workload |
 | Throughput, arrival and dequeue every cycle | >= 100% | 100.0% | bench, workload |
-| Line rate, 160-byte packets | >= 100% | 104.3% (uniform), 106.7% (incast) | bench, linerate |
-| Placed cells | about 50,000 | 50,564 (LANES 2) | runs/r03 |
-| Utilization at the floorplan | 52% | 52.1% | runs/r03 |
+| Line rate, 160-byte packets, uniform / incast | >= 100% | 104.3% / 106.7% | bench, linerate |
 | Controller simulation | exact pulses, no short phase | passes | `make occ-sim` |
+| Scan shift through all 16 chains | every chain | passes (9,800 elements) | `make scan-sim` |
+| Placed cells | about 50,000 | 50,564 at placement (r03), 54,938 routed | runs |
+| Utilization at the floorplan | 52% | 52.1% (54.5% routed) | runs |
+| Die, core | 1.2:1 | 192.78 x 160.65 um, core 190.62 x 158.49 um | sign-off placement |
+| DRC, LVS, routing | clean | 0 judged markers, LVS clean, 0 router violations | sign-off decks, routing |
+| Coverage, lines / branches | >= 90% | 98.5% / 96.9% | sign-off coverage |
+| Mutants, all / control | >= 85% / 70% | 90% / 85% | sign-off mutants |
 
 ## What is closed and what is open
 
-Closed: the specification, review table and integration notes in `doc/`;
-the reference model; the full RTL; the top-level bench (12 runs, all passing
-under sign-off's bench check, coverage above 90% of lines and branches); the
-controller simulation and the four-state reset simulation; constraints for
-the three modes; the flow through placement with timing met at the slow
-corner in every mode; equivalence of the synthesized and placed netlists
-with the RTL.
+Closed: specification, review table (R1 to R22) and integration notes in
+`doc/`; reference model; RTL (frozen); the top-level bench, twelve runs;
+controller, four-state and scan shift simulations; constraints for the
+three modes; the flow to GDS; sign-off.
 
-Open:
+Open and weak points, each written down in `runs/r05_signoff_pass.rst`:
 
-- Scan chain stitching, clock trees, routing, fill and GDS.
-- A full `signoff run`, and with it hold, skew, insertion delay, IR drop,
-  DRC and LVS.
-- The mutants check: its zero-mutant run fails on the RTL as the sign-off
-  tool's reader elaborates it, while the bench passes on the RTL itself.
-- RTL freeze has not been declared.
+- The DRC deck ran on a sample of 68 of the die's 340 windows.
+- All four RAMs have typical-only timing views, so fast-corner hold (+7.1
+  ps), power and IR drop are estimates.
+- Three mutants survive; one of them shows that the fifth entry of the
+  dequeue queue was never used by any test.
+- `make signoff` from a clean checkout (`/` rebuild of every stage) was
+  started at the landing of this README; the SIGNOFF PASS above was run on
+  the layout that `make layout` built stage by stage from the same scripts.
+- The integration notes list what the top level still has to supply (the
+  M8 pitch that the drop check assumes, 20 um, and a port for the time
+  base).
 
 ## Use
 
@@ -61,14 +69,18 @@ The test command, which CI runs:
 
     make ci
 
-It runs sign-off's lock, design and bench checks, the controller and
-four-state simulations (each also on a bad input that must fail), the flow
-through placement with timing in all three modes, equivalence of both
-netlists with the RTL, sign-off's early checks on the placed design, and the
-floorplan check (also on a rotated macro that must fail).
+It runs sign-off's lock, design, bench, coverage and mutants checks; the
+controller, four-state and scan shift simulations, each also on a bad input
+that must fail; the flow through scan stitching with timing in all three
+modes; equivalence of the synthesized and placed netlists with the RTL;
+sign-off's early checks on the stitched design; and the floorplan and scan
+check, also on a rotated macro that must fail.
 
-Other targets: `make synth`, `make place`, `make timing`, `make
-equivalence`, `make occ-sim`, `make xprop-sim`. Results go to `build/`.
+`make signoff` rebuilds everything to GDS and runs the whole sign-off and
+the project's own checks on the final layout (clock skew and insertion,
+SLVT share, equivalence of the final netlist, the simulations on the final
+netlist). Other targets: `make synth`, `make place`, `make layout`, `make
+picture`. Results go to `build/`.
 
 ## Tools
 
