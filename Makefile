@@ -286,7 +286,7 @@ sim_checks_fail: $(FLOW_DIR)/stitched.odb
 			echo "$$bad passed a bad input"; exit 1; fi; \
 		echo "$$bad fails as it must"; done
 
-ci: bench_signoff sim_checks sim_checks_fail timing equivalence early check_floorplan check_floorplan_fails
+ci: bench_signoff timing equivalence early check_floorplan check_floorplan_fails sim_checks sim_checks_fail
 
 # README picture: the placed (later the routed) layout without supply wiring
 PICTURE_SOURCE ?= $(FLOW_DIR)/placed.def
