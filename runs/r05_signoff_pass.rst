@@ -80,3 +80,12 @@ What is left unchecked or weak:
   capture mode, which clocks the controllers' registers and the APB domain,
   not a fast domain. The project's own check measures the fast domains:
   19.0 ps (core) and 7.1 ps (mem) at the slow corner.
+
+``make signoff`` then ran from a clean checkout of commit 6f6b3a9 (the same
+RTL, scripts and bench). It rebuilt every stage from synthesis to GDS in
+about 10 minutes, the project's own checks passed (clock skew and
+insertion, SLVT share, equivalence of the final netlist, the controller,
+four-state and scan shift simulations), and the sign-off command ended
+``SIGNOFF PASS kimbolton_qm: 29 passed`` with ``record`` at 20 of 20 figures
+within 2% of this run's. The clock figures came out identical to the
+digit, since every stage runs at a pinned thread count.

@@ -12,8 +12,9 @@ shift, capture).
 ![Routed layout](doc/layout.png)
 
 The block is **signed off**: the whole sign-off run on the layout of commit
-5786e9f ended `SIGNOFF PASS` (run r05 in `runs/`), and the project's own
-checks pass on the same layout. The RTL is frozen at commit c693f8f; later
+5786e9f ended `SIGNOFF PASS` (run r05 in `runs/`), the project's own checks
+pass on the same layout, and `make signoff` repeated both from a clean
+checkout. The RTL is frozen at commit c693f8f; later
 RTL changes cite the report, review row or failing test that needs them.
 
 ## Targets and results
@@ -56,9 +57,10 @@ Open and weak points, each written down in `runs/r05_signoff_pass.rst`:
   ps), power and IR drop are estimates.
 - Three mutants survive; one of them shows that the fifth entry of the
   dequeue queue was never used by any test.
-- `make signoff` from a clean checkout (`/` rebuild of every stage) was
-  started at the landing of this README; the SIGNOFF PASS above was run on
-  the layout that `make layout` built stage by stage from the same scripts.
+- `make signoff` was run once from a clean checkout of commit 6f6b3a9: it
+  rebuilt every stage to GDS, the project's own checks passed, and the
+  sign-off command ended `SIGNOFF PASS` with the record check within 2% of
+  `runs/signoff.csv` (20 of 20 figures).
 - The integration notes list what the top level still has to supply (the
   M8 pitch that the drop check assumes, 20 um, and a port for the time
   base).
