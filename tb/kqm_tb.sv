@@ -1234,7 +1234,7 @@ module kqm_tb;
     do_wait_lists_empty();
   endtask
 
-  // Helper steps run in one service process. Verilator inlines every call
+  // Test steps run in one service process. Verilator inlines every call
   // of a task into its caller, so this builds each body once instead of at
   // every call site, which had made one process too large to compile.
   localparam int SERVICE_CHECK_CONFIG_READBACK = 1;
