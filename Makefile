@@ -259,6 +259,7 @@ check_floorplan_fails: $(FLOW_DIR)/placed.odb
 		> $(FLOW_DIR)/check_floorplan_fails.log 2>&1; then \
 		echo "check_floorplan passed a rotated bank"; exit 1; fi
 	@grep 'faces' $(FLOW_DIR)/check_floorplan_fails.log
+	@grep 'fixed outline' $(FLOW_DIR)/check_floorplan_fails.log
 
 # What CI runs on every landing
 bench_signoff:

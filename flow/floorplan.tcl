@@ -25,10 +25,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Die of the given aspect around a core that holds the area at the target
-# utilization, from (aspect * h - 2m)(h - 2m) = core area for a die height h
-# and a core margin m. The core height is a whole number of rows, its width
-# a whole number of sites.
+# Fixed outline, with the core a margin inside the die
 foreach lib [$db getLibs] {
     if {[$lib findSite $site] ne "NULL"} {
         set site_obj [$lib findSite $site]
@@ -36,13 +33,9 @@ foreach lib [$db getLibs] {
 }
 set row_height [microns [$site_obj getHeight]]
 set site_width [microns [$site_obj getWidth]]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set margin_sum [expr {2.0 * $core_margin * ($die_aspect + 1.0)}]
-set die_height [expr {($margin_sum + sqrt($margin_sum ** 2 - 4.0 * $die_aspect * (4.0 * $core_margin ** 2 - $core_area))) / (2.0 * $die_aspect)}]
-set core_height [expr {round(($die_height - 2.0 * $core_margin) / $row_height) * $row_height}]
-set core_width [expr {round(($die_aspect * ($core_height + 2.0 * $core_margin) - 2.0 * $core_margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $core_margin}]
-set die_height [expr {$core_height + 2.0 * $core_margin}]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2.0 * $core_margin}]
+set core_height [expr {$die_height - 2.0 * $core_margin}]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

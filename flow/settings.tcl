@@ -24,8 +24,10 @@ if {[info exists ::env(SDC_DIR)]} {
 }
 
 # Floorplan
-set core_utilization 0.52
-set die_aspect 1.2
+# The outline was fixed at RTL freeze, at 52% utilization of the frozen
+# netlist and 1.2:1, so that a later netlist change cannot move it. The core
+# is a whole number of rows (587) and sites (3,530).
+set die_size {192.780 160.650}
 set core_margin 1.08
 set macro_halo 2.0
 set min_channel 14.0

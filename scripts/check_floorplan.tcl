@@ -7,6 +7,8 @@ source flow/common.tcl
 set target_utilization 52.0
 set utilization_tolerance 1.0
 set target_aspect 1.2
+set target_die {192.780 160.650}
+set die_area_limit 30971.0
 set aspect_tolerance 0.01
 set least_halo 2.0
 set least_channel 14.0
@@ -34,11 +36,8 @@ set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 
 # Flow settings against the targets
-if {abs($core_utilization * 100.0 - $target_utilization) > 1e-6} {
-    fail "setting core_utilization is $core_utilization"
-}
-if {abs($die_aspect - $target_aspect) > 1e-6} {
-    fail "setting die_aspect is $die_aspect"
+if {$die_size ne $target_die} {
+    fail "setting die_size is $die_size"
 }
 if {$macro_halo < $least_halo} {
     fail "setting macro_halo is $macro_halo um"
@@ -63,6 +62,15 @@ set aspect [expr {$die_width / $die_height}]
 note [format "die %.3f x %.3f um, aspect %.4f" $die_width $die_height $aspect]
 if {abs($aspect / $target_aspect - 1.0) > $aspect_tolerance} {
     fail [format "die aspect %.4f is not %.2f" $aspect $target_aspect]
+}
+
+# Outline fixed at RTL freeze
+lassign $target_die target_width target_height
+if {abs($die_width - $target_width) > 1e-6 || abs($die_height - $target_height) > 1e-6} {
+    fail [format "die %.3f x %.3f um is not the fixed outline %.3f x %.3f um" $die_width $die_height $target_width $target_height]
+}
+if {$die_width * $die_height > $die_area_limit} {
+    fail [format "die area %.1f um2 is over %.1f um2" [expr {$die_width * $die_height}] $die_area_limit]
 }
 
 # Utilization at the floorplan: the synthesized cells as they stand after

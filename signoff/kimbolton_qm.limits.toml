@@ -112,6 +112,11 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# outline at RTL freeze: 52% utilization, 1.2:1, die 192.78 x 160.65 um
+[[goal]]
+figure = "die_area_um2"
+max = 30971.0
+
 # throughput, line rate at 160-byte packets, verdict latency
 [[goal]]
 figure = "bench_throughput_pct"

@@ -1,5 +1,5 @@
 # Bad input for the floorplan check: bank B0 turned to face west, away from
-# the bank channel
+# the bank channel, and the die grown by one site column
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -13,5 +13,9 @@ set box [$inst getBBox]
 $inst setPlacementStatus PLACED
 place_macro -macro_name $bank -location [list [microns [$box xMin]] [microns [$box yMin]]] -orientation R0 -exact
 $inst setPlacementStatus FIRM
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [dbu 0.054]}] [$die yMax]]
 
 write_db $flow_dir/rotated.odb
