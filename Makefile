@@ -19,7 +19,7 @@ CELL_LIBS := $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 MACRO_LIBS := views/sram2p_128x64.lib views/sram2pm_128x64.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 MACRO_LEFS := views/sram2p_128x64.lef views/sram2pm_128x64.lef \
-	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+	views/fakeram_256x64.lef views/fakeram_256x128.lef
 FLOW_SETTINGS := flow/settings.tcl flow/common.tcl
 
 RTL_FILES = $(RTL)

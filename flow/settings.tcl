@@ -9,8 +9,8 @@ set vt_flavours {R L SL}
 set macro_views {
     sram2p_128x64   {views/sram2p_128x64.lef   views/sram2p_128x64.lib}
     sram2pm_128x64  {views/sram2pm_128x64.lef  views/sram2pm_128x64.lib}
-    fakeram_256x64  {PLATFORM/lef/fakeram_256x64.lef  PLATFORM/lib/NLDM/fakeram_256x64.lib}
-    fakeram_256x128 {PLATFORM/lef/fakeram_256x128.lef PLATFORM/lib/NLDM/fakeram_256x128.lib}
+    fakeram_256x64  {views/fakeram_256x64.lef   PLATFORM/lib/NLDM/fakeram_256x64.lib}
+    fakeram_256x128 {views/fakeram_256x128.lef  PLATFORM/lib/NLDM/fakeram_256x128.lib}
 }
 # FAx1 is barred because synthesis chains it into ripple adders, which left
 # the 34-bit fill accumulator 60 ps short at placement.

@@ -9,8 +9,8 @@ foreach flavour {R L SL} {
 }
 read_lef views/sram2p_128x64.lef
 read_lef views/sram2pm_128x64.lef
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef views/fakeram_256x64.lef
+read_lef views/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros only

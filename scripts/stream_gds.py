@@ -13,9 +13,10 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files.split(",")
 options.lefdef_config.read_lef_with_def = False
 
-# A macro without a layout stays an empty cell, a black box for the decks.
-# Drawing its LEF pins and obstructions into the GDS gave 72 M4 spacing
-# markers at the bank macros' pin edges, which the router's view does not see.
+# A macro without a layout is drawn from its LEF, FOREIGN or not: its signal
+# and supply pins, which a real layout has where the abstract puts them. Its
+# obstructions are left out, because no layout has a solid sheet of M1 to M4.
+options.lefdef_config.macro_resolution_mode = 1
 
 layout = pya.Layout()
 layout.read(def_file, options)
