@@ -158,9 +158,11 @@ set cts_scan_mux u_pclk_mux/u_cell
 set cts_scan_mux_pin B1
 
 # Repair after the tree, in ps. The setup margin is kept in hand for
-# routing, which cost about 16 ps of slack at the first global route.
+# routing, which cost about 16 ps of slack at the first global route. The
+# hold margin leaves about 12 ps at the fast corner after routing, because
+# flat timing at the top level can take 4 to 6 ps of a block's internal hold.
 set setup_margin 20
-set hold_margin 10
+set hold_margin 16
 
 # Global routing. Detailed routing starts only from a route without
 # overflow and with setup slack no worse than this at every scene, in ps.
