@@ -260,6 +260,7 @@ check_floorplan_fails: $(FLOW_DIR)/placed.odb
 		echo "check_floorplan passed a rotated bank"; exit 1; fi
 	@grep 'faces' $(FLOW_DIR)/check_floorplan_fails.log
 	@grep 'fixed outline' $(FLOW_DIR)/check_floorplan_fails.log
+	@grep 'of the reserved M7 track' $(FLOW_DIR)/check_floorplan_fails.log
 
 # What CI runs on every landing
 bench_signoff:

@@ -27,7 +27,9 @@ set first_track [expr {int(ceil(($core_x0 + $m7_strap_width / 2.0 - $m7_track_of
 while {$first_track % $m7_reserved_every != 1} {
     incr first_track
 }
-set m7_offset [expr {$m7_track_offset + $first_track * $m7_track_pitch - $m7_strap_width / 2.0 - $core_x0}]
+# The grid puts a strap's centre line at the offset, so the offset is the
+# track's own position from the core edge.
+set m7_offset [expr {$m7_track_offset + $first_track * $m7_track_pitch - $core_x0}]
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [expr {$m7_track_pitch - $m7_strap_width}] \
     -pitch $m7_pitch -offset $m7_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}

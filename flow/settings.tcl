@@ -159,10 +159,11 @@ set cts_scan_mux_pin B1
 
 # Repair after the tree, in ps. The setup margin is kept in hand for
 # routing, which cost about 16 ps of slack at the first global route. The
-# hold margin leaves about 12 ps at the fast corner after routing, because
-# flat timing at the top level can take 4 to 6 ps of a block's internal hold.
+# hold margin aims at about 12 ps at the fast corner after routing, because
+# flat timing at the top level can take 4 to 6 ps of a block's internal
+# hold. Detailed routing took up to 8 ps of it at a margin of 16.
 set setup_margin 20
-set hold_margin 16
+set hold_margin 22
 
 # Global routing. Detailed routing starts only from a route without
 # overflow and with setup slack no worse than this at every scene, in ps.

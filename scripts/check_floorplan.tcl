@@ -309,19 +309,29 @@ note "reserved M7 tracks: $tracks, without an obstruction: $open_tracks"
 if {$open_tracks} {
     fail "$open_tracks reserved M7 tracks have no obstruction over the die"
 }
-set track_step [dbu $m7_track_pitch]
+# A supply wire must leave each reserved track room for a wire of M7's
+# width at M7's spacing, so the top level can route on every one of them.
+set track_step [dbu [expr {$reserved_every * $m7_track_pitch}]]
+set clearance [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+set crowded 0
 foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $m7} continue
-            set centre [expr {([$box xMin] + [$box xMax]) / 2 - [dbu $m7_track_offset]}]
-            if {$centre % $track_step == 0 && ($centre / $track_step) % $reserved_every == 0} {
-                fail "[$net getName] strap at x [microns [$box xMin]] lies on a reserved M7 track"
+            set first [expr {int(floor(double([$box xMin] - $clearance - [dbu $m7_track_offset]) / $track_step)) + 1}]
+            set track [expr {[dbu $m7_track_offset] + $first * $track_step}]
+            if {$track < [$box xMax] + $clearance} {
+                incr crowded
+                if {$crowded <= 5} {
+                    fail [format "%s strap from x %.3f to %.3f um is within %.3f um of the reserved M7 track at %.3f um" \
+                        [$net getName] [microns [$box xMin]] [microns [$box xMax]] [microns $clearance] [microns $track]]
+                }
             }
         }
     }
 }
+note "supply wires on M7 closer to a reserved track than [microns $clearance] um: $crowded"
 
 # Scan: every flop a scan flop but the controllers' own and the first
 # synchronizer stages, each scan enable driven from scan_en, and the chains

@@ -1,5 +1,6 @@
 # Bad input for the floorplan check: bank B0 turned to face west, away from
-# the bank channel, and the die grown by one site column
+# the bank channel, the die grown by one site column, and a VDD strap on M7
+# one track width beside a reserved track
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -17,5 +18,11 @@ $inst setPlacementStatus FIRM
 set block [ord::get_db_block]
 set die [$block getDieArea]
 $block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [dbu 0.054]}] [$die yMax]]
+
+set m7 [[ord::get_db_tech] findLayer M7]
+set track [expr {$m7_track_offset + 30 * $m7_reserved_every * $m7_track_pitch}]
+set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+odb::dbSBox_create $swire $m7 [dbu [expr {$track + $m7_strap_width / 2.0}]] [$die yMin] \
+    [dbu [expr {$track + 1.5 * $m7_strap_width}]] [$die yMax] STRIPE
 
 write_db $flow_dir/rotated.odb
