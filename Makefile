@@ -196,6 +196,263 @@ slvt_share_fails: $(FLOW_DIR)/final.odb
 		echo "slvt_share passed a limit of 1%"; exit 1; fi
 	@grep 'is over' $(FLOW_DIR)/slvt_share_fails.log
 
+# Worst paths of every mode on the final layout, setup at the slow corner
+# and hold at the fast one, and the clock at the RAMs and their neighbours.
+# Each corner is timed in a session of its own, both at once. The report is
+# also seen to refuse a run without the SPEF, one on a SPEF that holds only
+# part of the nets, and one without the database.
+.PHONY: worst_paths worst_paths_fails
+
+PATH_CORNERS := slow fast
+
+# The report ends by the timing reports' own checks
+WORST_PATHS = STAGE_CHECKS='$(CHECKS_report_timing)' STAGE_SCRIPT=scripts/worst_paths.tcl \
+	$(call ROUTER_CHECK,tools/hooks/stage.tcl)
+
+worst_paths: $(FLOW_DIR)/worst_paths.txt worst_paths_fails
+
+$(FLOW_DIR)/worst_paths.txt: $(FLOW_DIR)/final.odb scripts/worst_paths.tcl $(LAYOUT_SETTINGS) $(CONSTRAINTS)
+	@rm -f $@
+	@echo "worst_paths"; start=$$(date +%s); pids=""; \
+	for corner in $(PATH_CORNERS); do \
+		{ corner_start=$$(date +%s); \
+		  CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final.spef CHECK_CORNER=$$corner \
+		  CHECK_REPORT=$(FLOW_DIR)/worst_paths_$$corner.txt $(WORST_PATHS); status=$$?; \
+		  echo "worst_paths_$$corner: wall time $$(($$(date +%s) - corner_start)) s"; exit $$status; } \
+			> $(FLOW_DIR)/worst_paths_$$corner.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	failed=""; set -- $(PATH_CORNERS); \
+	for pid in $$pids; do \
+		wait $$pid || failed="$$failed $$1"; shift; \
+	done; \
+	echo "worst_paths: wall time $$(($$(date +%s) - start)) s"; \
+	for corner in $$failed; do tail -20 $(FLOW_DIR)/worst_paths_$$corner.log; done; \
+	[ -z "$$failed" ] || { echo "worst_paths failed at:$$failed"; exit 1; }
+	@cat $(foreach corner,$(PATH_CORNERS),$(FLOW_DIR)/worst_paths_$(corner).txt) > $@
+	@cat $@
+
+worst_paths_fails: $(FLOW_DIR)/final.odb
+	@if CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SPEF= CHECK_CORNER=slow CHECK_REPORT=$(FLOW_DIR)/worst_paths_unread.txt \
+		$(WORST_PATHS) > $(FLOW_DIR)/worst_paths_fails.log 2>&1; then \
+		echo "worst_paths ran without the SPEF"; exit 1; fi
+	@grep 'CHECK_SPEF is not set' $(FLOW_DIR)/worst_paths_fails.log
+	@awk '/^\*D_NET/ { nets++ } nets <= 1000' $(FLOW_DIR)/final.spef > $(FLOW_DIR)/worst_paths_part.spef
+	@if CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/worst_paths_part.spef CHECK_CORNER=slow \
+		CHECK_REPORT=$(FLOW_DIR)/worst_paths_unread.txt $(WORST_PATHS) >> $(FLOW_DIR)/worst_paths_fails.log 2>&1; then \
+		echo "worst_paths ran on a SPEF with 1000 nets"; exit 1; fi
+	@grep 'has no parasitics in' $(FLOW_DIR)/worst_paths_fails.log
+	@if CHECK_DB=$(FLOW_DIR)/missing.odb CHECK_SPEF=$(FLOW_DIR)/final.spef CHECK_CORNER=slow \
+		CHECK_REPORT=$(FLOW_DIR)/worst_paths_unread.txt $(WORST_PATHS) >> $(FLOW_DIR)/worst_paths_fails.log 2>&1; then \
+		echo "worst_paths ran on a database that does not exist"; exit 1; fi
+	@grep 'missing.odb does not exist' $(FLOW_DIR)/worst_paths_fails.log
+
+# Tables of the integration notes, from the final layout
+
+.PHONY: pin_table pin_table_fails clock_arrival
+
+# The DEF is written with the final database
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
+
+# Pin tables, committed as doc/pins.rst, which the integration notes include.
+# The target fails when the committed tables differ from the layout's.
+PIN_DEF ?= $(FLOW_DIR)/final.def
+
+# $(call pin_table_check,DEF,table): the tables of DEF, compared with the committed ones
+pin_table_check = python3 scripts/pin_table.py $(1) $(2) && \
+	if cmp -s $(2) doc/pins.rst; then true; else echo "doc/pins.rst differs from the tables of $(1); copy $(2)"; false; fi
+
+pin_table: $(PIN_DEF)
+	@$(call pin_table_check,$(PIN_DEF),$(FLOW_DIR)/pins.rst)
+
+# The same comparison seen to fail on a copy of the DEF with enq_valid moved
+# one M6 track north
+pin_table_fails: $(PIN_DEF)
+	@awk '/^ *- enq_valid /{pin = 1} pin && /\+ (PLACED|FIXED) /{$$5 += 64; pin = 0} {print}' $(PIN_DEF) \
+		> $(FLOW_DIR)/pin_moved.def
+	@if ($(call pin_table_check,$(FLOW_DIR)/pin_moved.def,$(FLOW_DIR)/pins_moved.rst)) \
+		> $(FLOW_DIR)/pin_table_fails.log 2>&1; then \
+		echo "pin_table passed a moved pin"; exit 1; fi
+	@grep 'differs' $(FLOW_DIR)/pin_table_fails.log
+	@diff doc/pins.rst $(FLOW_DIR)/pins_moved.rst | grep '^[<>]'
+
+# Clock arrival at the controllers, the APB clock mux and the registers of
+# every clock, in every mode and at both corners
+ARRIVAL_DB ?= $(FLOW_DIR)/final.odb
+
+clock_arrival: $(ARRIVAL_DB) scripts/clock_arrival.tcl $(LAYOUT_SETTINGS) $(CONSTRAINTS)
+	$(call timed,clock_arrival,CHECK_DB=$(ARRIVAL_DB) CHECK_REPORT=$(FLOW_DIR)/clock_arrival.txt \
+		$(call ROUTER_CHECK,scripts/clock_arrival.tcl))
+	@cat $(FLOW_DIR)/clock_arrival.txt
+
+# Hand-off views of the block, written from the final layout into build/views:
+# GDS, LEF, netlist, parasitics, constraints and a timing model for each mode
+# and corner, and the two-port RAM views generated again
+
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := ss ff tt
+VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_SPEFS := $(VIEWS_DIR)/$(TOP)_max.spef $(VIEWS_DIR)/$(TOP)_min.spef
+VIEW_SRAMS := $(foreach macro,sram2p_128x64 sram2pm_128x64,$(foreach kind,lef lib v,$(VIEWS_DIR)/sram/$(macro).$(kind))) \
+	$(foreach macro,fakeram_256x64 fakeram_256x128,$(VIEWS_DIR)/sram/$(macro).lef)
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+	$(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_SRAMS)
+VIEW_SETTINGS := $(FLOW_SETTINGS) flow/scenes.tcl
+
+export VIEWS_DIR
+
+.PHONY: views
+
+# Every view, each seen to be there and not empty
+views: $(VIEW_FILES)
+	@for file in $^; do test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; done
+	@echo "views: $(words $^) files in $(VIEWS_DIR)"
+
+# Each router session logs to a file of its own and shows its end on a failure
+view_logged = @mkdir -p $(VIEWS_DIR)/logs; echo "$(1)"; $(2) > $(VIEWS_DIR)/logs/$(1).log 2>&1 || \
+	{ tail -40 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
+
+# GDS and netlist as the final stage wrote them
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Parasitics. The kit's rules hold one process model, so the minimum RC is a
+# copy of the maximum (flow/views_parasitics.tcl says more).
+$(VIEWS_DIR)/$(TOP)_max.spef: $(FLOW_DIR)/final.odb flow/views_parasitics.tcl $(FLOW_SETTINGS)
+	$(call view_logged,views_parasitics,$(call ROUTER_SCRIPT,flow/views_parasitics.tcl))
+
+$(VIEWS_DIR)/$(TOP)_min.spef: $(VIEWS_DIR)/$(TOP)_max.spef
+	cp $< $@
+
+# LEF abstract
+$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/views_abstract.tcl $(FLOW_SETTINGS)
+	$(call view_logged,views_abstract,$(call ROUTER_SCRIPT,flow/views_abstract.tcl))
+	@grep '^views_abstract:' $(VIEWS_DIR)/logs/views_abstract.log
+
+# Constraints of each mode, as the top level reads them
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb $(VIEW_SPEFS) flow/views_sdc.tcl $(VIEW_SETTINGS) \
+		$(CONSTRAINTS) $(MACRO_LIBS)
+	$(call view_logged,views_sdc_$*,VIEW_MODE=$* $(call ROUTER_CHECK,flow/views_sdc.tcl))
+
+# Timing model of each mode at each corner (kimbolton_qm_func_ss.lib and so on)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(VIEW_SPEFS) flow/views_timing.tcl $(VIEW_SETTINGS) \
+		$(CONSTRAINTS) $(MACRO_LIBS)
+	$(call view_logged,views_timing_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+		$(call ROUTER_STAGE,views_timing,))
+
+# At most two router sessions run at once, whatever make's -j. The LEF, the
+# timing models and the constraints go in two lanes, and each session of a
+# lane waits for the one before it.
+VIEW_LANE_A := $(VIEWS_DIR)/$(TOP).lef $(filter %_ss.lib %_tt.lib,$(VIEW_LIBS))
+VIEW_LANE_B := $(VIEW_SDCS) $(filter %_ff.lib,$(VIEW_LIBS))
+
+define view_lane
+$(if $(word 2,$(1)),$(eval $(word 2,$(1)): | $(word 1,$(1)))$(call view_lane,$(wordlist 2,$(words $(1)),$(1))))
+endef
+$(call view_lane,$(VIEW_LANE_A))
+$(call view_lane,$(VIEW_LANE_B))
+
+# The two-port RAM views, generated again, which sign-off compares with the
+# committed ones in views/
+$(VIEW_SRAMS) &: scripts/gen_sram_views.tcl
+	tclsh scripts/gen_sram_views.tcl $(VIEWS_DIR)/sram
+
+# Check of the hand-off views: port timing through the timing models against
+# the block's flat timing, and the LEF against the floorplan. Both are also
+# seen to fail on bad copies of the views.
+
+VIEWS_CHECK_DIR ?= $(BUILD)/views_check
+VIEWS_CORNERS := slow fast
+VIEWS_TAG_slow := ss
+VIEWS_TAG_fast := ff
+VIEWS_TAGS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TAG_$(corner)))
+
+# The views top is timed with port delays from the flat run (model), which
+# checks the timing models, and with the views' own constraints (sdc),
+# which the stand-in views lack (VIEWS_TOPS=model for those)
+VIEWS_TOPS ?= model sdc
+VIEWS_SIDES := flat $(subst model,view,$(VIEWS_TOPS))
+
+.PHONY: views_check views_check_timing views_check_lef views_check_fails
+
+# One router session: $(1) mode, $(2) corner, $(3) flat, view or sdc, $(4) views
+# folder, $(5) results folder. It ends by the checks of the timing runs and
+# lets their messages pass, because it reads the same constraints.
+views_session = @echo "views_check: $(3) $(1) $(VIEWS_TAG_$(2))"; mkdir -p $(5); \
+	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SIDE=$(3) VIEWS_DIR=$(4) VIEWS_RESULTS=$(5) \
+	STAGE_CHECKS='$(CHECKS_report_timing)' STAGE_SCRIPT=scripts/views_check_timing.tcl \
+	$(call ROUTER_SCRIPT,$(ALLOW_report_timing) tools/hooks/stage.tcl) > $(5)/$(1)_$(VIEWS_TAG_$(2))_$(3).log 2>&1 || \
+	{ tail -20 $(5)/$(1)_$(VIEWS_TAG_$(2))_$(3).log; exit 1; }
+
+views_compare = VIEWS_RESULTS=$(1) VIEWS_MODES='$(2)' VIEWS_CORNERS='$(3)' VIEWS_TOPS='$(4)' VIEWS_TABLE=$(5) \
+	tclsh scripts/views_check_compare.tcl
+
+VIEWS_FLAT_INPUTS := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_max.spef $(VIEWS_DIR)/$(TOP)_min.spef \
+	scripts/views_check_timing.tcl $(CONSTRAINTS) $(LAYOUT_SETTINGS)
+VIEWS_TOP := tests/cases/views_top.v
+
+define views_timing_rules
+$(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_flat.txt: $(VIEWS_FLAT_INPUTS)
+	$$(call views_session,$(1),$(2),flat,$(VIEWS_DIR),$(VIEWS_CHECK_DIR))
+
+$(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_view.txt: $(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_flat.txt \
+		$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_$(1)_$(VIEWS_TAG_$(2)).lib $(VIEWS_TOP) tests/cases/views_top_$(1).sdc
+	$$(call views_session,$(1),$(2),view,$(VIEWS_DIR),$(VIEWS_CHECK_DIR))
+
+$(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_sdc.txt: $(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_flat.txt \
+		$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_$(1)_$(VIEWS_TAG_$(2)).lib $(VIEWS_TOP) $(VIEWS_DIR)/$(TOP)_$(1).sdc
+	$$(call views_session,$(1),$(2),sdc,$(VIEWS_DIR),$(VIEWS_CHECK_DIR))
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_timing_rules,$(mode),$(corner)))))
+
+VIEWS_RESULTS := $(foreach mode,$(MODES),$(foreach tag,$(VIEWS_TAGS),\
+	$(foreach side,$(VIEWS_SIDES),$(VIEWS_CHECK_DIR)/$(mode)_$(tag)_$(side).txt)))
+
+# The table and the LEF report stay beside the target when the check fails
+$(VIEWS_CHECK_DIR)/timing.txt: $(VIEWS_RESULTS) scripts/views_check_compare.tcl
+	@$(call views_compare,$(VIEWS_CHECK_DIR),$(MODES),$(VIEWS_TAGS),$(VIEWS_TOPS),$(VIEWS_CHECK_DIR)/timing_table.txt)
+	@cp $(VIEWS_CHECK_DIR)/timing_table.txt $@
+
+$(VIEWS_CHECK_DIR)/lef.txt: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v scripts/views_check_lef.tcl $(FLOW_SETTINGS)
+	@echo "views_check: LEF"
+	@mkdir -p $(@D)
+	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF_REPORT=$(@D)/lef_report.txt $(call ROUTER_SCRIPT,scripts/views_check_lef.tcl) \
+		> $(@D)/lef.log 2>&1 || { grep '^views_check_lef' $(@D)/lef.log | tail -20; exit 1; }
+	@cp $(@D)/lef_report.txt $@
+	@cat $@
+
+# make -k views_check runs both parts where the first fails
+views_check_timing: views $(VIEWS_CHECK_DIR)/timing.txt
+views_check_lef: views $(VIEWS_CHECK_DIR)/lef.txt
+views_check: views_check_timing views_check_lef
+
+# Bad copies of the views: one model whose verdict outputs have 30 ps more
+# clock-to-output delay, and a LEF with one reserved M7 track obstructed.
+# Each must fail for its own fault; the flat run of the good views serves
+# both.
+VIEWS_BAD_DIR := $(VIEWS_CHECK_DIR)/bad
+
+views_check_fails: views $(VIEWS_CHECK_DIR)/func_ss_flat.txt tests/cases/views_bad.tcl
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@VIEWS_DIR=$(VIEWS_DIR) BAD_VIEWS_DIR=$(VIEWS_BAD_DIR) tclsh tests/cases/views_bad.tcl > $(VIEWS_BAD_DIR)/views_bad.log 2>&1 || \
+		{ cat $(VIEWS_BAD_DIR)/views_bad.log; exit 1; }
+	@cp $(VIEWS_CHECK_DIR)/func_ss_flat.txt $(VIEWS_BAD_DIR)/
+	$(call views_session,func,slow,view,$(VIEWS_BAD_DIR),$(VIEWS_BAD_DIR))
+	@if $(call views_compare,$(VIEWS_BAD_DIR),func,ss,model,$(VIEWS_BAD_DIR)/timing.txt) > $(VIEWS_BAD_DIR)/compare.log 2>&1; then \
+		echo "views_check passed a model with late verdict outputs"; exit 1; fi
+	@grep -E '^func +ss +model +verdict_out +(setup|hold) .*FAIL' $(VIEWS_BAD_DIR)/timing.txt
+	@if VIEWS_DIR=$(VIEWS_BAD_DIR) VIEWS_LEF_REPORT=$(VIEWS_BAD_DIR)/lef.txt \
+		$(call ROUTER_SCRIPT,scripts/views_check_lef.tcl) > $(VIEWS_BAD_DIR)/lef.log 2>&1; then \
+		echo "views_check passed a LEF with a reserved M7 track obstructed"; exit 1; fi
+	@grep -F "$$(cat $(VIEWS_BAD_DIR)/expected.txt)" $(VIEWS_BAD_DIR)/lef.txt
+	@echo "views_check fails on both bad views, as it must"
+
 # Every layout stage and check, and a summary of their times and figures
 layout: $(FLOW_DIR)/layout_summary.txt
 
@@ -275,7 +532,7 @@ power_sources: $(FLOW_DIR)/final.odb
 
 # The whole sign-off: every level rebuilt to GDS, the sign-off command, and
 # the project's own checks on the final layout
-signoff: layout equivalence_final power_sources clock_report slvt_share
+signoff: layout equivalence_final power_sources clock_report slvt_share views
 	$(MAKE) --no-print-directory sim_checks sim_checks_fail SCAN_NETLIST=$(FLOW_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG)
 

@@ -1,0 +1,221 @@
+# Worst port slack of each port group in one mode at one corner: flat from the
+# block's netlist and parasitics, or through its timing model in the views top
+
+source flow/settings.tcl
+source flow/common.tcl
+source flow/scenes.tcl
+
+set mode $::env(VIEWS_MODE)
+set corner $::env(VIEWS_CORNER)
+set side $::env(VIEWS_SIDE)
+set views_dir $::env(VIEWS_DIR)
+set results_dir $::env(VIEWS_RESULTS)
+set tag [string tolower [dict get $corner_tags $corner]]
+
+# Port groups: name, direction and ports
+set port_groups {
+    enq_in      input  {enq_valid enq_desc[*]}
+    enq_ready   output {enq_ready}
+    deq_in      input  {deq_valid deq_event[*]}
+    verdict_out output {verdict_valid verdict_data[*]}
+    evict_out   output {evict_valid evict_cmd[*]}
+    evict_ready input  {evict_ready}
+    cpl_in      input  {cpl_valid cpl_data[*]}
+    apb_in      input  {paddr[*] psel penable pwrite pwdata[*]}
+    apb_out     output {prdata[*] pready pslverr}
+    scan_en     input  {scan_en}
+    scan_in     input  {scan_in[*]}
+    scan_out    output {scan_out[*]}
+}
+
+# Cells and macros at this corner, and their LEF
+foreach file [corner_libraries $corner] {
+    read_liberty $file
+}
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavours {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach {master views} $macro_views {
+    read_lef [view_path [lindex $views 0]]
+}
+
+# Worst path of a group's ports in one check among the named path groups,
+# or an empty list. Paths from port to port (the reset bypass in shift) are
+# left out, and a name without a hierarchy separator is a port.
+proc worst_path {ports direction check path_groups} {
+    set options [list -path_delay $check -group_path_count 1000 -path_group $path_groups]
+    if {$direction eq "input"} {
+        set paths [find_timing_paths -from $ports {*}$options -endpoint_path_count 1]
+    } else {
+        set paths [find_timing_paths -to $ports {*}$options -endpoint_path_count 8]
+    }
+    set worst {}
+    foreach path $paths {
+        set inner [get_property $path [expr {$direction eq "input" ? "endpoint" : "startpoint"}]]
+        if {[string first / [get_full_name $inner]] < 0} {
+            continue
+        }
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    return $worst
+}
+
+# Full report of a flat path, for its common-path credit
+proc path_text {path check} {
+    set from [get_property $path startpoint]
+    set to [get_property $path endpoint]
+    with_output_to_variable text {report_checks -from $from -to $to -path_delay $check -format full -digits 4}
+    return $text
+}
+
+# The arrival of the clock at the block's reference register from which a
+# flat path's port delay counts: late for data that arrives at an input
+# and for data captured at an output in hold, early otherwise, with the
+# common-path credit that the timer gives the path.
+proc reference_arrival {path direction check text} {
+    if {$direction eq "input"} {
+        set clock [get_property $path startpoint_clock]
+        set late [expr {$check eq "max"}]
+    } else {
+        set clock [get_property $path endpoint_clock]
+        set late [expr {$check eq "min"}]
+    }
+    set name [get_name $clock]
+    set words [at_mean_arrival $name]
+    set at [lsearch $words -reference_pin]
+    if {$at < 0} {
+        error "views_check_timing: $name has no reference register in mode $::mode"
+    }
+    set pin [lindex $words $at+1]
+    with_output_to_variable arrivals {report_arrival -digits 4 $pin}
+    if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrivals -> early late_arrival]} {
+        error "views_check_timing: no rising arrival of $name at [get_full_name $pin]"
+    }
+    set arrival [expr {$late ? $late_arrival : $early}]
+    if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
+        error "views_check_timing: no common-path credit in the report of [get_full_name [get_property $path endpoint]]"
+    }
+    if {$direction eq "input"} {
+        return [expr {$arrival - $credit}]
+    }
+    return [expr {$arrival + $credit}]
+}
+
+# The views' constraints of the mode as the top reads them: the clocks
+# generated on the block's inner pins give way to their masters, lines that
+# name inner pins, cells or library cells are left out, and the inputs get
+# the block's own driver, which the views leave to the top
+proc master_clocks {line masters} {
+    set done ""
+    while {[regexp -indices {\[get_clocks\s+(\{[^\}]*\}|[^\]\s]+)\]} $line match names]} {
+        set mapped {}
+        foreach name [string trim [string range $line {*}$names] "{}"] {
+            if {[dict exists $masters $name]} {
+                set name [dict get $masters $name]
+            }
+            if {$name ni $mapped} {
+                lappend mapped $name
+            }
+        }
+        append done [string range $line 0 [lindex $match 0]-1] "\[get_clocks {$mapped}\]"
+        set line [string range $line [lindex $match 1]+1 end]
+    }
+    return $done$line
+}
+
+proc top_constraints {source target} {
+    set channel [open $source]
+    set text [string map [list "\\\n" " "] [read $channel]]
+    close $channel
+    set masters {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*create_generated_clock\s.*-name\s+(\S+)\s.*-master_clock\s+(\S+)} $line -> name master]} {
+            dict set masters $name $master
+        }
+    }
+    set kept {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(#|$)} $line] || [regexp {get_pins|get_cells|get_lib_cells} $line]} {
+            continue
+        }
+        if {[regexp {^\s*set_clock_uncertainty\s.*\[get_clocks\s+(\S+)\]} $line -> clock] && [dict exists $masters $clock]} {
+            continue
+        }
+        set line [master_clocks $line $masters]
+        if {$line ni $kept} {
+            lappend kept $line
+        }
+    }
+    if {![llength $kept]} {
+        error "views_check_timing: no constraints in $source"
+    }
+    lappend kept "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \[all_inputs\]"
+    set channel [open $target w]
+    puts $channel "# Derived from $source for the views top"
+    puts $channel [join $kept \n]
+    close $channel
+}
+
+if {$side eq "flat"} {
+    # The block alone, with its parasitics read ahead of its own constraints,
+    # as sign-off reads them, because the port budgets count from the clock
+    # arrival at its registers
+    read_verilog $views_dir/$design_top.v
+    link_design $design_top
+    read_spef $views_dir/${design_top}_[expr {$corner eq "slow" ? "max" : "min"}].spef
+    set ::clock_tree_built 1
+    read_sdc $sdc_dir/${design_top}_$mode.sdc
+} else {
+    # The views top, with the block as a macro of its LEF and model
+    read_lef $views_dir/$design_top.lef
+    read_liberty $views_dir/${design_top}_${mode}_$tag.lib
+    read_verilog tests/cases/views_top.v
+    link_design views_top
+    if {$side eq "view"} {
+        # Port delays that count from the clock arrivals the flat run found
+        set flat [open $results_dir/${mode}_${tag}_flat.txt]
+        foreach line [split [string trim [read $flat]] \n] {
+            lassign $line group check bound slack reference
+            if {$bound eq "clock"} {
+                set ::block_edge($group,$check) $reference
+            }
+        }
+        close $flat
+        read_sdc tests/cases/views_top_$mode.sdc
+    } else {
+        top_constraints $views_dir/${design_top}_$mode.sdc $results_dir/${mode}_${tag}_top.sdc
+        read_sdc $results_dir/${mode}_${tag}_top.sdc
+    }
+}
+
+# Worst slack of each group and check, apart for paths that a clock bounds
+# and for those that a maximum or minimum delay bounds. Every mode bounds the
+# resets so, and has that path group.
+set bounds [list clock [lmap clock [all_clocks] {get_name $clock}] delay [list {path delay}]]
+set report [open $results_dir/${mode}_${tag}_$side.txt w]
+foreach {group direction patterns} $port_groups {
+    set ports [get_ports $patterns]
+    foreach check {max min} {
+        foreach {bound path_groups} $bounds {
+            set path [worst_path $ports $direction $check $path_groups]
+            if {$path eq ""} {
+                puts $report [list $group $check $bound - 0.0 - -]
+                continue
+            }
+            set reference 0.0
+            if {$side eq "flat" && $bound eq "clock"} {
+                set reference [reference_arrival $path $direction $check [path_text $path $check]]
+            }
+            set slack [get_property $path slack]
+            set from [get_full_name [get_property $path startpoint]]
+            set to [get_full_name [get_property $path endpoint]]
+            puts $report [list $group $check $bound [format %.2f $slack] [format %.4f $reference] $from $to]
+            puts [format "views_check_timing: %-8s %-3s %-5s %-12s %-4s %-6s %9.2f  %s -> %s" \
+                $mode $tag $side $group $check $bound $slack $from $to]
+        }
+    }
+}
+close $report
