@@ -105,9 +105,9 @@ proc reference_arrival {path direction check text} {
 }
 
 # The views' constraints of the mode as the top reads them: the clocks
-# generated on the block's inner pins give way to their masters, lines that
-# name inner pins, cells or library cells are left out, and the inputs get
-# the block's own driver, which the views leave to the top
+# generated on the block's inner pins give way to their masters, and lines
+# that name inner pins, cells or library cells are left out. The inputs'
+# driver comes from the views' constraints, which carry the block's own.
 proc master_clocks {line masters} {
     set done ""
     while {[regexp -indices {\[get_clocks\s+(\{[^\}]*\}|[^\]\s]+)\]} $line match names]} {
@@ -152,7 +152,6 @@ proc top_constraints {source target} {
     if {![llength $kept]} {
         error "views_check_timing: no constraints in $source"
     }
-    lappend kept "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \[all_inputs\]"
     set channel [open $target w]
     puts $channel "# Derived from $source for the views top"
     puts $channel [join $kept \n]
