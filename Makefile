@@ -534,6 +534,7 @@ power_sources: $(FLOW_DIR)/final.odb
 # the project's own checks on the final layout
 signoff: layout equivalence_final power_sources clock_report slvt_share views
 	$(MAKE) --no-print-directory sim_checks sim_checks_fail SCAN_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) --no-print-directory views_check views_check_fails worst_paths pin_table pin_table_fails clock_arrival
 	signoff run $(SIGNOFF_CONFIG)
 
 # Own simulations, each also run on a bad input that it must fail

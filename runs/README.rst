@@ -69,3 +69,23 @@ cells without tap cells. The record of each run is beside this page.
      - 0 judged
      - 54,938
      - 54.5%
+   * - r06
+     - db70429
+     - GDS, the flow's timing only
+     - +36.4, worst of all clocks (extracted)
+     - 0
+     - +8.6 (FF, shift, the flow's reading)
+     - 0
+     - not run
+     - 54,827
+     - 54.1%
+   * - r07
+     - 421cc01
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +44.3, worst of all clocks (extracted)
+     - 0
+     - +13.9 (FF, shift)
+     - 0
+     - 0 judged
+     - 56,670
+     - 54.5%
