@@ -31,7 +31,7 @@ set ::clock_tree_built 1
 
 # Every constraint command of the mode's files is recorded with the file and
 # line it stands on, and then run. Calls from code outside the constraints
-# folder, such as the sign-off helper's procedures, run unrecorded.
+# folder, such as the sign-off command's SDC procedures, run unrecorded.
 set constraint_commands {
     create_clock create_generated_clock set_clock_uncertainty set_clock_latency
     set_clock_transition set_propagated_clock set_clock_groups set_clock_sense
