@@ -40,7 +40,7 @@ EQ_ROOT := $(shell mkdir -p $(FLOW_DIR) && realpath $(FLOW_DIR))/eq
 .PHONY: signoff power_sources all flow synth floorplan pdn scan_swap place timing equivalence early \
 	check_floorplan check_floorplan_fails bench_signoff ci versions clean FORCE \
 	scan_stitch cts route fill final clock_report clock_report_fails slvt_share slvt_share_fails layout \
-	equivalence_final
+	equivalence_final mutant_proofs
 
 all: flow
 
@@ -519,6 +519,37 @@ check_floorplan_fails: $(FLOW_DIR)/placed.odb
 	@grep 'fixed outline' $(FLOW_DIR)/check_floorplan_fails.log
 	@grep 'of the reserved M7 track' $(FLOW_DIR)/check_floorplan_fails.log
 
+# Proofs that two surviving mutants change no output. Each proof also runs
+# on a neighbouring change that must fail, and the dequeue queue's fifth
+# entry is shown reachable under a sweep. About two minutes, outside CI.
+FORMAL_DIR := $(BUILD)/formal
+MUTANT_COPY := python3 scripts/mutant_copy.py
+
+# $(call formal_task,sby file,task,pass or fail)
+define formal_task
+	@mkdir -p $(FORMAL_DIR)
+	@echo "$(1) $(2), must $(3)"
+	@sby -f -d $(FORMAL_DIR)/$(1)_$(2) tests/formal/$(1).sby $(2) > $(FORMAL_DIR)/$(1)_$(2).log 2>&1; \
+	status=$$?; tail -n 1 $(FORMAL_DIR)/$(1)_$(2).log; \
+	if [ "$(3)" = pass ]; then test $$status -eq 0; else test $$status -eq 2; fi
+endef
+
+mutant_proofs:
+	@mkdir -p $(FORMAL_DIR)/src
+	$(MUTANT_COPY) rtl/qs_arbiter.sv 81 '~held_by_arr;' "~held_by_arr & 5'b01111;" \
+		qs_arbiter_changed $(FORMAL_DIR)/src/qs_arbiter_eligible4.sv
+	$(MUTANT_COPY) rtl/qs_arbiter.sv 81 '~held_by_arr;' "~held_by_arr & 5'b10111;" \
+		qs_arbiter_changed $(FORMAL_DIR)/src/qs_arbiter_eligible3.sv
+	$(MUTANT_COPY) rtl/ee_token_buckets.sv 32 'level > cap' "((p == 7) ? (level | 34'h80) : level) > cap" \
+		ee_token_buckets_changed $(FORMAL_DIR)/src/ee_token_buckets_level7.sv
+	$(MUTANT_COPY) rtl/ee_token_buckets.sv 32 'level > cap' "((p == 7) ? (level | 34'h100) : level) > cap" \
+		ee_token_buckets_changed $(FORMAL_DIR)/src/ee_token_buckets_level8.sv
+	$(call formal_task,dequeue_queue,survivor,pass)
+	$(call formal_task,dequeue_queue,neighbour,fail)
+	$(call formal_task,dequeue_queue,fifth,pass)
+	$(call formal_task,token_buckets,survivor,pass)
+	$(call formal_task,token_buckets,neighbour,fail)
+
 # What CI runs on every landing
 bench_signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -534,7 +565,7 @@ power_sources: $(FLOW_DIR)/final.odb
 # the project's own checks on the final layout
 signoff: layout equivalence_final power_sources clock_report slvt_share views
 	$(MAKE) --no-print-directory sim_checks sim_checks_fail SCAN_NETLIST=$(FLOW_DIR)/final.v
-	$(MAKE) --no-print-directory views_check views_check_fails worst_paths pin_table pin_table_fails clock_arrival
+	$(MAKE) --no-print-directory views_check views_check_fails worst_paths pin_table pin_table_fails clock_arrival mutant_proofs
 	signoff run $(SIGNOFF_CONFIG)
 
 # Own simulations, each also run on a bad input that it must fail

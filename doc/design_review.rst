@@ -3,10 +3,10 @@ Kimbolton-QM design review
 
 The plan was reviewed before any design work by reading only, against the
 requirements, and each finding was shown with a concrete failing case. Rows
-R1 to R16 come from that review and rows R17 to R22 from the review of later
-changes to the architecture. The fixes are those that *Kimbolton-QM
-interface* and *Kimbolton-QM microarchitecture* now state. Run names in the
-last column are the testbench's runs.
+R1 to R16 come from that review, rows R17 to R22 from the review of later
+changes to the architecture, and R23 from the mutants check. The fixes are
+those that *Kimbolton-QM interface* and *Kimbolton-QM microarchitecture*
+now state. Run names in the last column are the testbench's runs.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +215,14 @@ last column are the testbench's runs.
        slot is freed when its request has fully issued or has been rolled
        back, no longer when the engine takes it.
      - reset_mem, resets_min
+   * - R23
+     - Question on the dequeue queue's sizing. The queue has five entries,
+       and a copy with four loses a dequeue under a directed flood, but
+       the fifth entry's term in the arbiter's eligibility never changes a
+       grant. It can be the only candidate only while the skid buffer holds
+       two arrivals, and the queue then holds at most four.
+     - question
+     - None. The entry stays, and the term is proved to change no grant
+       (unbounded proof on the arbiter, with a cover that reaches the fifth
+       entry).
+     - deq_flood_phantom, make mutant_proofs

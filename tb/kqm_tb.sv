@@ -180,6 +180,10 @@ module kqm_tb;
     return $realtime < evict_quiet_after;
   endfunction
 
+  // Set once selection may have run since the last core reset, before which
+  // STALE_PICKS must read zero
+  bit selection_since_reset = 0;
+
   // Traffic sources
   localparam int SRC_IDLE = 0;
   localparam int SRC_RANDOM = 1;
@@ -197,6 +201,7 @@ module kqm_tb;
   int arr_len_low = 64;
   int arr_len_high = 1500;
   logic [63:0] arr_list[$];
+  bit arr_list_valid[$];
 
   int deq_mode = SRC_IDLE;
   int deq_pct = 100;
@@ -433,7 +438,7 @@ module kqm_tb;
       SRC_LIST: begin
         if (arr_list.size() == 0)
           return '0;
-        ok = 1;
+        ok = arr_list_valid.pop_front();
         return arr_list.pop_front();
       end
       default: return '0;
@@ -532,6 +537,7 @@ module kqm_tb;
       $display("TRACE %0.3f cycle %0d rst_core_n falls", $realtime, ccycle);
     core_clearing = 1;
     clear_cycles = 0;
+    selection_since_reset = regs.evict_enable && regs.fill_threshold != 32'hFFFFFFFF;
     events.delete();
     qm.reset();
     foreach (avail[v]) begin
@@ -579,12 +585,14 @@ module kqm_tb;
   longint old_at_engine_reset = 0;
   realtime last_command_time = 0.0;
   int command_count[VOQS];
+  int channel_commands[CHANNELS];
   int first_command_voq = -1;
   bit log_commands = 0;
   int command_log[$];
   int split_commands = 0;
   int pages_reused = 0;
   bit page_was_freed[PAGES];
+  bit page_held[PAGES];
   bit epoch_reported = 0;
   int engine_resets = 0;
   int free_budget = 16;
@@ -611,6 +619,8 @@ module kqm_tb;
       fail($sformatf("command for VOQ %0d while eviction is off", c.voq));
     if (owner_is_free(c.page) && page_was_freed[c.page])
       pages_reused++;
+    if (page_held[c.page])
+      fail($sformatf("command for VOQ %0d on page %0d, which the free-page memory holds in use", c.voq, c.page));
     // A wrong epoch is reported once per reset, and the command is checked on.
     if (c.epoch != hm.epoch) begin
       if (!epoch_reported)
@@ -627,6 +637,7 @@ module kqm_tb;
     if (c.offset % 2048 != 0 && c.offset + c.length == PAGE_BYTES)
       split_commands++;
     command_count[c.voq]++;
+    channel_commands[c.channel]++;
     if (trace)
       $display("TRACE %0.3f command VOQ %0d page %0d offset %0d length %0d slot %0d epoch %0d",
                $realtime, c.voq, c.page, c.offset, c.length, c.slot, c.epoch);
@@ -764,8 +775,10 @@ module kqm_tb;
         hm.reset_pages();
         foreach (completions[i])
           completions[i].word[21:7] = '0;
-        foreach (page_was_freed[p])
+        foreach (page_was_freed[p]) begin
           page_was_freed[p] = 0;
+          page_held[p] = 0;
+        end
       end
     end else if (engine_in_reset) begin
       engine_in_reset = 0;
@@ -900,6 +913,8 @@ module kqm_tb;
       was_evicting = evicting();
       regs.write(addr, data);
       push_config(regs, $realtime);
+      if (evicting())
+        selection_since_reset = 1;
       if (was_evicting && !evicting())
         evict_quiet_after = $realtime + 6000.0;
       for (int p = 0; p < CHANNELS; p++) begin
@@ -1021,6 +1036,9 @@ module kqm_tb;
     apb_read(REG_DEQ_DISCARDS, value);
     if (value != 32'(expected_discards))
       fail($sformatf("%s: DEQ_DISCARDS %0d, expected %0d", what, value, expected_discards));
+    apb_read(REG_STALE_PICKS, value);
+    if (!selection_since_reset && value != 0)
+      fail($sformatf("%s: STALE_PICKS %0d with no selection since the core reset", what, value));
     apb_read(REG_COMMANDS, value);
     if (!idle)
       value = 32'(hm.commands);
@@ -1194,7 +1212,21 @@ module kqm_tb;
     a.length = length;
     a.ts = ts_now();
     arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
     arr_mode = SRC_LIST;
+  endtask
+
+  // A cycle with no arrival offered, in list order
+  task automatic send_arrival_gap();
+    arr_list.push_back('0);
+    arr_list_valid.push_back(0);
+    arr_mode = SRC_LIST;
+  endtask
+
+  task automatic send_dequeue_gap();
+    deq_list.push_back('0);
+    deq_list_valid.push_back(0);
+    deq_mode = SRC_LIST;
   endtask
 
   task automatic send_dequeue(int voq, int bytes);
@@ -1391,8 +1423,9 @@ module kqm_tb;
   //                          completions, exact rollback, live pages     R3
   //   reset_apb_alone        presetn during a division, reset values in
   //                          both domains, first APB access after it,
-  //                          a capture session in test mode with every
-  //                          reset: pulse counts and the epoch restart
+  //                          capture sessions in test mode with every
+  //                          reset, two pulses for either controller:
+  //                          pulse counts and the epoch restart
   //   reset_min_crossing     100 ns resets alone and together in each
   //                          core cycle of an eviction request           R3
   //   reset_min_config       100 ns resets in each pclk cycle of a
@@ -1400,18 +1433,25 @@ module kqm_tb;
   //   wheel_wrap             a queue older than the wheel stays the
   //                          first pick after the wheel wraps, no
   //                          selection at FILL equal to the threshold,
-  //                          oldest bucket first over all buckets        R4
+  //                          oldest bucket first over all buckets, on
+  //                          every bank and with second packets          R4
   //   stale_pick             stale picks raced by arrivals, one queue
   //                          word under eviction for 6,000 cycles, no
   //                          stale pick without dequeues while clears
-  //                          wait behind wheel sets                      R5 R6
+  //                          wait behind wheel sets, sets that cancel
+  //                          waiting clears in every macro               R5 R6
   //   page_split_tail_word   off-grid offsets across page ends, VOQs 4
   //                          to 7 in one tail word, page reuse with
-  //                          the first page held open                    R7 R8
+  //                          the first page held open, four free pages
+  //                          preset in the free-page memory              R7 R8
   //   limit_cap_registers    largest bound at rate 1 up to the cap,
   //                          register map, W1C, isolated latency, an
-  //                          underflowing dequeue merged with arrivals   R9
-  //   deq_flood_phantom      dequeue flood on one bank with arrivals and
+  //                          underflowing dequeue merged with arrivals,
+  //                          token depth of one burst, both halves of
+  //                          the threshold compare, FILL above 2^26      R9
+  //   deq_flood_phantom      five dequeues waiting behind an arrival
+  //                          that a forced maintenance slot holds back,
+  //                          dequeue flood on one bank with arrivals and
   //                          evictions there, dequeues right after picks R11
   //
   // R1 belongs to the controller simulation and R10 to the floorplan.
@@ -1692,7 +1732,7 @@ module kqm_tb;
 
     // A test-mode session with every reset, then functional eviction again,
     // whose commands must carry epoch 0
-    scan_capture_session();
+    scan_capture_session(1);
     check_counters("after the capture session", 0);
     base_config(2);
     all_classes_capped();
@@ -1704,6 +1744,10 @@ module kqm_tb;
     stop_eviction();
     check_fill("after the capture session");
     check_counters("eviction after the capture session", 0);
+
+    // again with one pulse for controller A and two for B
+    scan_capture_session(0);
+    check_counters("after the second capture session", 0);
   endtask
 
   // The clock muxes of test mode switch only while every clock is low.
@@ -1727,18 +1771,22 @@ module kqm_tb;
   endtask
 
   // Test mode through the ports. All three resets are asserted before the
-  // shift, which loads two capture pulses for controller A and one for B,
-  // and the capture that follows clears the whole block whatever the shift
-  // left in the flip-flops. With scan_clk then held low, each further
-  // capture gives exactly two core edges and one memory edge. The core
+  // shift, which loads two capture pulses for one controller and one for the
+  // other, and the capture that follows clears the whole block whatever the
+  // shift left in the flip-flops. With scan_clk then held low, each further
+  // capture gives exactly that many core and memory edges. The core
   // counts a discarded dequeue at each of its edges, in reset and in the
   // clear, and the engine an old completion at each of its edges once both
   // resets are high. The resets are released one at a time, so the engine
   // saw both low in test mode alone and must restart its epoch from zero.
-  task automatic scan_capture_session();
+  task automatic scan_capture_session(bit core_two_pulses);
+    int core_pulses;
+    int mem_pulses;
     int core_edges;
     int mem_edges;
     int limit;
+    core_pulses = core_two_pulses ? 2 : 1;
+    mem_pulses = core_two_pulses ? 1 : 2;
     limit = 0;
     while (completions.size() > 0 && limit < 2000) begin
       @(negedge clk_mem);
@@ -1766,7 +1814,8 @@ module kqm_tb;
     @(negedge scan_clk);
     scan_en = 1;
     repeat (3) @(negedge scan_clk);
-    scan_in[0] = 1'b1;
+    scan_in[0] = core_two_pulses;
+    scan_in[15] = !core_two_pulses;
     @(posedge scan_clk);
     #2.0;
     scan_en = 0;
@@ -1788,8 +1837,8 @@ module kqm_tb;
     cpl_data = pack_completion(1, 0, (hm.epoch + 3) % EPOCHS, 0, 0);
     cpl_valid = 1;
     repeat (4) scan_capture();
-    core_edges = 2 * 9;
-    mem_edges = 4;
+    core_edges = core_pulses * 9;
+    mem_edges = mem_pulses * 4;
     deq_valid = 0;
     cpl_valid = 0;
     cpl_data = '0;
@@ -1801,7 +1850,7 @@ module kqm_tb;
     @(posedge scan_clk);
     wait_clocks_low();
     test_mode = 0;
-    ts_base_cycle = ccycle - 2 * 4;
+    ts_base_cycle = ccycle - core_pulses * 4;
     clear_cycles = 128;
     expected_discards = core_edges;
     old_completions_sent += mem_edges;
@@ -2012,18 +2061,30 @@ module kqm_tb;
     // Oldest bucket first over the whole wheel, in a slice of the first
     // lane and in one of a later lane
     for (int block = 0; block < 2; block++) begin
-      check_pick_order(block * 512);
+      check_pick_order(block * 512, 0);
       stop_eviction();
     end
+    check_pick_order(256, 1);
+    stop_eviction();
     check_fill("pick order");
     check_counters("pick order", 1);
   endtask
 
+  // VOQ k of a pick order check, on every bank or on banks 0 and 4 alone
+  function automatic int pick_order_voq(int first_voq, int k, bit every_bank);
+    if (every_bank)
+      return first_voq + 8 * (k / 2) + k % 8;
+    return first_voq + 4 * k;
+  endfunction
+
   // One VOQ of a 128-VOQ slice in every bucket but the one being swept, each
-  // with at most 2 KB, filed while selection is off. Starting selection must
-  // then give one command per VOQ, oldest bucket first. The slice lies in one
-  // lane for any lane count.
-  task automatic check_pick_order(int first_voq);
+  // with at most 2 KB, filed while selection is off. With every_bank the
+  // VOQs lie on all eight banks, each takes a second packet that must leave
+  // its head where it was, and each arrival meets an empty dequeue whose head
+  // stamp has its top bit set. Starting selection must then give one
+  // command per VOQ, oldest bucket first. The slice lies in one lane for any
+  // lane count.
+  task automatic check_pick_order(int first_voq, bit every_bank);
     int buckets[$];
     int bucket_of[int];
     int now_bucket;
@@ -2033,6 +2094,7 @@ module kqm_tb;
     int last_age;
     int seen;
     arrival_t a;
+    dequeue_t d;
 
     // early in a bucket period, with the current bucket past bucket 3
     while ((ccycle - ts_base_cycle) % 2048 != 40 || ts_now() < 16'(4 * 2048) || ts_now() >= 16'(15 * 2048))
@@ -2049,16 +2111,35 @@ module kqm_tb;
       buckets[other] = swap;
     end
 
+    // the empty dequeues go to a VOQ of the slice that stays empty
+    d.voq = first_voq + 127;
+    d.bytes = 0;
+    d.head_ts = ts_now() | 16'h8000;
+    if (every_bank) begin
+      foreach (buckets[k]) begin
+        deq_list.push_back(pack_dequeue(d));
+        deq_list_valid.push_back(1);
+      end
+      deq_mode = SRC_LIST;
+    end
     foreach (buckets[k]) begin
-      a.voq = first_voq + 4 * k;
+      a.voq = pick_order_voq(first_voq, k, every_bank);
       a.cls = voq_class[a.voq];
-      a.length = random_range(500, 2048);
+      a.length = every_bank ? random_range(500, 1500) : random_range(500, 2048);
       a.ts = (buckets[k] == now_bucket) ? ts_now() : {5'(buckets[k]), 11'(random_range(0, 2047))};
       bucket_of[a.voq] = buckets[k];
       arr_list.push_back(pack_arrival(a));
+      arr_list_valid.push_back(1);
     end
     arr_mode = SRC_LIST;
     wait_lists_empty();
+
+    // second packets
+    if (every_bank) begin
+      foreach (buckets[k])
+        send_arrival(pick_order_voq(first_voq, k, every_bank), random_range(1, 500));
+      wait_lists_empty();
+    end
     command_log.delete();
     log_commands = 1;
     set_eviction(1, 0);
@@ -2080,8 +2161,8 @@ module kqm_tb;
     if (seen != buckets.size())
       fail($sformatf("%0d commands for %0d VOQs filed one per bucket", seen, buckets.size()));
     else
-      note($sformatf("VOQs %0d to %0d evicted oldest bucket first, current bucket %0d", first_voq,
-                     first_voq + 4 * (buckets.size() - 1), now_bucket));
+      note($sformatf("%0d VOQs from VOQ %0d on evicted oldest bucket first, current bucket %0d", buckets.size(),
+                     first_voq, now_bucket));
   endtask
 
   task automatic test_stale_pick();
@@ -2135,6 +2216,10 @@ module kqm_tb;
     clears_behind_sets();
     check_fill("clears behind sets");
     check_counters("clears behind sets", 1);
+
+    sets_cancel_waiting_clears();
+    check_fill("sets cancelling clears");
+    check_counters("sets cancelling clears", 1);
   endtask
 
   // In each of macros 1 and 3 in turn, the first wheel word is filled under
@@ -2161,6 +2246,7 @@ module kqm_tb;
         a.length = 1000;
         a.ts = ts_now() - 16'(2 * 2048);
         arr_list.push_back(pack_arrival(a));
+        arr_list_valid.push_back(1);
       end
       arr_mode = SRC_LIST;
       wait_lists_empty();
@@ -2196,6 +2282,129 @@ module kqm_tb;
     if (stale_after != stale_before)
       fail($sformatf("%0d stale picks without any dequeue", stale_after - stale_before));
     stop_eviction();
+  endtask
+
+  // Nearly every page in use: a core reset with a preset of the free-page
+  // memory that leaves four pages free. The RAM model applies it at the
+  // engine's first read, after the initialization has written every word.
+  // Three VOQs then evict about ten pages of data between them, so freed
+  // pages must be handed out again, and no held page may be handed out.
+  task automatic free_pages_nearly_exhausted();
+    int free_pages[$];
+    int voqs[$];
+    int open_pages;
+    logic [63:0] expected;
+    free_pages = '{5, 1234, 9000, 16000};
+    voqs = '{21, 22, 23};
+
+    // nothing in flight across the reset
+    while (completions.size() > 0)
+      @(negedge clk_mem);
+    for (int w = 0; w < 256; w++)
+      fakeram_256x64_access::preset[w] = '0;
+    foreach (free_pages[i])
+      fakeram_256x64_access::preset[free_pages[i] / 64][free_pages[i] % 64] = 1'b1;
+    fakeram_256x64_access::preset_armed = 1;
+    pulse_resets(1, 0, 0, RESET_MIN_NS);
+    wait_clear("reset with the free-page preset");
+    foreach (page_held[p])
+      page_held[p] = 1;
+    foreach (free_pages[i])
+      page_held[free_pages[i]] = 0;
+
+    set_eviction(1, 0);
+    pages_reused = 0;
+    for (int i = 0; i < 13; i++) begin
+      foreach (voqs[v])
+        send_arrival(voqs[v], 16000);
+    end
+    wait_lists_empty();
+    wait_all_evicted("nearly every page in use", 30000.0);
+    stop_eviction();
+    if (fakeram_256x64_access::preset_armed)
+      fail("the free-page preset was never applied");
+
+    // The bitmap holds the free pages that no tail has open, and nothing else.
+    wait_core(200);
+    open_pages = 0;
+    for (int w = 0; w < 256; w++) begin
+      expected = '0;
+      foreach (free_pages[i]) begin
+        if (free_pages[i] / 64 == w && owner_is_free(free_pages[i]))
+          expected[free_pages[i] % 64] = 1'b1;
+      end
+      if (fakeram_256x64_access::contents[w] !== expected)
+        fail($sformatf("free-page word %0d is %h, expected %h", w, fakeram_256x64_access::contents[w], expected));
+    end
+    foreach (free_pages[i])
+      open_pages += !owner_is_free(free_pages[i]);
+    if (pages_reused < 6)
+      fail($sformatf("only %0d freed pages were handed out again", pages_reused));
+    note($sformatf("%0d pages free: %0d freed pages handed out again, %0d open at the end",
+                   free_pages.size(), pages_reused, open_pages));
+  endtask
+
+  // Sets that cancel waiting clears. In each wheel macro in turn, twice
+  // over so that the clears land in more entries of its update queue, the
+  // first word is filled under an older bucket and picked empty. No tokens
+  // are given, so the picks keep their slots, and an arrival to an empty
+  // queue of the same macro comes in every cycle and takes every write
+  // cycle. The clears of the picks therefore wait, and arrivals to half of
+  // the picked queues, stamped as before, set the same bits again meanwhile,
+  // which must cancel those clears. Every queue must be evicted in the end.
+  // Stale picks are not counted here: while clears wait this long, a lane
+  // that reads the word again may pick a queue whose clear is still pending.
+  task automatic sets_cancel_waiting_clears();
+    logic [31:0] fill;
+    arrival_t a;
+    int refilled;
+    int fresh;
+    int m;
+    logic [15:0] old_ts;
+
+    for (int round = 0; round < 8; round++) begin
+      m = round % 4;
+      set_tokens_all(16'h0000, 24'h000000);
+      #(SETTLE_NS + 200.0);
+      old_ts = ts_now() - 16'(2 * 2048);
+      for (int i = 1; i <= 8; i++) begin
+        a.voq = 256 * m + i;
+        a.cls = voq_class[a.voq];
+        a.length = 1000;
+        a.ts = old_ts;
+        arr_list.push_back(pack_arrival(a));
+        arr_list_valid.push_back(1);
+      end
+      arr_mode = SRC_LIST;
+      wait_lists_empty();
+      #(SETTLE_NS);
+      apb_read(REG_FILL, fill);
+      set_eviction(1, fill);
+      #(SETTLE_NS);
+
+      // the first of these starts selection
+      refilled = 0;
+      fresh = 0;
+      for (int i = 0; i < 100; i++) begin
+        if (i >= 40 && i % 8 == 0 && refilled < 4) begin
+          a.voq = 256 * m + 1 + (round / 4) % 2 + 2 * refilled;
+          a.cls = voq_class[a.voq];
+          a.length = 500;
+          arr_list.push_back(pack_arrival(a));
+          arr_list_valid.push_back(1);
+          refilled++;
+        end else begin
+          send_arrival(256 * m + 65 + fresh, 1000);
+          fresh++;
+        end
+      end
+      wait_lists_empty();
+      wait_core(300);
+      set_tokens_all(16'h8000, 24'h040000);
+      set_eviction(1, 0);
+      wait_fill_zero($sformatf("sets cancelling clears in macro %0d, round %0d", m, round), 40000.0);
+      stop_eviction();
+    end
   endtask
 
   task automatic test_page_split_tail_word();
@@ -2241,6 +2450,74 @@ module kqm_tb;
     stop_eviction();
     check_fill("page_split_tail_word");
     check_counters("page_split_tail_word", 1);
+
+    free_pages_nearly_exhausted();
+    check_fill("nearly every page in use");
+    check_counters("nearly every page in use", 1);
+  endtask
+
+  // A token depth of exactly one burst at one byte a cycle: every command
+  // after the first on a channel must wait for a whole refill. The VOQs
+  // start fresh pages, so the commands spread over all eight channels.
+  task automatic tokens_one_burst_deep();
+    int issued_before[CHANNELS];
+    set_tokens_all(16'h0100, 24'h000800);
+    #(SETTLE_NS + 200.0);
+    foreach (issued_before[p])
+      issued_before[p] = channel_commands[p];
+    set_eviction(1, 0);
+    for (int v = 0; v < 8; v++)
+      send_arrival(200 + v, 4096);
+    wait_lists_empty();
+    wait_all_evicted("tokens one burst deep", 30000.0);
+    stop_eviction();
+    for (int p = 0; p < CHANNELS; p++) begin
+      if (channel_commands[p] - issued_before[p] < 2)
+        fail($sformatf("channel %0d issued %0d commands with one burst of tokens, expected two or more", p,
+                       channel_commands[p] - issued_before[p]));
+    end
+    set_tokens_all(16'h4000, 24'h040000);
+  endtask
+
+  // Selection against FILL_THRESHOLD, which is compared in two halves of 17
+  // bits: none while FILL is below it with the lower half of FILL the
+  // larger, and selection once FILL passes 2^26 - 1 with five VOQs at the
+  // cap. The class of the given VOQ is at the cap.
+  task automatic selection_thresholds(int full_voq);
+    longint unsigned low;
+    longint unsigned high;
+    logic [33:0] threshold;
+    longint commands_before;
+    realtime start;
+    // no dequeue has raced an eviction here, so the lower bound is exact
+    qm.fill_bounds(low, high);
+    if (low[16:0] == 0)
+      fail($sformatf("FILL of %0d gives no threshold with a smaller lower half", low));
+    threshold = ((low >> 17) + 1) << 17;
+    no_commands = 1;
+    set_eviction(1, 32'(threshold));
+    wait_core(2000);
+    apb_write(REG_FILL_THRESHOLD, 32'hFFFFFFFF);
+    #(SETTLE_NS);
+    no_commands = 0;
+    note($sformatf("no selection at FILL %0d under threshold %0d", low, threshold));
+
+    // four more VOQs of the same class at the cap
+    for (int v = full_voq - 2; v <= full_voq + 2; v++) begin
+      if (v != full_voq) begin
+        for (int i = 0; i < 1030; i++)
+          send_arrival(v, 16383);
+      end
+    end
+    wait_lists_empty();
+    commands_before = hm.commands;
+    set_eviction(1, 32'h03FFFFFF);
+    start = $realtime;
+    while (hm.commands == commands_before && $realtime - start < 5000.0)
+      #(10.0);
+    if (hm.commands == commands_before)
+      fail("no selection with FILL above a threshold of 2^26 - 1");
+    stop_eviction();
   endtask
 
   task automatic test_limit_cap_registers();
@@ -2294,6 +2571,7 @@ module kqm_tb;
     expect_isolated_latency = 0;
     if (latency_exact_checks < 8)
       fail("isolated latency was not measured");
+    tokens_one_burst_deep();
 
     // A class with the largest bound at rate 1 is filled to the cap.
     set_class(5, 1, 32'hFFFFFFFF);
@@ -2310,6 +2588,7 @@ module kqm_tb;
     send_arrival(voq, 0);
     wait_lists_empty();
     check_fill("queue at the cap");
+    selection_thresholds(voq);
     send_dequeue(voq, 16383);
     send_arrival(voq, 16383);
     send_arrival(voq, 5);
@@ -2357,9 +2636,100 @@ module kqm_tb;
     check_fill("limit_cap_registers");
   endtask
 
+  // The dequeue queue reaches its fifth entry only while an arrival waits
+  // for its bank long enough for every queued dequeue to wait behind the
+  // arrival after it. The arrival first loses its bank to three dequeues,
+  // which win from three entries on, and then to a maintenance operation
+  // that has lost to arrivals four times. A sweep supplies that operation.
+  // With an arrival to bank 0 in every cycle, each sweep operation of bank 0
+  // loses four times and then takes a slot, which shows as one cycle of
+  // enq_ready low, and the next one of bank 0 comes eight operations later.
+  // No port shows the queue's depth. The schedule below was timed against
+  // the queue in a simulation that watched it, and with the fifth entry
+  // removed the run loses the last dequeue.
+  task automatic dequeue_backlog_fifth_entry();
+    int held_voq;
+    int arrivals[$];
+    int bank0_dequeues[$];
+    int limit;
+    held_voq = 13;
+    arrivals = '{8, 16, 24, 40, 48};
+    bank0_dequeues = '{64, 72, 80, 88, 96, 104};
+
+    // Rates that let the probe's verdicts show the queued bytes. A sweep
+    // starts when now enters a bucket and takes about 1,100 cycles.
+    base_config(0);
+    while ((ccycle - ts_base_cycle) % 2048 != 40)
+      @(negedge clk_core);
+
+    // bytes for every dequeue to take
+    foreach (bank0_dequeues[i])
+      send_arrival(bank0_dequeues[i], 3000);
+    send_arrival(67, 3000);
+    send_arrival(68, 3000);
+    send_arrival(76, 3000);
+    send_arrival(held_voq, 3000);
+    wait_lists_empty();
+
+    // bank-0 arrivals until a maintenance operation takes a slot
+    for (int i = 0; i < 100; i++)
+      send_arrival(512 + 8 * (i % 64), 100);
+    limit = 0;
+    while (smp_enq_ready && limit < 100) begin
+      @(negedge clk_core);
+      #0.05;
+      limit++;
+    end
+    if (smp_enq_ready) begin
+      fail("no maintenance operation took an arrival's slot within 100 cycles of bank-0 arrivals");
+      arr_list.delete();
+      arr_list_valid.delete();
+      return;
+    end
+
+    // From here on each list item goes out in its own cycle. The arrival of
+    // VOQ 48 waits for five cycles, and the dequeues of held_voq pile up
+    // behind the arrival of held_voq meanwhile.
+    arr_list.delete();
+    arr_list_valid.delete();
+    for (int i = 0; i < 4; i++)
+      send_arrival(512 + 8 * i, 100);
+    send_arrival(arrivals[0], 500);
+    send_arrival(arrivals[1], 500);
+    send_arrival_gap();
+    send_arrival_gap();
+    send_arrival(arrivals[2], 500);
+    send_arrival(arrivals[3], 500);
+    send_arrival(arrivals[4], 500);
+    send_arrival(held_voq, 2000);
+    repeat (5)
+      send_dequeue_gap();
+    for (int i = 0; i < 3; i++)
+      send_dequeue(bank0_dequeues[i], 1000);
+    send_dequeue(68, 1000);
+    send_dequeue(76, 1000);
+    for (int i = 3; i < 6; i++)
+      send_dequeue(bank0_dequeues[i], 1000);
+    repeat (4)
+      send_dequeue(held_voq, 1200);
+    send_dequeue(67, 1000);
+    wait_lists_empty();
+
+    // exact bytes of every VOQ involved
+    arrivals.push_back(held_voq);
+    arrivals.push_back(67);
+    arrivals.push_back(68);
+    arrivals.push_back(76);
+    foreach (bank0_dequeues[i])
+      arrivals.push_back(bank0_dequeues[i]);
+    probe(arrivals);
+  endtask
+
   task automatic test_deq_flood_phantom();
     int voqs[$];
     int voq;
+    dequeue_backlog_fifth_entry();
+    check_counters("dequeue queue at five entries", 1);
     base_config(4);
     for (int c = 0; c < CLASSES; c++)
       set_class(c, 1024, 32'hFFFFFFFF);
