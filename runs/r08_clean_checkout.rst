@@ -42,7 +42,7 @@ quote:
      - 415,038 um, 8,289.8 um2
      - 415,040 um, 8,289.8 um2
    * - skew core / mem, worst insertion
-     - 19.9 / 8.2 ps, 299.6 ps
+     - 19.9 / 8.1 ps, 299.6 ps
      - the same
    * - SLVT share
      - 5.3%

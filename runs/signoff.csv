@@ -4,16 +4,16 @@ kimbolton_qm,bench_linerate_pct,104.32
 kimbolton_qm,bench_linerate_uniform_pct,104.32
 kimbolton_qm,bench_throughput_pct,100
 kimbolton_qm,bench_verdict_latency_cycles,8
-kimbolton_qm,cell_area_um2,8155.38
+kimbolton_qm,cell_area_um2,8289.82
 kimbolton_qm,core_area_um2,30211.4
 kimbolton_qm,die_area_um2,30970.1
 kimbolton_qm,excepted_endpoints,25442
 kimbolton_qm,exceptions,27
-kimbolton_qm,hold_slack_ns,0.007145
+kimbolton_qm,hold_slack_ns,0.01388
 kimbolton_qm,max_delays_ns,12.361
 kimbolton_qm,period_ns,1.111
-kimbolton_qm,power_mw,47.3672
-kimbolton_qm,setup_slack_ns,0.043516
+kimbolton_qm,power_mw,47.9794
+kimbolton_qm,setup_slack_ns,0.044283
 kimbolton_qm,synth_cells,48153
 kimbolton_qm,timed_endpoints,73463
-kimbolton_qm,wire_length_um,412427
+kimbolton_qm,wire_length_um,415038
