@@ -89,3 +89,33 @@ cells without tap cells. The record of each run is beside this page.
      - 0 judged
      - 56,670
      - 54.5%
+   * - r08
+     - 36427b0, clean checkout
+     - GDS, make signoff, SIGNOFF PASS
+     - +44.3, the r07 layout to the byte
+     - 0
+     - +13.9 (FF, shift)
+     - 0
+     - 0 judged
+     - 56,670
+     - 54.5%
+   * - r09
+     - d0b01d8
+     - bench and mutants on three draws
+     - the r07 layout
+     - 0
+     - +13.9 (FF, shift)
+     - 0
+     - 0 judged in 232 of 340 windows (17 draws)
+     - 56,670
+     - 54.5%
+   * - r10
+     - 8942a5d
+     - release run, SIGNOFF PASS with --release
+     - +44.3, the r07 layout
+     - 0
+     - +13.9 (FF, shift)
+     - 0
+     - 0 judged
+     - 56,670
+     - 54.5%
