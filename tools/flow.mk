@@ -58,16 +58,17 @@ CHECKS_final := placement routed
 # links and inputs in its working folder, so it runs in the real build
 # folder with its inputs one folder below. $(1) names the job, $(2) is the
 # netlist, $(3) lists outputs that leave the comparison: they leave the
-# reference, and become plain wires in a copy of the netlist.
+# reference, and become plain wires in a copy of the netlist. $(4) and $(5)
+# give other RTL and synthesis stages than the flow's, for the ECO.
 EQUIV_LIBS = $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib))
 
 define EQUIVALENCE
 	@rm -rf $(EQ_ROOT)/$(1) && mkdir -p $(EQ_ROOT)/$(1)/in
 	@$(SYNTH_TOOL) ref --top $(TOP) $(EQUIV_LIBS) -o $(EQ_ROOT)/$(1)/in/ref.v \
-		--findings $(EQ_ROOT)/$(1)/in/ref.findings $(addprefix --remove-port ,$(3)) $(RTL) > $(EQ_ROOT)/$(1)/ref.log 2>&1
+		--findings $(EQ_ROOT)/$(1)/in/ref.findings $(addprefix --remove-port ,$(3)) $(or $(4),$(RTL)) > $(EQ_ROOT)/$(1)/ref.log 2>&1
 	@sed -e '' $(foreach port,$(3),-e '/^    $(port),$$/d' -e 's/^ output \(.*\) $(port);$$/ wire \1 $(port);/') \
 		$(2) > $(EQ_ROOT)/$(1)/in/net.v
-	@cp -r $(FLOW_DIR)/synth_stages $(EQ_ROOT)/$(1)/in/stages
+	@cp -r $(or $(5),$(FLOW_DIR)/synth_stages) $(EQ_ROOT)/$(1)/in/stages
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -90,3 +91,9 @@ define EQUIVALENCE
 endef
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(ROUTER_TOOL) --version; $(EQUIV_TOOL) --version; poppy --version
+
+# Functional ECO on the routed database: the stage ends with a detailed
+# route, so it runs on the router's threads and allows what that stage does
+THREADS_eco = $(ROUTE_THREADS)
+ALLOW_eco := $(ALLOW_drt)
+CHECKS_eco := placement routed

@@ -1,6 +1,7 @@
 # Simulation with Poppy: clock controllers, four-state reset and scan shift
 
 SIM_DIR := build/sim
+SIM_TB := tb
 SIM_THREADS := 2
 
 # Sources: the package first, the RTL, the project's macro models and the
@@ -35,18 +36,18 @@ endef
 .PHONY: occ-sim occ-sim-bad xprop-sim xprop-sim-bad scan-sim scan-sim-bad
 
 occ-sim:
-	$(call sim_run,occ,occ_tb,tb/occ_tb.sv,)
+	$(call sim_run,occ,occ_tb,$(SIM_TB)/occ_tb.sv,)
 
 # Expected to fail: every capture is checked against one pulse more than asked.
 occ-sim-bad:
-	$(call sim_run,occ_bad,occ_tb,tb/occ_tb.sv,+count_offset=1)
+	$(call sim_run,occ_bad,occ_tb,$(SIM_TB)/occ_tb.sv,+count_offset=1)
 
 xprop-sim:
-	$(call sim_run,xprop,xprop_tb,tb/xprop_tb.sv,)
+	$(call sim_run,xprop,xprop_tb,$(SIM_TB)/xprop_tb.sv,)
 
 # Expected to fail: rst_core_n is never asserted.
 xprop-sim-bad:
-	$(call sim_run,xprop_bad,xprop_tb,tb/xprop_tb.sv,+skip_reset=core)
+	$(call sim_run,xprop_bad,xprop_tb,$(SIM_TB)/xprop_tb.sv,+skip_reset=core)
 
 # Scan shift on the routed netlist and the chain list written beside it
 SCAN_NETLIST ?= $(FLOW_DIR)/stitched.v
@@ -65,7 +66,7 @@ define scan_run
 	tclsh scripts/scan_chains.tcl $(SCAN_CHAIN_LIST) $(SCAN_SIM_DIR)/scan_chains.svh
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SCAN_NETLIST) > $(SCAN_SIM_DIR)/netlist_rvt.v
 	poppy sim $(SIM_FLAGS) --top scan_tb +incdir+$(SCAN_SIM_DIR) \
-		$(SCAN_SIM_DIR)/netlist_rvt.v $(SIM_VIEWS) tb/scan_tb.sv \
+		$(SCAN_SIM_DIR)/netlist_rvt.v $(SIM_VIEWS) $(SIM_TB)/scan_tb.sv \
 		$(addprefix -v ,$(SIM_CELL_MODELS)) $(2) > $(SIM_DIR)/$(1).log 2>&1; \
 	status=$$?; \
 	cat $(SIM_DIR)/$(1).log; \
