@@ -4,6 +4,7 @@ TOP := kimbolton_qm
 THREADS ?= 4
 BUILD := build
 FLOW_DIR := $(BUILD)/flow
+ECO_DIR := $(BUILD)/eco
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR ?= /opt/signoff
@@ -204,22 +205,23 @@ slvt_share_fails: $(FLOW_DIR)/final.odb
 .PHONY: worst_paths worst_paths_fails
 
 PATH_CORNERS := slow fast
+PATHS_DIR ?= $(FLOW_DIR)
 
 # The report ends by the timing reports' own checks
 WORST_PATHS = STAGE_CHECKS='$(CHECKS_report_timing)' STAGE_SCRIPT=scripts/worst_paths.tcl \
 	$(call ROUTER_CHECK,tools/hooks/stage.tcl)
 
-worst_paths: $(FLOW_DIR)/worst_paths.txt worst_paths_fails
+worst_paths: $(PATHS_DIR)/worst_paths.txt worst_paths_fails
 
-$(FLOW_DIR)/worst_paths.txt: $(FLOW_DIR)/final.odb scripts/worst_paths.tcl $(LAYOUT_SETTINGS) $(CONSTRAINTS)
+$(PATHS_DIR)/worst_paths.txt: $(PATHS_DIR)/final.odb scripts/worst_paths.tcl $(LAYOUT_SETTINGS) $(CONSTRAINTS)
 	@rm -f $@
 	@echo "worst_paths"; start=$$(date +%s); pids=""; \
 	for corner in $(PATH_CORNERS); do \
 		{ corner_start=$$(date +%s); \
-		  CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final.spef CHECK_CORNER=$$corner \
-		  CHECK_REPORT=$(FLOW_DIR)/worst_paths_$$corner.txt $(WORST_PATHS); status=$$?; \
+		  CHECK_DB=$(PATHS_DIR)/final.odb CHECK_SPEF=$(PATHS_DIR)/final.spef CHECK_CORNER=$$corner \
+		  CHECK_REPORT=$(PATHS_DIR)/worst_paths_$$corner.txt $(WORST_PATHS); status=$$?; \
 		  echo "worst_paths_$$corner: wall time $$(($$(date +%s) - corner_start)) s"; exit $$status; } \
-			> $(FLOW_DIR)/worst_paths_$$corner.log 2>&1 & \
+			> $(PATHS_DIR)/worst_paths_$$corner.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
 	failed=""; set -- $(PATH_CORNERS); \
@@ -227,25 +229,25 @@ $(FLOW_DIR)/worst_paths.txt: $(FLOW_DIR)/final.odb scripts/worst_paths.tcl $(LAY
 		wait $$pid || failed="$$failed $$1"; shift; \
 	done; \
 	echo "worst_paths: wall time $$(($$(date +%s) - start)) s"; \
-	for corner in $$failed; do tail -20 $(FLOW_DIR)/worst_paths_$$corner.log; done; \
+	for corner in $$failed; do tail -20 $(PATHS_DIR)/worst_paths_$$corner.log; done; \
 	[ -z "$$failed" ] || { echo "worst_paths failed at:$$failed"; exit 1; }
-	@cat $(foreach corner,$(PATH_CORNERS),$(FLOW_DIR)/worst_paths_$(corner).txt) > $@
+	@cat $(foreach corner,$(PATH_CORNERS),$(PATHS_DIR)/worst_paths_$(corner).txt) > $@
 	@cat $@
 
-worst_paths_fails: $(FLOW_DIR)/final.odb
-	@if CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SPEF= CHECK_CORNER=slow CHECK_REPORT=$(FLOW_DIR)/worst_paths_unread.txt \
-		$(WORST_PATHS) > $(FLOW_DIR)/worst_paths_fails.log 2>&1; then \
+worst_paths_fails: $(PATHS_DIR)/final.odb
+	@if CHECK_DB=$(PATHS_DIR)/final.odb CHECK_SPEF= CHECK_CORNER=slow CHECK_REPORT=$(PATHS_DIR)/worst_paths_unread.txt \
+		$(WORST_PATHS) > $(PATHS_DIR)/worst_paths_fails.log 2>&1; then \
 		echo "worst_paths ran without the SPEF"; exit 1; fi
-	@grep 'CHECK_SPEF is not set' $(FLOW_DIR)/worst_paths_fails.log
-	@awk '/^\*D_NET/ { nets++ } nets <= 1000' $(FLOW_DIR)/final.spef > $(FLOW_DIR)/worst_paths_part.spef
-	@if CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/worst_paths_part.spef CHECK_CORNER=slow \
-		CHECK_REPORT=$(FLOW_DIR)/worst_paths_unread.txt $(WORST_PATHS) >> $(FLOW_DIR)/worst_paths_fails.log 2>&1; then \
+	@grep 'CHECK_SPEF is not set' $(PATHS_DIR)/worst_paths_fails.log
+	@awk '/^\*D_NET/ { nets++ } nets <= 1000' $(PATHS_DIR)/final.spef > $(PATHS_DIR)/worst_paths_part.spef
+	@if CHECK_DB=$(PATHS_DIR)/final.odb CHECK_SPEF=$(PATHS_DIR)/worst_paths_part.spef CHECK_CORNER=slow \
+		CHECK_REPORT=$(PATHS_DIR)/worst_paths_unread.txt $(WORST_PATHS) >> $(PATHS_DIR)/worst_paths_fails.log 2>&1; then \
 		echo "worst_paths ran on a SPEF with 1000 nets"; exit 1; fi
-	@grep 'has no parasitics in' $(FLOW_DIR)/worst_paths_fails.log
-	@if CHECK_DB=$(FLOW_DIR)/missing.odb CHECK_SPEF=$(FLOW_DIR)/final.spef CHECK_CORNER=slow \
-		CHECK_REPORT=$(FLOW_DIR)/worst_paths_unread.txt $(WORST_PATHS) >> $(FLOW_DIR)/worst_paths_fails.log 2>&1; then \
+	@grep 'has no parasitics in' $(PATHS_DIR)/worst_paths_fails.log
+	@if CHECK_DB=$(PATHS_DIR)/missing.odb CHECK_SPEF=$(PATHS_DIR)/final.spef CHECK_CORNER=slow \
+		CHECK_REPORT=$(PATHS_DIR)/worst_paths_unread.txt $(WORST_PATHS) >> $(PATHS_DIR)/worst_paths_fails.log 2>&1; then \
 		echo "worst_paths ran on a database that does not exist"; exit 1; fi
-	@grep 'missing.odb does not exist' $(FLOW_DIR)/worst_paths_fails.log
+	@grep 'missing.odb does not exist' $(PATHS_DIR)/worst_paths_fails.log
 
 # Tables of the integration notes, from the final layout
 
@@ -279,17 +281,22 @@ pin_table_fails: $(PIN_DEF)
 # Clock arrival at the controllers, the APB clock mux and the registers of
 # every clock, in every mode and at both corners
 ARRIVAL_DB ?= $(FLOW_DIR)/final.odb
+ARRIVAL_DIR ?= $(FLOW_DIR)
 
 clock_arrival: $(ARRIVAL_DB) scripts/clock_arrival.tcl $(LAYOUT_SETTINGS) $(CONSTRAINTS)
-	$(call timed,clock_arrival,CHECK_DB=$(ARRIVAL_DB) CHECK_REPORT=$(FLOW_DIR)/clock_arrival.txt \
-		$(call ROUTER_CHECK,scripts/clock_arrival.tcl))
-	@cat $(FLOW_DIR)/clock_arrival.txt
+	@echo "clock_arrival"; FLOW_DIR=$(ARRIVAL_DIR) CHECK_DB=$(ARRIVAL_DB) CHECK_REPORT=$(ARRIVAL_DIR)/clock_arrival.txt \
+		$(call ROUTER_CHECK,scripts/clock_arrival.tcl) > $(ARRIVAL_DIR)/clock_arrival.log 2>&1 || \
+		{ tail -40 $(ARRIVAL_DIR)/clock_arrival.log; exit 1; }
+	@cat $(ARRIVAL_DIR)/clock_arrival.txt
 
 # Hand-off views of the block, written from the final layout into build/views:
 # GDS, LEF, netlist, parasitics, constraints and a timing model for each mode
-# and corner, and the two-port RAM views generated again
+# and corner, and the two-port RAM views generated again. They come from the
+# release 1.1 layout; VIEW_SOURCE=build/flow VIEWS_DIR=build/views_1v0 writes
+# those of release 1.0.
 
-VIEWS_DIR := $(BUILD)/views
+VIEW_SOURCE ?= $(ECO_DIR)
+VIEWS_DIR ?= $(BUILD)/views
 VIEW_CORNERS := ss ff tt
 VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
 VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
@@ -310,38 +317,38 @@ views: $(VIEW_FILES)
 	@echo "views: $(words $^) files in $(VIEWS_DIR)"
 
 # Each router session logs to a file of its own and shows its end on a failure
-view_logged = @mkdir -p $(VIEWS_DIR)/logs; echo "$(1)"; $(2) > $(VIEWS_DIR)/logs/$(1).log 2>&1 || \
+view_logged = @mkdir -p $(VIEWS_DIR)/logs; echo "$(1)"; FLOW_DIR=$(VIEW_SOURCE) $(2) > $(VIEWS_DIR)/logs/$(1).log 2>&1 || \
 	{ tail -40 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
 
 # GDS and netlist as the final stage wrote them
-$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/$(TOP).gds: $(VIEW_SOURCE)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/final.v
+$(VIEWS_DIR)/$(TOP).v: $(VIEW_SOURCE)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Parasitics. The kit's rules hold one process model, so the minimum RC is a
 # copy of the maximum (flow/views_parasitics.tcl says more).
-$(VIEWS_DIR)/$(TOP)_max.spef: $(FLOW_DIR)/final.odb flow/views_parasitics.tcl $(FLOW_SETTINGS)
+$(VIEWS_DIR)/$(TOP)_max.spef: $(VIEW_SOURCE)/final.odb flow/views_parasitics.tcl $(FLOW_SETTINGS)
 	$(call view_logged,views_parasitics,$(call ROUTER_SCRIPT,flow/views_parasitics.tcl))
 
 $(VIEWS_DIR)/$(TOP)_min.spef: $(VIEWS_DIR)/$(TOP)_max.spef
 	cp $< $@
 
 # LEF abstract
-$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/views_abstract.tcl $(FLOW_SETTINGS)
+$(VIEWS_DIR)/$(TOP).lef: $(VIEW_SOURCE)/final.odb flow/views_abstract.tcl $(FLOW_SETTINGS)
 	$(call view_logged,views_abstract,$(call ROUTER_SCRIPT,flow/views_abstract.tcl))
 	@grep '^views_abstract:' $(VIEWS_DIR)/logs/views_abstract.log
 
 # Constraints of each mode, as the top level reads them
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb $(VIEW_SPEFS) flow/views_sdc.tcl $(VIEW_SETTINGS) \
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_SOURCE)/final.odb $(VIEW_SPEFS) flow/views_sdc.tcl $(VIEW_SETTINGS) \
 		$(CONSTRAINTS) $(MACRO_LIBS)
 	$(call view_logged,views_sdc_$*,VIEW_MODE=$* $(call ROUTER_CHECK,flow/views_sdc.tcl))
 
 # Timing model of each mode at each corner (kimbolton_qm_func_ss.lib and so on)
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(VIEW_SPEFS) flow/views_timing.tcl $(VIEW_SETTINGS) \
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_SOURCE)/final.odb $(VIEW_SPEFS) flow/views_timing.tcl $(VIEW_SETTINGS) \
 		$(CONSTRAINTS) $(MACRO_LIBS)
 	$(call view_logged,views_timing_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 		$(call ROUTER_STAGE,views_timing,))
@@ -468,6 +475,132 @@ $(FLOW_DIR)/layout_summary.txt: $(FLOW_DIR)/final.gds $(FLOW_DIR)/clock_report.t
 	  echo; echo "Outline"; grep -h '^final: die\|^final: cells' $(FLOW_DIR)/final.log; } > $@
 	@cat $@
 
+# Release 1.1, a functional ECO on the routed 1.0 database. The patch in
+# eco/ applies to a copy of the frozen RTL, model and testbench, the copy
+# is synthesized, and the ECO stage brings the changed registers' cones
+# into the 1.0 database. Fill and the final stage then run as in the flow.
+ECO_PATCH := eco/epochs.patch
+ECO_SRC := $(ECO_DIR)/src
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_SOURCES := $(RTL) $(sort $(wildcard model/*.sv tb/*.sv))
+
+.PHONY: eco_src eco_synth eco_cones eco
+
+# $(call eco_timed,name,command): a stage of the ECO, logged in its folder
+eco_timed = @echo "$(1)"; mkdir -p $(ECO_DIR); start=$$(date +%s); $(2) > $(ECO_DIR)/$(1).log 2>&1; status=$$?; \
+	echo "$(1): wall time $$(($$(date +%s) - start)) s" >> $(ECO_DIR)/$(1).log; \
+	if [ $$status -ne 0 ]; then tail -40 $(ECO_DIR)/$(1).log; exit 1; fi
+
+eco_src: $(ECO_SRC)/patched
+
+$(ECO_DIR)/src.hash: $(ECO_PATCH) $(ECO_SOURCES) FORCE
+	$(call input_hash)
+
+# The patch must apply exactly, with no offset or fuzz
+$(ECO_SRC)/patched: $(ECO_DIR)/src.hash
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl model tb $(ECO_SRC)/
+	@patch -p1 -d $(ECO_SRC) --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1 || \
+		{ cat $(ECO_DIR)/patch.log; exit 1; }
+	@if grep -q 'offset\|fuzz\|FAILED' $(ECO_DIR)/patch.log; then cat $(ECO_DIR)/patch.log; \
+		echo "eco_src: $(ECO_PATCH) does not apply exactly"; exit 1; fi
+	@cat $(ECO_DIR)/patch.log
+	@touch $@
+
+eco_synth: $(ECO_DIR)/synth/synth.v
+
+$(ECO_DIR)/synth.hash: $(ECO_SRC)/patched $(CONSTRAINTS) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(FLOW_SETTINGS) FORCE
+	$(call input_hash,$(shell cat $(ECO_DIR)/src.hash 2>/dev/null))
+
+$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.hash
+	$(call eco_timed,eco_synth,mkdir -p $(ECO_DIR)/synth && FLOW_DIR=$(ECO_DIR)/synth RTL_FILES='$(ECO_RTL)' $(SYNTHESIZE))
+	@cat $(ECO_DIR)/synth/cells_by_unit.txt
+
+# Cones of the changed registers, from the patched netlist against the
+# frozen one
+ECO_LIBS := $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))) $(MACRO_LIBS)
+
+eco_cones: $(ECO_DIR)/eco_cones.tcl
+
+$(ECO_DIR)/eco_cones.tcl: $(ECO_DIR)/synth/synth.v $(FLOW_DIR)/synth.v eco/registers.txt scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(ECO_DIR)/synth/synth.v $(FLOW_DIR)/synth.v eco/registers.txt $@ $(ECO_LIBS)
+
+# The ECO stage on the 1.0 database, then fill and the final stage
+eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/eco.hash: $(FLOW_DIR)/final.odb $(ECO_DIR)/eco_cones.tcl flow/eco.tcl $(LAYOUT_SETTINGS) $(CONSTRAINTS) FORCE
+	$(call input_hash)
+
+$(ECO_DIR)/routed.odb: $(ECO_DIR)/eco.hash
+	$(call eco_timed,eco,ECO_START=$(FLOW_DIR)/final.odb ECO_CONES=$(ECO_DIR)/eco_cones.tcl \
+		ECO_CHAINS=$(FLOW_DIR)/chains.txt FLOW_DIR=$(ECO_DIR) $(call ROUTER_STAGE,eco,$(CHECKS_eco)))
+	@grep '^eco:' $(ECO_DIR)/eco.log | grep -v 'chain'
+
+$(ECO_DIR)/fill.hash: $(ECO_DIR)/routed.odb flow/fill.tcl $(FLOW_SETTINGS) FORCE
+	$(call input_hash)
+
+$(ECO_DIR)/filled.odb: $(ECO_DIR)/fill.hash
+	$(call eco_timed,fill,FLOW_DIR=$(ECO_DIR) $(call ROUTER_STAGE,fill,$(CHECKS_fill)))
+
+$(ECO_DIR)/final.hash: $(ECO_DIR)/filled.odb flow/final.tcl scripts/stream_gds.py $(LAYOUT_SETTINGS) $(CONSTRAINTS) FORCE
+	$(call input_hash)
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.gds &: $(ECO_DIR)/final.hash
+	$(call eco_timed,final,FLOW_DIR=$(ECO_DIR) $(call ROUTER_STAGE,final,$(CHECKS_final)))
+	@grep '^final:\|^stream_gds:' $(ECO_DIR)/final.log
+	@cat $(ECO_DIR)/final.timing.txt
+
+# The final stage writes these with the database
+$(ECO_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
+$(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
+
+# The [frozen] table of the ECO's sign-off names the cells that the ECO
+# removed. It is committed, and the target fails when it is out of date.
+.PHONY: eco_frozen eco_checks eco_sim_checks
+
+eco_frozen: $(ECO_DIR)/final.odb scripts/eco_frozen.py
+	@python3 scripts/eco_frozen.py $(ECO_DIR)/eco_removed.txt $(ECO_DIR)/$(TOP)_eco.frozen.toml
+	@cmp -s $(ECO_DIR)/$(TOP)_eco.frozen.toml signoff/$(TOP)_eco.frozen.toml || \
+		{ echo "signoff/$(TOP)_eco.frozen.toml differs from the ECO's; copy $(ECO_DIR)/$(TOP)_eco.frozen.toml"; exit 1; }
+
+# Own checks of the release 1.1 layout, as for release 1.0: skew and
+# insertion, SLVT share, worst paths, clock arrival, the pin table, and the
+# controller, four-state and scan shift simulations on the patched sources
+ECO_CHECK = FLOW_DIR=$(ECO_DIR) CHECK_DB=$(ECO_DIR)/final.odb
+
+$(ECO_DIR)/clock_report.txt: $(ECO_DIR)/final.odb scripts/clock_report.tcl $(LAYOUT_SETTINGS) $(CONSTRAINTS)
+	$(call eco_timed,clock_report,$(ECO_CHECK) CHECK_REPORT=$@ $(call ROUTER_CHECK,scripts/clock_report.tcl))
+	@cat $@
+
+$(ECO_DIR)/slvt_share.txt: $(ECO_DIR)/final.odb scripts/slvt_share.tcl $(FLOW_SETTINGS)
+	$(call eco_timed,slvt_share,$(ECO_CHECK) CHECK_REPORT=$@ $(call ROUTER_CHECK,scripts/slvt_share.tcl))
+	@cat $@
+
+eco_sim_checks: $(ECO_DIR)/final.v $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory sim_checks sim_checks_fail SIM_RTL='$(ECO_RTL)' SIM_TB=$(ECO_SRC)/tb \
+		SIM_DIR=$(ECO_DIR)/sim SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_CHAIN_LIST=$(ECO_DIR)/chains.txt
+
+eco_checks: eco_equivalence eco_frozen $(ECO_DIR)/clock_report.txt $(ECO_DIR)/slvt_share.txt eco_sim_checks
+	$(MAKE) --no-print-directory worst_paths PATHS_DIR=$(ECO_DIR)
+	$(MAKE) --no-print-directory pin_table PIN_DEF=$(ECO_DIR)/final.def
+	$(MAKE) --no-print-directory clock_arrival ARRIVAL_DB=$(ECO_DIR)/final.odb ARRIVAL_DIR=$(ECO_DIR)
+	$(MAKE) --no-print-directory power_sources SOURCES_DEF=$(ECO_DIR)/final.def
+
+# Equivalence of the ECO's final netlist with the patched RTL, scan outputs
+# left out as for the frozen layout
+.PHONY: eco_equivalence
+
+eco_equivalence: $(ECO_DIR)/eq_final.ok
+
+$(ECO_DIR)/eq_final.hash: $(ECO_DIR)/final.odb $(ECO_SRC)/patched $(MACRO_LIBS) FORCE
+	$(call input_hash,$(EQ_WALL_S) $(shell cat $(ECO_DIR)/src.hash 2>/dev/null))
+
+$(ECO_DIR)/eq_final.ok: $(ECO_DIR)/eq_final.hash
+	@echo "equivalence of the ECO's final netlist"
+	$(call EQUIVALENCE,eco_final,$(ECO_DIR)/final.v,scan_out,$(ECO_RTL),$(ECO_DIR)/synth/synth_stages)
+	@touch $@
+
 # Equivalence of the synthesized and the placed netlist with the RTL
 equivalence: $(FLOW_DIR)/eq_synth.ok $(FLOW_DIR)/eq_placed.ok
 
@@ -551,22 +684,30 @@ mutant_proofs:
 	$(call formal_task,token_buckets,neighbour,fail)
 
 # What CI runs on every landing
-bench_signoff:
+bench_signoff: eco_src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage
 
 # Feed points of the static drop check, from the final layout's M7 pins.
 # The file is committed, and make signoff fails when it is out of date.
-power_sources: $(FLOW_DIR)/final.odb
-	python3 scripts/power_sources.py $(FLOW_DIR)/final.def $(FLOW_DIR)/$(TOP).sources.toml
-	cmp -s $(FLOW_DIR)/$(TOP).sources.toml signoff/$(TOP).sources.toml || \
-		{ echo "signoff/$(TOP).sources.toml differs from the layout's; copy $(FLOW_DIR)/$(TOP).sources.toml"; exit 1; }
+SOURCES_DEF ?= $(FLOW_DIR)/final.def
 
-# The whole sign-off: every level rebuilt to GDS, the sign-off command, and
-# the project's own checks on the final layout
-signoff: layout equivalence_final power_sources clock_report slvt_share views
+power_sources: $(SOURCES_DEF)
+	python3 scripts/power_sources.py $(SOURCES_DEF) $(dir $(SOURCES_DEF))$(TOP).sources.toml
+	cmp -s $(dir $(SOURCES_DEF))$(TOP).sources.toml signoff/$(TOP).sources.toml || \
+		{ echo "signoff/$(TOP).sources.toml differs from the layout's; copy $(dir $(SOURCES_DEF))$(TOP).sources.toml"; exit 1; }
+
+# The whole sign-off: release 1.0 rebuilt to GDS and the 1.1 ECO on it, the
+# project's own checks on both layouts, the hand-off views of 1.1 and their
+# check, and the sign-off command on each
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+
+signoff: layout equivalence_final power_sources clock_report slvt_share $(VIEW_SRAMS)
 	$(MAKE) --no-print-directory sim_checks sim_checks_fail SCAN_NETLIST=$(FLOW_DIR)/final.v
-	$(MAKE) --no-print-directory views_check views_check_fails worst_paths pin_table pin_table_fails clock_arrival mutant_proofs
+	$(MAKE) --no-print-directory worst_paths pin_table pin_table_fails clock_arrival mutant_proofs
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory eco eco_checks views views_check views_check_fails
+	signoff run $(ECO_CONFIG)
 
 # Own simulations, each also run on a bad input that it must fail
 sim_checks: $(FLOW_DIR)/stitched.odb occ-sim xprop-sim scan-sim
