@@ -294,17 +294,12 @@ Eviction command
    * - 58:55
      - ``slot``
      - command slot, 0 to 15, returned by the completion
-   * - 60:59
+   * - 63:59
      - ``epoch``
-     - memory-reset epoch, returned by the completion. It is 0 after
-       ``rst_core_n`` and ``rst_mem_n`` have been low together, and advances
-       by one at the end of every other reset of the engine
-   * - 63:61
-     - reserved
-     - zero
+     - the engine's reset epoch when the command issues, 0 to 31, returned
+       by the completion with the slot (see Resets for how it changes)
 
-``evict_cmd`` holds no defined value while ``evict_valid`` is low, and
-its reserved bits are zero in every valid command.
+``evict_cmd`` holds no defined value while ``evict_valid`` is low.
 
 A command never crosses a 64 KB page: ``offset + length`` is at most 65,536.
 The commands of one VOQ go out in order, and each continues where the last one
@@ -328,25 +323,54 @@ Completion
      - ``slot``
      - the command's slot
    * - 6:5
-     - ``epoch``
-     - the command's epoch
+     - ``epoch[1:0]``
+     - the epoch of the command whose slot is returned, low bits
    * - 7
      - ``free_valid``
      - the completion frees a page
    * - 21:8
      - ``free_page``
      - the page that the HBM side has drained
-   * - 31:22
+   * - 24:22
+     - ``epoch[4:2]``
+     - the epoch of the command whose slot is returned, high bits
+   * - 29:25
+     - ``free_epoch``
+     - the epoch of the command that ended the freed page, the one that
+       wrote its last byte (offset 65,535)
+   * - 31:30
      - reserved
      - ignored
 
-A returned slot of the current epoch becomes free for a new command. A slot of
-an earlier epoch is dropped and counted in ``old_completions``. A page free is
-applied whatever the epoch, because the page's data has left HBM either way.
-Page frees are applied one every two clk_mem cycles from an eight-entry
-queue, so the HBM side may send them in every cycle for eight cycles, and no
-more than one in two cycles on average. A free that finds the queue full is
-lost. Completions presented while the engine is in reset are not taken.
+A completion is judged in the ``clk_mem`` cycle after it is taken, against
+the engine's epoch and core age (see Resets). Its slot return and its page
+free are judged apart, each by its own epoch field:
+
+- A slot return (``slot_valid`` set) frees the slot if the five-bit epoch
+  ``{cpl_data[24:22], cpl_data[6:5]}`` equals the current epoch. Otherwise it
+  is dropped and counted in ``OLD_COMPLETIONS``, and the slot of the same
+  number is not touched.
+- A page free (``free_valid`` set) is applied if
+  ``(epoch - free_epoch) mod 32`` is at most the core age. Otherwise it is
+  dropped and counted in ``OLD_PAGE_FREES``. Within the bound given under
+  *Epoch and core age*, the test holds exactly when the command that ended
+  the page issued after the last core reset.
+
+For example, a core reset ends with the epoch at 6 and the core age at 0,
+and two memory resets follow, which leave 8 and 2. A page free with
+``free_epoch`` 7 has an age of 1 and is applied. One with ``free_epoch`` 5,
+whose command issued before the core reset, has an age of 3 and is dropped,
+because the page was set free when the core reset ended and may belong to
+another VOQ by now.
+
+Page frees that are applied wait in an eight-entry free queue, which frees
+one page every two ``clk_mem`` cycles. The HBM side may therefore send page
+frees in every cycle for eight cycles, and no more than one in two cycles on
+average. A free that finds the queue full is lost without being counted, and
+its page stays taken until the next core reset. The queue and the page
+bitmap behind it are cleared only by a core reset, so a memory reset does
+not stop them. Completions presented while the engine is in reset are not
+taken.
 
 Registers
 ---------
@@ -369,8 +393,8 @@ the byte limit is computed.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4B514D01
-     - block identifier
+     - 0x4B514D02
+     - block identifier, release 1.1
    * - 0x004
      - ``CTRL``
      - RW
@@ -405,7 +429,7 @@ the byte limit is computed.
      - ``OLD_COMPLETIONS``
      - RO
      - 0
-     - completions of an earlier epoch, wraps
+     - slot returns of an earlier epoch, wraps
    * - 0x020
      - ``FILL``
      - RO
@@ -416,6 +440,12 @@ the byte limit is computed.
      - RO
      - 0
      - eviction commands issued, wraps
+   * - 0x028
+     - ``OLD_PAGE_FREES``
+     - RO
+     - 0
+     - page frees dropped as older than the last core reset (see
+       Completion), wraps
    * - 0x100 + 16c
      - ``RATE[c]``
      - RW
@@ -500,23 +530,28 @@ the reset must clear, given per reset below.
      - 100 ns
      - Clears every queue word and the age wheel (128 core cycles after the
        release), the core's counters other than ``DEQ_DISCARDS``, and the
-       outstanding requests. The memory domain's engine is reset with it, and
-       its epoch advances. ``enq_ready``
-       is low and dequeue events are discarded and counted in
-       ``DEQ_DISCARDS``, from the assertion to the end of the clear.
-       ``DEQ_DISCARDS`` is cleared only by ``presetn``. Flushes
-       the request crossing from both sides. After it, the memory domain
-       initializes the free pages (all free) and tail pages (all empty), and
-       takes no request until that is done (256 clk_mem cycles).
+       outstanding requests. ``enq_ready`` is low and dequeue events are
+       discarded and counted in ``DEQ_DISCARDS``, from the assertion to the
+       end of the clear. ``DEQ_DISCARDS`` is cleared only by ``presetn``.
+       Flushes the request crossing from both sides. The engine is reset with
+       it, its epoch advances and its core age returns to 0, so slot returns
+       and page frees of commands issued before the reset are dropped and
+       counted. The page frees waiting in the free queue are discarded
+       without being counted. After the reset the memory domain initializes
+       the free pages (all free) and tail pages (all empty), and takes no
+       request until that is done (256 clk_mem cycles).
    * - ``rst_mem_n``
      - 100 ns
-     - Clears the engine's queues, command slots and token buckets, and the
-       request crossing from both sides. ``evict_valid`` is low from the
-       assertion until the engine runs again. The free pages and tail pages
-       are kept. The epoch advances, so completions of commands issued before
-       it are dropped and counted. The core rolls back, in the queue words,
-       the bytes of outstanding requests that had not yet issued as commands,
-       and restores its eviction credits.
+     - Clears the engine's request in progress, its command slots and token
+       buckets, and the request crossing from both sides. ``evict_valid`` is
+       low from the assertion until the engine runs again. The free pages,
+       the tail pages and the free queue are kept, and the queue goes on
+       applying its page frees during the reset. The epoch advances, so slot
+       returns of commands issued before the reset are dropped and counted.
+       The core age advances by one and stops at 31, so page frees of every
+       command issued since the last core reset are still applied. The core
+       rolls back, in the queue words, the bytes of outstanding requests that
+       had not yet issued as commands, and restores its eviction credits.
    * - ``presetn``
      - 100 ns
      - Sets every register to its reset value, clears ``DEQ_DISCARDS``, and
@@ -527,8 +562,9 @@ the reset must clear, given per reset below.
 after ``rst_core_n`` falls. A dequeue is discarded and counted when its edge
 falls in the core reset, or in the clear while ``enq_ready`` is low; the
 cycle in which ``enq_ready`` first rises takes both an arrival and a
-dequeue. ``DROPS``, ``STALE_PICKS``, ``COMMANDS`` and ``OLD_COMPLETIONS`` are
-cleared by ``rst_core_n`` alone, so the last two survive a memory reset.
+dequeue. ``DROPS``, ``STALE_PICKS``, ``COMMANDS``, ``OLD_COMPLETIONS`` and
+``OLD_PAGE_FREES`` are cleared by ``rst_core_n`` alone, so the last three
+survive a memory reset.
 The token buckets are empty after every engine reset. After a core reset the
 first command of each VOQ starts a free page at offset 0. The limit and the
 rate used for one verdict always come from the same register set.
@@ -537,6 +573,36 @@ The first access after a reset ends is taken normally: an arrival with
 ``enq_ready`` high in the first cycle after the clear, a dequeue in that
 cycle, a completion in the first clk_mem cycle after the engine runs, and an
 APB access in the first pclk cycle after ``presetn`` rises.
+
+Epoch and core age
+~~~~~~~~~~~~~~~~~~
+
+The engine is in reset while ``rst_core_n`` or ``rst_mem_n`` is low, and
+leaves it at the third or fourth rising edge of ``clk_mem`` after both are
+high, the first edge at which it can take a completion. One such period is
+one reset of the engine, also when both resets fall in it, or when one falls
+again before that edge. The engine keeps two five-bit values, the epoch and
+the core age, which change only at that edge, so a completion is always
+judged against the values in force when it was taken. At the end of a reset
+of the engine the epoch advances by one, modulo 32, and the core age
+advances by one and stops at 31, or returns to 0 if ``rst_core_n`` was low at
+any time in the reset. If ``rst_core_n`` and ``rst_mem_n`` were low at the
+same moment, however briefly, both values are 0 instead.
+
+The core age is therefore the number of resets of the engine that have ended
+since the last one in which ``rst_core_n`` was low, counted up to 31. For
+example, ``rst_core_n`` low from 0 to 100 ns and ``rst_mem_n`` low from 50 to
+150 ns make one reset of the engine that leaves both values at 0, and the
+commands that follow carry epoch 0 again. ``rst_core_n`` low from 0 to
+100 ns and ``rst_mem_n`` falling at 101 ns, before the engine has left its
+reset, also make one reset, which advances the epoch once and leaves the core
+age at 0.
+
+Five bits keep 32 epochs apart. A slot return is judged correctly if fewer
+than 32 resets of the engine end between the issue of its command and the
+edge at which it is taken, and a page free if fewer than 32 end between the
+issue of the command that ended its page and that edge. The HBM side keeps
+both bounds (*Kimbolton-QM integration notes, The HBM side*).
 
 Test modes
 ----------
@@ -623,12 +689,31 @@ one after the other in that order.
        return and its page free are both lost, and it is not counted. A
        completion presented at the fourth rising edge of ``clk_mem`` after
        the later of the two resets rises, or later, is taken. The HBM side
-       holds its completions back until then.
-   * - A completion of an earlier epoch
-     - Its slot return is dropped and counted in ``OLD_COMPLETIONS``, and the
-       slot of the current epoch with the same number is not touched. Its
-       page free is applied. The epoch has two bits, so a completion is
-       known as old only until four more resets of the engine have ended.
+       holds its completions back until then. A completion taken at the last
+       edge before the assertion is judged as usual in the next cycle. Its
+       page free then enters the free queue and is applied after a memory
+       reset, and discarded without being counted by a core reset.
+   * - A slot return of an earlier epoch
+     - It is dropped and counted in ``OLD_COMPLETIONS``, and the slot of the
+       current epoch with the same number is not touched. A return held
+       past the bound under *Epoch and core age* can match the current epoch
+       again and free a slot that is in use.
+   * - A page free of a command issued before the last core reset
+     - It is dropped and counted in ``OLD_PAGE_FREES``, and the page stays as
+       the core reset's initialization left it, free or since taken by
+       another VOQ.
+   * - A page free of a command issued before the last memory reset, but
+       after the last core reset
+     - It is applied, also when more than 31 memory resets have ended since
+       the core reset and the core age has stopped at 31. For example, after
+       40 memory resets in a row, a page free of a command 20 resets of the
+       engine old is applied.
+   * - A completion that returns a slot of one epoch and frees a page that a
+       command of another epoch ended
+     - Each part is judged by its own epoch field. For example, with the
+       epoch at 9 and the core age at 3, a completion with slot epoch 8 and
+       ``free_epoch`` 7 has its slot return dropped and counted, and its page
+       free applied.
    * - An APB write during traffic
      - The new set reaches the core and memory domains at most 64 ``pclk``
        cycles after the write, and the order of the write and the traffic
