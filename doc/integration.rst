@@ -9,16 +9,18 @@ what the top level needs to place, connect, time and test it. The ports and
 registers themselves are specified in *Kimbolton-QM interface*, and the
 design and its budgets in *Kimbolton-QM specification*.
 
-Every figure below comes from run r07, the signed-off layout of commit
-421cc01, whose records are in the project's run records, and the text names
-the report or make target that gave it. The next layout run will change them.
+These notes describe release 1.1, a functional ECO on the 1.0 layout (see
+Changes from release 1.0). Every figure below comes from run r07, the
+signed-off 1.0 layout of commit 421cc01, whose records are in the project's
+run records, and the text names the report or make target that gave it. The
+ECO's run and the next layout run will change them.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the final layout into
-``build/views``. The figures in this section are from the views of the r07
-layout.
+``make views`` writes the hand-off views of the final layout, that of the
+release 1.1 ECO, into ``build/views``. The figures in this section are from
+the views of the r07 layout, which the ECO starts from.
 
 .. list-table::
    :header-rows: 1
@@ -403,12 +405,16 @@ says what each reset does alone. The block needs no order among the three,
 because each is released through a synchronizer in every domain that it
 reaches.
 
-At power-on all three are asserted together. The eviction epoch restarts
-from 0 whenever ``rst_core_n`` and ``rst_mem_n`` are low together, so the HBM
-side must then be reset or flushed with them, or a late completion of a
-command sent before could be taken as current. A later ``rst_mem_n`` or
-``rst_core_n`` alone leaves the HBM side running, and the epochs keep its old
-completions apart.
+At power-on all three are asserted together. Whenever ``rst_core_n`` and
+``rst_mem_n`` are low at the same moment, however briefly, the eviction
+engine restarts its epoch from 0, and new commands can carry the same epoch
+as commands still in flight. A late completion of such a command would then
+be taken as current. So the top level keeps the two resets apart, never
+overlapping, unless it resets or flushes the HBM side with them, as at
+power-on. For example, ``rst_core_n`` low from 0 to 100 ns and ``rst_mem_n``
+low from 50 to 150 ns restart the epoch. A ``rst_mem_n`` or ``rst_core_n``
+alone leaves the HBM side running, and the epochs keep its old completions
+apart.
 
 In test mode the synchronizers are bypassed and the resets reach the logic
 directly. The tester holds them high through every shift and capture.
@@ -417,22 +423,48 @@ The HBM side
 ------------
 
 The eviction command is a valid/ready transfer on ``clk_mem``. The
-completion has no ready, so the HBM side must keep these rules:
+completion has no ready, and the block judges each one by the epochs that it
+carries (*Kimbolton-QM interface, Completion*). The HBM side must keep these
+rules:
 
-- Return every command's slot exactly once, with the command's epoch.
-- Return each completion before four further resets of the engine have
-  ended. The epoch has two bits, so a completion held past that can match
-  the current epoch and free a slot that is in use.
+- Return every command's slot exactly once, with the command's five-bit
+  epoch. Bits 60:59 of the command go back in bits 6:5 of the completion,
+  and bits 63:61 in bits 24:22.
+- Return every slot before 32 further resets of the engine have ended. A
+  slot return held longer can match the current epoch again and free a slot
+  that is in use.
+- Free a page only once its last byte has been written and drained, that is
+  after a command ending at offset 65,536 of that page. A page that is still
+  a VOQ's tail page is written again by the VOQ's next command.
+- Return with each page free, in ``free_epoch``, the epoch of the command
+  that ended the page. Take it from that command when it arrives and keep it
+  with the page's pending free. Never take it from a later command to the
+  same page number. After a core reset the block hands out page numbers
+  afresh, so a new command can write a page whose old data is still waiting
+  to be drained, and its epoch would make the old free look current.
+- Discard a page free, without sending it, once 32 or more resets of the
+  engine have ended since the command that ended its page issued. The
+  five-bit epoch can then no longer show whether a core reset came in
+  between. The page stays taken until the next core reset, which sets every
+  page free.
 - Present no completion while ``rst_mem_n`` or ``rst_core_n`` is low, and
   none before the fourth rising edge of ``clk_mem`` after the later of the
   two rises. Such a completion is ignored, page free included, and the page
   is then lost until the next core reset.
-- Free a page only once its last byte has been written and drained, that is
-  after a command ending at offset 65,536 of that page. A page that is still
-  a VOQ's tail page is written again by the VOQ's next command.
-- After a core reset, send no page free for a command issued before that
-  reset. The initialization sets every page free, and such a page free can
-  arrive after the page has been given to a new VOQ.
+
+The bound on slot returns is easy to keep, because a command stays in
+flight for microseconds at most, and 32 resets of at least 100 ns each take
+longer. Page frees need the explicit discard, because a VOQ can keep data in
+HBM for as long as its port is paused, so a page can wait for its free over
+many memory resets. What counts as one reset of the engine is given in
+*Kimbolton-QM interface, Resets*. The HBM side may count every fall
+of ``rst_core_n`` and of ``rst_mem_n``, because counting two overlapping
+resets as two only discards a free earlier than needed.
+
+The HBM side need not hold back the page frees of commands issued before a
+core reset, nor the slot returns of commands issued before any reset of the
+engine. The block drops them and counts them in ``OLD_PAGE_FREES`` and
+``OLD_COMPLETIONS``.
 
 The packet pipeline
 -------------------
@@ -574,6 +606,58 @@ the latest of the memory tree at FF. The latest register lies within 0.1 ps
 of each (``make clock_arrival``), so the clock figures above rest on the
 views only through that load.
 
+Changes from release 1.0
+------------------------
+
+Release 1.0 left two rules to the HBM side: send no page free after a core
+reset for a command issued before it, and return each completion before four
+further resets of the engine. Release 1.1 keeps both in the block, with a
+five-bit epoch, a page free judged by the epoch of its own command, and a
+count of the resets since the last core reset (*Kimbolton-QM specification,
+Release 1.1: epochs across resets*). Every port keeps its name, width and
+place, and only bits that were reserved take a meaning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0
+     - 1.1
+   * - ``evict_cmd[63:61]``
+     - reserved, zero
+     - ``epoch[4:2]``
+   * - ``cpl_data[24:22]``
+     - reserved
+     - ``epoch[4:2]`` of the command whose slot is returned
+   * - ``cpl_data[29:25]``
+     - reserved
+     - ``free_epoch``
+   * - ``ID``
+     - 0x4B514D01
+     - 0x4B514D02
+   * - address 0x028
+     - unused, reads zero with ``pslverr`` high
+     - ``OLD_PAGE_FREES``
+   * - page free of a command issued before the last core reset
+     - applied, so the HBM side had to withhold it
+     - dropped and counted
+   * - slot returns held over resets of the engine
+     - told apart over up to 3 resets
+     - told apart over up to 31 resets
+
+Release 1.1 is not a drop-in for an HBM side built for 1.0. Such a side
+returns zeros in ``cpl_data[29:22]``, so after the first core reset every
+page free would be dropped, and once the epoch reaches 4 every slot return
+too, and eviction would stop. Software can tell the releases apart by
+``ID``.
+
+The ECO keeps the outline, the pins, the supply straps and the reserved
+tracks of r07. It adds cells, puts its new registers on existing clock
+leaves and on a scan chain of their own domain, and routes the changed nets
+again. The chain lengths of the memory and APB domains, the cell count and
+the timing, clock and power figures of this page are those of r07 until the
+ECO's run is recorded.
+
 Open items
 ----------
 
@@ -581,7 +665,7 @@ Open items
    :header-rows: 1
 
    * - Item
-     - State in r07
+     - State in release 1.1
    * - a port that gives the packet pipeline ``now``
      - not in the block, so the packet pipeline keeps its own copy of the time
-       base
+       base. Release 1.1 leaves it out because it would add pins.
