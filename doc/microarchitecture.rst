@@ -80,15 +80,20 @@ Each domain's logic uses a synchronized reset as a synchronous reset.
    * - ``mem_rst_n``
      - mem
      - either ``rst_core_n`` or ``rst_mem_n`` low
-     - the engine's queues, slots, token buckets, the mem side of the crossing
+     - the engine's request state, command register valid, command slots,
+       token buckets and completion valid, the mem side of the crossing and
+       of the memory status snapshot, the shadow of the token settings
    * - ``mem_core_rst_n``
      - mem
      - ``rst_core_n`` low
-     - memory initialization, the slot records read by the core
+     - memory initialization, the slot records read by the core, the issue
+       register and tail word register, the page allocator with its free
+       queue and bitmap writes, the engine's counters, and
+       ``core_reset_seen`` (set)
    * - ``mem_por_n``
      - mem
      - both ``rst_core_n`` and ``rst_mem_n`` low
-     - the epoch
+     - ``epoch`` and ``core_age``
    * - ``apb_rst_n``
      - pclk
      - ``presetn`` low
@@ -269,10 +274,105 @@ current request) and ``slot_done_toggle`` (flips when the request's last
 command issues, and ``slot_issued_bytes`` returns to zero then).
 
 Token bucket ``p`` adds ``cfg_token_rate[p] / 256`` bytes a cycle up to
-``cfg_token_depth[p]``. Sixteen command slots are returned by completions of
-the current epoch. After ``mem_core_rst_n`` releases, the engine writes both
+``cfg_token_depth[p]``. Sixteen command slots (``cmd_slot_busy``) are taken
+in the cycle after a command issues and returned by slot returns of the
+current epoch. After ``mem_core_rst_n`` releases, the engine writes both
 memories (all pages free, all tails invalid) before it takes a request;
 ``st_mem_init`` is high meanwhile.
+
+The command register ``cmd_q`` holds the whole ``evict_cmd`` word, with
+``epoch`` in bits 63:59. It is loaded when the command is built. A reset
+between the load and the issue drops the command, so every command carries
+the epoch in force when it issues.
+
+Epoch and core age
+~~~~~~~~~~~~~~~~~~
+
+The engine keeps two five-bit registers, ``epoch`` and ``core_age``, and two
+flags. ``in_reset`` is ``!mem_rst_n`` delayed by one cycle, and
+``reset_end`` is high in the first cycle in which ``mem_rst_n`` is high
+again. Both registers change at the edge that ends that cycle, which is also
+the first edge at which the completion register can take a completion, so
+no completion meets a value that is about to change. ``mem_por_n`` and
+``mem_core_rst_n`` take priority over ``reset_end`` in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - At the edge that ends the ``reset_end`` cycle
+   * - ``epoch``
+     - 0 under ``mem_por_n``, with ``epoch_hold`` set
+     - ``epoch + 1`` (mod 32) if ``epoch_hold`` is clear. ``epoch_hold`` is
+       cleared, so a reset in which both resets were low ends with the epoch
+       at 0.
+   * - ``core_age``
+     - 0 under ``mem_por_n``
+     - 0 if ``core_reset_seen`` is set, otherwise ``core_age + 1``, holding
+       at 31
+   * - ``core_reset_seen``
+     - set under ``mem_core_rst_n``
+     - cleared
+
+``core_reset_seen`` is needed because ``mem_core_rst_n`` can release well
+before ``mem_rst_n`` does. When ``rst_mem_n`` falls during the release of a
+core reset, the core reset's synchronizer releases first and the engine
+stays in reset. Without the flag, ``core_age`` would end at 1 and a free
+from before the core reset, with an age of 1, would be applied.
+
+Completions
+~~~~~~~~~~~
+
+The completion register takes ``cpl_valid`` into ``cpl_valid_q`` under
+``mem_rst_n``, and bits 29:0 of ``cpl_data`` into ``cpl_data_q`` without a
+reset, at every edge. Bits 31:30 are not registered. The completion is
+judged in the next cycle, and every condition below includes
+``cpl_valid_q``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Condition
+     - Effect
+   * - ``cpl_current``
+     - ``slot_valid`` and ``{cpl_data_q[24:22], cpl_data_q[6:5]} == epoch``
+     - clears ``cmd_slot_busy[slot]``
+   * - ``cpl_old``
+     - ``slot_valid`` and the epochs differ
+     - ``st_old_completions`` counts
+   * - ``cpl_free_valid``
+     - ``free_valid`` and ``free_current``
+     - ``cpl_data_q[21:8]`` enters the free queue
+   * - ``cpl_free_old``
+     - ``free_valid`` and not ``free_current``
+     - ``st_old_page_frees`` counts
+
+``free_age`` is ``epoch - cpl_data_q[29:25]`` in five bits, that is
+``(epoch - free_epoch) mod 32``, and ``free_current`` is
+``free_age <= core_age``. A free is therefore applied when the command that
+ended its page is no more engine resets old than the last core reset.
+
+``cpl_valid_q`` is cleared only at the edge after the reset asserts, so a
+completion taken at the last edge before a reset is judged in the first
+cycle of that reset, against the old ``epoch`` and ``core_age``. Its page
+free goes to the free queue, which runs under ``mem_core_rst_n`` alone. It is
+applied after a memory reset, and lost when a core reset empties the queue.
+
+The free-page allocator (``ee_page_alloc``) runs entirely under
+``mem_core_rst_n``: the eight-entry free queue, the 256-bit summary of
+non-empty bitmap words and the sequencer of the bitmap's single port. The
+port serves, in this order, the clear of a page that an issued command took,
+the free at the head of the queue and the search for the next candidate
+page, each as a read followed by one cycle of modify and write. A free
+therefore takes two cycles, and the frees in the queue go on being applied
+while the engine is in a memory reset. A free that finds the queue full is
+lost, and an assertion fires.
+
+``st_commands``, ``st_old_completions`` and ``st_old_page_frees`` are 32-bit
+counters that wrap and are cleared by ``mem_core_rst_n``. They reach the
+register block through the memory status snapshot.
 
 Request crossing
 ----------------
@@ -281,3 +381,37 @@ Request crossing
 of ``REQ_W`` bits. Each side is reset by a reset that covers both domains
 (``core_xrst_n``, ``mem_rst_n``), so a reset of either domain flushes it from
 both sides, and neither side runs until both are out of reset.
+
+Status snapshots
+----------------
+
+``apb_regs`` reads the counters of the core and memory domains from two
+``cdc_bus`` snapshots, which cross by request and acknowledge and are loaded
+again as soon as the last handshake has ended. The memory snapshot is
+97 bits. Release 1.1 added ``st_old_page_frees`` at its top, so the 1.0 bits
+keep their places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Source
+     - Register
+   * - 0
+     - ``st_mem_init``
+     - ``STATUS.mem_init``
+   * - 32:1
+     - ``st_commands``
+     - ``COMMANDS``
+   * - 64:33
+     - ``st_old_completions``
+     - ``OLD_COMPLETIONS``
+   * - 96:65
+     - ``st_old_page_frees``
+     - ``OLD_PAGE_FREES``
+
+Its source side runs under ``mem_rst_n`` and its destination side under
+``apb_rst_n``. The core snapshot is 193 bits, with the clearing flag in
+bit 0 and then the sweep-late and underflow counts, ``FILL``,
+``STALE_PICKS``, ``DEQ_DISCARDS`` and ``DROPS`` in 32-bit fields, and its
+source side runs under ``core_apb_rst_n``.
