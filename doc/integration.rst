@@ -409,12 +409,12 @@ At power-on all three are asserted together. Whenever ``rst_core_n`` and
 ``rst_mem_n`` are low at the same moment, however briefly, the eviction
 engine restarts its epoch from 0, and new commands can carry the same epoch
 as commands still in flight. A late completion of such a command would then
-be taken as current. So the top level keeps the two resets apart, never
-overlapping, unless it resets or flushes the HBM side with them, as at
-power-on. For example, ``rst_core_n`` low from 0 to 100 ns and ``rst_mem_n``
-low from 50 to 150 ns restart the epoch. A ``rst_mem_n`` or ``rst_core_n``
-alone leaves the HBM side running, and the epochs keep its old completions
-apart.
+be taken as current. The top level must therefore keep the two resets
+apart, never overlapping, unless it resets or flushes the HBM side with
+them, as at power-on. For example, ``rst_core_n`` low from 0 to 100 ns and
+``rst_mem_n`` low from 50 to 150 ns restart the epoch. A ``rst_mem_n`` or
+``rst_core_n`` alone leaves the HBM side running, and the epochs keep its
+old completions apart.
 
 In test mode the synchronizers are bypassed and the resets reach the logic
 directly. The tester holds them high through every shift and capture.
@@ -452,14 +452,15 @@ rules:
   two rises. Such a completion is ignored, page free included, and the page
   is then lost until the next core reset.
 
-The bound on slot returns is easy to keep, because a command stays in
-flight for microseconds at most, and 32 resets of at least 100 ns each take
-longer. Page frees need the explicit discard, because a VOQ can keep data in
-HBM for as long as its port is paused, so a page can wait for its free over
-many memory resets. What counts as one reset of the engine is given in
-*Kimbolton-QM interface, Resets*. The HBM side may count every fall
-of ``rst_core_n`` and of ``rst_mem_n``, because counting two overlapping
-resets as two only discards a free earlier than needed.
+Thirty-two resets of the engine take at least 3.2 us, since each lasts at
+least 100 ns, so an HBM side that returns every slot within 3.2 us of its
+command keeps the bound on slot returns without counting resets. Page frees
+need the explicit discard, because a VOQ can keep data in HBM for as long as
+its port is paused, so a page can wait for its free over many memory
+resets. What counts as one reset of the engine is given in *Kimbolton-QM
+interface, Resets*. The HBM side may count every fall of ``rst_core_n`` and
+of ``rst_mem_n``, because counting two overlapping resets as two only
+discards a free earlier than needed.
 
 The HBM side need not hold back the page frees of commands issued before a
 core reset, nor the slot returns of commands issued before any reset of the

@@ -367,10 +367,10 @@ Page frees that are applied wait in an eight-entry free queue, which frees
 one page every two ``clk_mem`` cycles. The HBM side may therefore send page
 frees in every cycle for eight cycles, and no more than one in two cycles on
 average. A free that finds the queue full is lost without being counted, and
-its page stays taken until the next core reset. The queue and the page
-bitmap behind it are cleared only by a core reset, so a memory reset does
-not stop them. Completions presented while the engine is in reset are not
-taken.
+its page stays taken until the next core reset. Only a core reset empties
+the queue and sets every page free again, so a memory reset neither clears
+nor stops the queue. Completions presented while the engine is in reset are
+not taken.
 
 Registers
 ---------
