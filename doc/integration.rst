@@ -430,7 +430,7 @@ rules:
 - Return every command's slot exactly once, with the command's five-bit
   epoch. Bits 60:59 of the command go back in bits 6:5 of the completion,
   and bits 63:61 in bits 24:22.
-- Return every slot before 32 further resets of the engine have ended. A
+- Return each slot before 32 further resets of the engine have ended. A
   slot return held longer can match the current epoch again and free a slot
   that is in use.
 - Free a page only once its last byte has been written and drained, that is
@@ -445,20 +445,20 @@ rules:
 - Discard a page free, without sending it, once 32 or more resets of the
   engine have ended since the command that ended its page issued. The
   five-bit epoch can then no longer show whether a core reset came in
-  between. The page stays taken until the next core reset, which sets every
-  page free.
+  between. The page stays taken until the next core reset, which sets all
+  pages free.
 - Present no completion while ``rst_mem_n`` or ``rst_core_n`` is low, and
   none before the fourth rising edge of ``clk_mem`` after the later of the
   two rises. Such a completion is ignored, page free included, and the page
   is then lost until the next core reset.
 
 Thirty-two resets of the engine take at least 3.2 us, since each lasts at
-least 100 ns, so an HBM side that returns every slot within 3.2 us of its
+least 100 ns, so an HBM side that returns each slot within 3.2 us of its
 command keeps the bound on slot returns without counting resets. Page frees
 need the explicit discard, because a VOQ can keep data in HBM for as long as
 its port is paused, so a page can wait for its free over many memory
 resets. What counts as one reset of the engine is given in *Kimbolton-QM
-interface, Resets*. The HBM side may count every fall of ``rst_core_n`` and
+interface, Resets*. The HBM side may count each fall of ``rst_core_n`` and
 of ``rst_mem_n``, because counting two overlapping resets as two only
 discards a free earlier than needed.
 
@@ -647,8 +647,8 @@ place, and only bits that were reserved take a meaning.
      - told apart over up to 31 resets
 
 Release 1.1 is not a drop-in for an HBM side built for 1.0. Such a side
-returns zeros in ``cpl_data[29:22]``, so after the first core reset every
-page free would be dropped, and once the epoch reaches 4 every slot return
+returns zeros in ``cpl_data[29:22]``, so after the first core reset all
+page frees would be dropped, and once the epoch reaches 4 all slot returns
 too, and eviction would stop. Software can tell the releases apart by
 ``ID``.
 

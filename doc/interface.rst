@@ -368,7 +368,7 @@ one page every two ``clk_mem`` cycles. The HBM side may therefore send page
 frees in every cycle for eight cycles, and no more than one in two cycles on
 average. A free that finds the queue full is lost without being counted, and
 its page stays taken until the next core reset. Only a core reset empties
-the queue and sets every page free again, so a memory reset neither clears
+the queue and sets all pages free again, so a memory reset neither clears
 nor stops the queue. Completions presented while the engine is in reset are
 not taken.
 
@@ -548,8 +548,8 @@ the reset must clear, given per reset below.
        the tail pages and the free queue are kept, and the queue goes on
        applying its page frees during the reset. The epoch advances, so slot
        returns of commands issued before the reset are dropped and counted.
-       The core age advances by one and stops at 31, so page frees of every
-       command issued since the last core reset are still applied. The core
+       The core age advances by one and stops at 31, so page frees of all
+       commands issued since the last core reset are still applied. The core
        rolls back, in the queue words, the bytes of outstanding requests that
        had not yet issued as commands, and restores its eviction credits.
    * - ``presetn``

@@ -282,7 +282,7 @@ memories (all pages free, all tails invalid) before it takes a request;
 
 The command register ``cmd_q`` holds the whole ``evict_cmd`` word, with
 ``epoch`` in bits 63:59. It is loaded when the command is built. A reset
-between the load and the issue drops the command, so every command carries
+between the load and the issue drops the command, so each command carries
 the epoch in force when it issues.
 
 Epoch and core age
@@ -326,8 +326,8 @@ Completions
 
 The completion register takes ``cpl_valid`` into ``cpl_valid_q`` under
 ``mem_rst_n``, and bits 29:0 of ``cpl_data`` into ``cpl_data_q`` without a
-reset, at every edge. Bits 31:30 are not registered. The completion is
-judged in the next cycle, and every condition below includes
+reset, at each edge. Bits 31:30 are not registered. The completion is
+judged in the next cycle, and each condition below includes
 ``cpl_valid_q``:
 
 .. list-table::
