@@ -2,10 +2,13 @@ Kimbolton-QM design review
 ==========================
 
 The plan was reviewed before any design work by reading only, against the
-requirements, and each finding was shown with a concrete failing case. Rows
-R1 to R16 come from that review, rows R17 to R22 from the review of later
-changes to the architecture, and R23 from the mutants check. The fixes are
-those that *Kimbolton-QM interface* and *Kimbolton-QM microarchitecture*
+requirements, and each finding was shown with a concrete failing case. Rows R1
+to R16 come from that review, rows R17 to R22 from the review of later changes
+to the architecture, R23 from the mutants check, R24 to R33 from the review of
+the release 1.1 plan (*Kimbolton-QM specification, Release 1.1: epochs across
+resets*), which a reviewer worked through with only the requirements, the
+specification and the plan, and R34 from the release 1.1 testbench. The fixes
+are those that *Kimbolton-QM interface* and *Kimbolton-QM microarchitecture*
 now state. Run names in the last column are the testbench's runs.
 
 .. list-table::
@@ -226,3 +229,108 @@ now state. Run names in the last column are the testbench's runs.
        (unbounded proof on the arbiter, with a cover that reaches the fifth
        entry).
      - deq_flood_phantom, make mutant_proofs
+   * - R24
+     - A page free is counted from the command that ended its page, and a page
+       can wait in HBM for as long as its VOQ's port is paused. A command
+       of epoch 1 ends page 10, 31 memory resets and a core reset follow,
+       and the epoch is 1 again with a core age of 0, so the old free is
+       applied while a new VOQ writes page 10.
+     - serious
+     - The bound is stated for page frees from the issue of the ending command:
+       fewer than 32 engine resets. An HBM side that holds a page longer
+       discards its free, and the next core reset recovers the page. Only
+       memory resets can add up so, and five bits are all that the reserved
+       field of the command holds.
+     - reset_core_alone (frees_held_long), reset_mem_alone (core_age_stops)
+   * - R25
+     - ``rst_core_n`` and ``rst_mem_n`` low together for 1 ns, meant as two
+       separate resets, restart the epoch at 0, which the commands in flight
+       already carry, and a late completion frees slot 3 and page 10 while
+       both are in use. The value after a partial overlap was not given.
+     - serious
+     - The restart is kept and made a rule of the top level, in the HBM side's
+       rules, the interface and the integration notes: keep the two resets
+       apart unless the HBM side is reset or flushed with them. A partial
+       overlap leaves both values at 0.
+     - reset_core_alone (overlapping_resets)
+   * - R26
+     - The plan let ``free_epoch`` name any command that wrote the page. After
+       a core reset the same page number is written again while the old
+       free is pending, and an HBM side that sends the latest write's epoch
+       frees a page in use.
+     - moderate
+     - ``free_epoch`` is taken from the command that writes the page's last
+       byte, kept with that pending free, and never taken from a later
+       command to the same page number.
+     - reset_core_alone (core_reset_frees_owed)
+   * - R27
+     - The plan said that frees queued at a memory reset are applied, while the
+       interface and microarchitecture pages cleared the engine's queues on
+       that reset. A free taken the cycle before the reset would be lost.
+     - moderate
+     - The free queue, its bitmap writes and the free check run under the core
+       reset alone, as the RTL already had it. The interface and
+       microarchitecture pages now say so.
+     - reset_mem_alone (frees_queued_at_mem_reset, mem_reset_frees_owed)
+   * - R28
+     - The interface page, which holds where the two differ, still gave the
+       1.0 fields, page frees applied whatever the epoch, and no register at
+       ``0x028``, so a testbench built from it expects the 1.0 behaviour.
+     - moderate
+     - The interface page gives the 1.1 fields, judging rules, reset rows,
+       collision rows and ``OLD_PAGE_FREES``.
+     - every run (counters checked against the model)
+   * - R29
+     - An HBM side built for 1.0 returns zeros in ``cpl_data[31:22]``, so after
+       one core reset every page free is dropped, and once the epoch reaches
+       4 every slot return too. Eviction stops, and ``ID`` does not tell the
+       releases apart.
+     - moderate
+     - ``ID`` reads ``0x4B514D02``. The plan and the integration notes state that
+       1.1 needs an HBM side that returns the new fields.
+     - every run (``ID`` read)
+   * - R30
+     - Replacing whole fan-in cones, the register block's read multiplexer
+       among them, removes and adds hundreds of cells against limits of 100
+       moved and 800 added.
+     - moderate
+     - The ECO's goals follow from the cone analysis and a first trial: at most
+       2,600 cells added, 1,000 removed, none moved and 7,000 nets routed
+       again.
+     - ECO sign-off (goals, frozen)
+   * - R31
+     - The list of changed registers left out ``pslverr``, so a read of
+       ``0x028`` could return the count with ``pslverr`` high.
+     - minor
+     - ``pslverr`` and ``prdata`` are named in the ECO's list of changed
+       registers.
+     - limit_cap_registers (unused addresses), every run (``0x028`` reads)
+   * - R32
+     - The plan asked for returns before 31 further resets while allowing
+       ages up to 31, one fewer than the block handles.
+     - minor
+     - Every slot is returned before 32 further engine resets have ended.
+     - reset_mem_alone (slot_return_over_resets)
+   * - R33
+     - With ``rst_core_n`` followed by ``rst_mem_n`` inside one engine reset,
+       the core reset's synchronizer releases first. An engine that clears
+       the core age during the core reset and adds one when the engine's
+       reset ends leaves it at 1, and a free from before the core reset is
+       applied.
+     - minor
+     - Both values now change while the engine is in reset, from registered
+       copies of the resets: the epoch advances as the reset begins and the
+       core age is held at 0 while ``rst_core_n`` is low. No register has to
+       remember where a reset ended, which also removes a race between the
+       synchronizers at the release that 1.0's epoch hold bit had.
+     - reset_core_alone (mem_reset_inside_core_reset), reset_min_crossing (min_resets_frees_owed)
+   * - R34
+     - Found by the testbench of release 1.1, not by the review. After a core
+       reset the block hands out pages whose old data the HBM side may still
+       be draining, so a new command can write a page that is being read.
+     - question
+     - None in the block, which cannot see what HBM still holds. The data of
+       every command issued before a core reset is void, and the HBM side
+       stops draining it when the core reset begins. The integration notes
+       state the rule.
+     - reset_core_alone (core_reset_frees_owed)

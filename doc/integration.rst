@@ -447,6 +447,11 @@ rules:
   five-bit epoch can then no longer show whether a core reset came in
   between. The page stays taken until the next core reset, which sets all
   pages free.
+- Treat the data of every command issued before a core reset as void once
+  that reset begins, and stop draining it. The block hands out every page
+  again at once after its initialization, so a new command can write a page
+  whose old data is still in HBM. Its page free may still be sent, and the
+  block drops and counts it.
 - Present no completion while ``rst_mem_n`` or ``rst_core_n`` is low, and
   none before the fourth rising edge of ``clk_mem`` after the later of the
   two rises. Such a completion is ignored, page free included, and the page

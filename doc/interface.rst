@@ -582,12 +582,12 @@ leaves it at the third or fourth rising edge of ``clk_mem`` after both are
 high, the first edge at which it can take a completion. One such period is
 one reset of the engine, also when both resets fall in it, or when one falls
 again before that edge. The engine keeps two five-bit values, the epoch and
-the core age, which change only at that edge, so a completion is always
-judged against the values in force when it was taken. At the end of a reset
-of the engine the epoch advances by one, modulo 32, and the core age
-advances by one and stops at 31, or returns to 0 if ``rst_core_n`` was low at
-any time in the reset. If ``rst_core_n`` and ``rst_mem_n`` were low at the
-same moment, however briefly, both values are 0 instead.
+the core age, which change only while the engine is in reset, so a
+completion is always judged against the values in force when it was taken.
+At each reset of the engine the epoch advances by one, modulo 32, and the
+core age advances by one and stops at 31, or returns to 0 if ``rst_core_n``
+is low at any time in the reset. If ``rst_core_n`` and ``rst_mem_n`` are low
+at the same moment, however briefly, both values are 0 instead.
 
 The core age is therefore the number of resets of the engine that have ended
 since the last one in which ``rst_core_n`` was low, counted up to 31. For

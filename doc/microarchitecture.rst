@@ -88,12 +88,12 @@ Each domain's logic uses a synchronized reset as a synchronous reset.
      - ``rst_core_n`` low
      - memory initialization, the slot records read by the core, the issue
        register and tail word register, the page allocator with its free
-       queue and bitmap writes, the engine's counters, and
-       ``core_reset_seen`` (set)
+       queue and bitmap writes, the engine's counters, and through a
+       registered copy ``core_age``
    * - ``mem_por_n``
      - mem
      - both ``rst_core_n`` and ``rst_mem_n`` low
-     - ``epoch`` and ``core_age``
+     - through a registered copy, ``epoch`` and ``core_age``
    * - ``apb_rst_n``
      - pclk
      - ``presetn`` low
@@ -288,38 +288,35 @@ the epoch in force when it issues.
 Epoch and core age
 ~~~~~~~~~~~~~~~~~~
 
-The engine keeps two five-bit registers, ``epoch`` and ``core_age``, and two
-flags. ``in_reset`` is ``!mem_rst_n`` delayed by one cycle, and
-``reset_end`` is high in the first cycle in which ``mem_rst_n`` is high
-again. Both registers change at the edge that ends that cycle, which is also
-the first edge at which the completion register can take a completion, so
-no completion meets a value that is about to change. ``mem_por_n`` and
-``mem_core_rst_n`` take priority over ``reset_end`` in the table below.
+The engine keeps two five-bit registers, ``epoch`` and ``core_age``. They
+change while the engine is in reset, from registered copies of the resets,
+so no completion meets a value that is about to change, and a reset asserted
+near a clock edge cannot leave them half updated. ``in_reset`` is
+``!mem_rst_n`` through two flops, ``in_reset_q`` is ``in_reset`` one cycle
+later, and ``reset_start`` (``in_reset`` and not ``in_reset_q``) is high in
+one cycle, two or three cycles after the engine's reset begins. ``in_por``
+and ``in_core_reset`` are ``!mem_por_n`` and ``!mem_core_rst_n`` through one
+flop each.
 
 .. list-table::
    :header-rows: 1
 
    * - Register
-     - Reset
-     - At the edge that ends the ``reset_end`` cycle
+     - Cleared while
+     - Otherwise, in the ``reset_start`` cycle
    * - ``epoch``
-     - 0 under ``mem_por_n``, with ``epoch_hold`` set
-     - ``epoch + 1`` (mod 32) if ``epoch_hold`` is clear. ``epoch_hold`` is
-       cleared, so a reset in which both resets were low ends with the epoch
-       at 0.
+     - ``in_por``
+     - ``epoch + 1`` (mod 32)
    * - ``core_age``
-     - 0 under ``mem_por_n``
-     - 0 if ``core_reset_seen`` is set, otherwise ``core_age + 1``, holding
-       at 31
-   * - ``core_reset_seen``
-     - set under ``mem_core_rst_n``
-     - cleared
+     - ``in_por`` or ``in_core_reset``
+     - ``core_age + 1``, holding at 31
 
-``core_reset_seen`` is needed because ``mem_core_rst_n`` can release well
-before ``mem_rst_n`` does. When ``rst_mem_n`` falls during the release of a
-core reset, the core reset's synchronizer releases first and the engine
-stays in reset. Without the flag, ``core_age`` would end at 1 and a free
-from before the core reset, with an age of 1, would be applied.
+A clear lasts as long as its reset, so it wins over an advance in any order.
+For example, ``rst_mem_n`` falling while ``rst_core_n`` is still low, or the
+other way round, advances ``epoch`` once and leaves ``core_age`` at 0, and
+both low together leave both at 0. No register remembers the end of a reset,
+because the synchronizers of ``mem_rst_n``, ``mem_core_rst_n`` and
+``mem_por_n`` can release one edge apart.
 
 Completions
 ~~~~~~~~~~~
