@@ -121,7 +121,7 @@ proc port_net {port} {
 set new_insts {}
 set new_registers {}
 foreach entry $eco_new_registers {
-    lassign $entry name master data output_pin output_net siblings
+    lassign $entry name master data output_pin output_net clock
     set twin ""
     foreach {plain scan} $scan_twins {
         if {[regexp "^${plain}x(\[0-9\]+)_ASAP7_75t_(\[A-Z\]+)\$" $master -> size vt]} {
@@ -133,7 +133,7 @@ foreach entry $eco_new_registers {
     }
     set inst [odb::dbInst_create $block [$db findMaster $twin] [db_name $name]]
     lappend new_insts $inst
-    dict set new_registers $name [list $inst $data $output_pin $output_net $siblings]
+    dict set new_registers $name [list $inst $data $output_pin $output_net $clock]
 }
 
 # Nets of the cones: built by a new cell or register, or found in the layout
@@ -198,7 +198,7 @@ foreach {name data} $eco_changed_registers {
 # New registers: data, output, and the clock leaf and scan enable of the
 # nearest register of the same clock, once the cells have places
 dict for {name fields} $new_registers {
-    lassign $fields inst data output_pin output_net siblings
+    lassign $fields inst data output_pin output_net clock
     [$inst findITerm D] connect [cone_net $data]
     if {$output_net ne "" && [dict exists $eco_nets $output_net]} {
         [$inst findITerm QN] connect [cone_net $output_net]
@@ -208,51 +208,120 @@ dict for {name fields} $new_registers {
 }
 
 # Dead gates: every logic cell whose outputs no longer drive anything, from
-# the old data nets back
+# the given nets back
 set removed {}
 set destroyed {}
-set queue $old_data_nets
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL" || [dict exists $destroyed $net] || [loads $net] > 0} {
-        continue
-    }
-    set source [driver $net]
-    if {$source eq ""} {
-        continue
-    }
-    set inst [$source getInst]
-    if {![is_logic $inst] || [$inst isDoNotTouch]} {
-        continue
-    }
-    set dead 1
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads [$iterm getNet]] > 0} {
-            set dead 0
+proc sweep {queue} {
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $::destroyed $net] || [loads $net] > 0} {
+            continue
         }
-    }
-    if {!$dead} {
-        continue
-    }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend inputs [$iterm getNet]
+        set source [driver $net]
+        if {$source eq ""} {
+            continue
         }
-    }
-    lappend removed [plain_name $inst]
-    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
-    odb::dbInst_destroy $inst
-    foreach output $outputs {
-        if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
-            dict set destroyed $output 1
-            odb::dbNet_destroy $output
+        set inst [$source getInst]
+        if {![is_logic $inst] || [$inst isDoNotTouch]} {
+            continue
         }
+        set dead 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads [$iterm getNet]] > 0} {
+                set dead 0
+            }
+        }
+        if {!$dead} {
+            continue
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        lappend ::removed [plain_name $inst]
+        set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
+        odb::dbInst_destroy $inst
+        foreach output $outputs {
+            drop_if_empty $output
+        }
+        lappend queue {*}$inputs
     }
-    lappend queue {*}$inputs
 }
-set removed [lsort -unique $removed]
+
+proc drop_if_empty {net} {
+    if {$net ne "NULL" && ![dict exists $::destroyed $net]
+            && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict set ::destroyed $net 1
+        odb::dbNet_destroy $net
+    }
+}
+
+sweep $old_data_nets
+
+# A buffer whose output reaches only scan inputs, as a hold buffer of a
+# chain link does
+proc scan_only {iterm} {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach load [[pin_net $inst Y] getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        if {[[$load getMTerm] getName] ne "SI" && ![scan_only $load]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Registers that the patched RTL no longer has leave their scan chain,
+# which closes around them, and their cones follow as dead gates
+set removed_registers {}
+set removed_register_nets {}
+set unchained 0
+foreach name $eco_removed_registers {
+    set inst [find_inst $name]
+
+    # Its own cone goes first, since it may hold the register's feedback
+    set data [pin_net $inst D]
+    [$inst findITerm D] disconnect
+    sweep [list $data]
+    if {[$inst findITerm SI] ne "NULL"} {
+        incr unchained
+        set link [pin_net $inst SI]
+        foreach iterm [[pin_net $inst QN] getITerms] {
+            if {[$iterm isInputSignal]} {
+                if {[[$iterm getMTerm] getName] ne "SI" && ![scan_only $iterm]} {
+                    error "eco: removed register $name still drives [plain_name [$iterm getInst]]"
+                }
+                $iterm disconnect
+                $iterm connect $link
+                lappend removed_register_nets $link
+            }
+        }
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+        drop_if_empty $net
+        if {![dict exists $destroyed $net]} {
+            lappend removed_register_nets $net
+        }
+    }
+    lappend removed_registers $name
+}
+set removed [lsort -unique [concat $removed $removed_registers]]
 
 # First places: the mean of the placed pins that each new cell connects
 # to, taken again a few times so that cells with only new neighbours follow
@@ -292,41 +361,49 @@ if {[llength $unplaced]} {
     error "eco: [llength $unplaced] new cells have no placed neighbour, such as [lindex $unplaced 0]"
 }
 
-# Clock leaf and scan enable of the nearest register of the same clock
-proc nearest {inst names} {
-    lassign [centre $inst] x y
-    set best ""
-    set best_distance 0
+# Clock leaf and scan enable from a register of the same clock nearby. Of
+# the twelve nearest scan flops, the new register takes the leaf that has
+# gained the fewest sinks so far, so that no leaf buffer takes them all.
+set leaf_candidates 12
+set scan_flops_of {}
+dict for {clock names} $eco_clock_groups {
+    set flops {}
     foreach name $names {
-        set other [$::block findInst $name]
-        if {$other eq "NULL"} {
-            continue
-        }
-        lassign [centre $other] ox oy
-        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $other
-            set best_distance $distance
+        set other [$block findInst $name]
+        if {$other ne "NULL" && [$other findITerm SI] ne "NULL"} {
+            lappend flops [list $other {*}[centre $other]]
         }
     }
-    if {$best eq ""} {
-        error "eco: no register of the same clock for [plain_name $inst]"
+    if {![llength $flops]} {
+        error "eco: no scan flop is on clock $clock"
     }
-    return $best
+    dict set scan_flops_of $clock $flops
 }
 
+set leaf_added {}
+set leaf_of {}
 set scan_inserted {}
 dict for {name fields} $new_registers {
-    lassign $fields inst data output_pin output_net siblings
-    set scan_siblings [lmap sibling $siblings {
-        set other [$block findInst $sibling]
-        expr {$other ne "NULL" && [$other findITerm SI] ne "NULL" ? $sibling : [continue]}
-    }]
-    if {![llength $scan_siblings]} {
-        error "eco: no scan flop shares the clock of $name"
+    lassign $fields inst data output_pin output_net clock
+    lassign [centre $inst] x y
+    set by_distance [lsort -integer -index 1 [lmap flop [dict get $scan_flops_of $clock] {
+        lassign $flop other ox oy
+        list $other [expr {abs($ox - $x) + abs($oy - $y)}]
+    }]]
+    set sibling ""
+    set fewest 0
+    foreach pair [lrange $by_distance 0 [expr {$leaf_candidates - 1}]] {
+        set other [lindex $pair 0]
+        set leaf [pin_net $other CLK]
+        set added [expr {[dict exists $leaf_added $leaf] ? [dict get $leaf_added $leaf] : 0}]
+        if {$sibling eq "" || $added < $fewest} {
+            set sibling $other
+            set fewest $added
+        }
     }
-    set sibling [nearest $inst $scan_siblings]
-    [$inst findITerm CLK] connect [pin_net $sibling CLK]
+    set leaf [pin_net $sibling CLK]
+    dict incr leaf_added $leaf
+    dict lappend leaf_of $leaf $inst
     [$inst findITerm SE] connect [pin_net $sibling SE]
 
     # Into the chain just ahead of that flop
@@ -336,7 +413,40 @@ dict for {name fields} $new_registers {
     [$sibling findITerm SI] connect [pin_net $inst QN]
     lappend scan_inserted [list $name [plain_name $sibling]]
 }
-puts "eco: $changed_count registers changed, [dict size $new_registers] added, [llength $eco_cells] cone cells, [llength $removed] cells removed"
+
+# A leaf that would gain more than a few sinks keeps its own and gets a copy
+# of its buffer, fed from the same net, for the new registers. Its arrival
+# then stays that of the leaf's level, where one buffer with all of them
+# would arrive tens of picoseconds late.
+set leaf_cap 4
+set clock_buffers 0
+set clock_nets {}
+dict for {leaf insts} $leaf_of {
+    set source [driver $leaf]
+    set master [expr {$source eq "" ? "" : [[[$source getInst] getMaster] getName]}]
+    if {[llength $insts] > $leaf_cap && [string match BUF* $master]} {
+        set buffer [odb::dbInst_create $block [$db findMaster $master] [db_name "eco_clkbuf_[incr clock_buffers]"]]
+        set new_leaf [odb::dbNet_create $block [db_name "eco_clknet_$clock_buffers"]]
+        $new_leaf setSigType CLOCK
+        set upper [[[$source getInst] findITerm A] getNet]
+        [$buffer findITerm A] connect $upper
+        [$buffer findITerm Y] connect $new_leaf
+        set xs [lmap inst $insts {lindex [centre $inst] 0}]
+        set ys [lmap inst $insts {lindex [centre $inst] 1}]
+        $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $buffer setPlacementStatus PLACED
+        lappend new_insts $buffer
+        lappend clock_nets $upper
+        set leaf $new_leaf
+    }
+    foreach inst $insts {
+        [$inst findITerm CLK] connect $leaf
+    }
+    lappend clock_nets $leaf
+}
+puts "eco: new registers on [dict size $leaf_added] clock leaves, at most [tcl::mathfunc::max {*}[dict values $leaf_added]] on one, $clock_buffers leaf buffers added"
+puts "eco: $changed_count registers changed, [dict size $new_registers] added, [llength $removed_registers] removed, [llength $eco_cells] cone cells, [llength $removed] cells removed"
 
 # Only new cells move: the rest is locked while the placer legalizes
 set new_set {}
@@ -409,9 +519,11 @@ foreach inst [$block getInsts] {
     }
 }
 foreach pair $scan_inserted {
-    set sibling [find_inst [lindex $pair 1]]
-    foreach pin {SI CLK} {
-        set net [pin_net $sibling $pin]
+    set net [pin_net [find_inst [lindex $pair 1]] SI]
+    dict set touched [$net getName] $net
+}
+foreach net [concat $clock_nets $removed_register_nets] {
+    if {![dict exists $destroyed $net]} {
         dict set touched [$net getName] $net
     }
 }
@@ -511,8 +623,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr inserted_into [expr {[llength $names] - $frozen_length}]
 }
 close $listing
-if {$inserted_into != [llength $scan_inserted]} {
-    error "eco: the chains hold $inserted_into new flops, but [llength $scan_inserted] were inserted"
+if {$inserted_into != [llength $scan_inserted] - $unchained} {
+    error "eco: the chains grew by $inserted_into flops, but [llength $scan_inserted] were inserted and $unchained taken out"
 }
 
 write_db $flow_dir/routed.odb

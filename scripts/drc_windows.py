@@ -5,6 +5,8 @@
 # the centre of its vias, which are small enough to stay close to it.
 #
 # Run as: $PYTHON_EXE scripts/drc_windows.py DIE_WIDTH DIE_HEIGHT FOLDER...
+# With DRC_WANTED naming a file of windows (COLUMN ROW per line, # for
+# comments), it also tells which of those were checked and which not.
 
 import glob
 import os
@@ -60,3 +62,17 @@ for column, row in missing:
     print("drc_windows: not checked: column %d, row %d (x %.2f to %.2f um, y %.2f to %.2f um)" % (
         column, row, column * column_width, (column + 1) * column_width,
         row * row_height, (row + 1) * row_height))
+
+if os.environ.get("DRC_WANTED"):
+    wanted = set()
+    with open(os.environ["DRC_WANTED"]) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if words:
+                wanted.add((int(words[0]), int(words[1])))
+    if not wanted:
+        sys.exit("drc_windows: %s names no window" % os.environ["DRC_WANTED"])
+    left = sorted(wanted - checked)
+    print("drc_windows: %d of %d wanted windows checked" % (len(wanted) - len(left), len(wanted)))
+    for column, row in left:
+        print("drc_windows: wanted and not checked: column %d, row %d" % (column, row))

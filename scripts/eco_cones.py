@@ -214,6 +214,8 @@ def main():
     old_registers = set(old_full)
     registers = {name: master for name, (master, _) in new.cells.items() if is_register(master)}
     new_registers = sorted(name for name in registers if base_name(name) not in old_registers)
+    new_all = {base_name(name) for name in registers}
+    removed_registers = sorted(old_full[name] for name in old_registers if name not in new_all)
 
     patterns = []
     for line in read_text(registers_path).splitlines():
@@ -341,11 +343,21 @@ def main():
         data = resolve(pins['D'][0])
         output_pin = 'QN' if 'QN' in pins else 'Q'
         output_net = resolve(pins[output_pin][0]) if pins.get(output_pin) else ''
-        siblings = by_clock.get(clock_of[name], [])[:40]
-        if not siblings:
+        if not by_clock.get(clock_of[name]):
             raise SystemExit(f'eco_cones: no register of the frozen netlist shares the clock of {name}')
-        lines.append(f'    {{{{{name}}} {master} {{{data}}} {output_pin} {{{output_net}}} '
-                     f'{{{" ".join("{" + sibling + "}" for sibling in siblings)}}}}}')
+        lines.append(f'    {{{{{name}}} {master} {{{data}}} {output_pin} {{{output_net}}} {{{clock_of[name]}}}}}')
+    lines.append('}')
+    lines.append('')
+
+    # Registers of the frozen netlist on each clock that a new register uses
+    lines.append('set eco_clock_groups {')
+    for clock in sorted({clock_of[name] for name in new_registers}):
+        lines.append(f'    {{{clock}}} {{{" ".join("{" + sibling + "}" for sibling in by_clock[clock])}}}')
+    lines.append('}')
+    lines.append('')
+    lines.append('set eco_removed_registers {')
+    for name in removed_registers:
+        lines.append(f'    {{{name}}}')
     lines.append('}')
     lines.append('')
     lines.append('set eco_changed_registers {')
@@ -360,6 +372,7 @@ def main():
     with open(out_path, 'w') as handle:
         handle.write('\n'.join(lines))
     print(f'eco_cones: {len(changed)} changed registers, {len(new_registers)} of them new, '
+          f'{len(removed_registers)} removed, '
           f'{len(cells)} cells in their cones, {len(nets)} nets')
 
 
