@@ -1762,10 +1762,13 @@ module kqm_tb;
     end
   endtask
 
-  // One capture with scan_clk held low, so that no shift edge comes with it
+  // One capture with scan_clk held low, so that no shift edge comes with it.
+  // scan_en is high for only 3 ns, two or three PLL edges, which must be
+  // enough to rearm both controllers. A controller that counted while
+  // scan_en is high instead of after its fall would then give no pulse.
   task automatic scan_capture();
     scan_en = 1;
-    #10.0;
+    #3.0;
     scan_en = 0;
     #30.0;
   endtask
@@ -1829,6 +1832,13 @@ module kqm_tb;
     // counted captures
     deq_event = pack_dequeue('{voq: 0, bytes: 0, head_ts: 16'h0});
     deq_valid = 1;
+
+    // APB setup phase held through them. The APB domain takes scan_clk
+    // alone in test mode, so it must not register the read while pclk runs.
+    paddr = 12'(REG_ID);
+    pwrite = 0;
+    penable = 0;
+    psel = 1;
     repeat (3) scan_capture();
     rst_mem_n = 1;
     repeat (2) scan_capture();
@@ -1837,6 +1847,9 @@ module kqm_tb;
     cpl_data = pack_completion(1, 0, (hm.epoch + 3) % EPOCHS, 0, 0);
     cpl_valid = 1;
     repeat (4) scan_capture();
+    if (prdata != 0 || pslverr)
+      fail($sformatf("APB domain clocked by pclk in test mode: prdata %h, pslverr %0d", prdata, pslverr));
+    psel = 0;
     core_edges = core_pulses * 9;
     mem_edges = mem_pulses * 4;
     deq_valid = 0;
