@@ -2073,11 +2073,13 @@ module kqm_tb;
 
     // Oldest bucket first over the whole wheel, in a slice of the first
     // lane and in one of a later lane
-    for (int block = 0; block < 2; block++) begin
-      check_pick_order(block * 512, 0);
-      stop_eviction();
-    end
-    check_pick_order(256, 1);
+    check_pick_order(0, 0, 4);
+    stop_eviction();
+    check_pick_order(256, 1, 4);
+    stop_eviction();
+
+    // late in the turn of the wheel, so that buckets 15 to 23 are younger
+    check_pick_order(512, 0, 24);
     stop_eviction();
     check_fill("pick order");
     check_counters("pick order", 1);
@@ -2097,7 +2099,7 @@ module kqm_tb;
   // stamp has its top bit set. Starting selection must then give one
   // command per VOQ, oldest bucket first. The slice lies in one lane for any
   // lane count.
-  task automatic check_pick_order(int first_voq, bit every_bank);
+  task automatic check_pick_order(int first_voq, bit every_bank, int first_bucket);
     int buckets[$];
     int bucket_of[int];
     int now_bucket;
@@ -2109,8 +2111,10 @@ module kqm_tb;
     arrival_t a;
     dequeue_t d;
 
-    // early in a bucket period, with the current bucket past bucket 3
-    while ((ccycle - ts_base_cycle) % 2048 != 40 || ts_now() < 16'(4 * 2048) || ts_now() >= 16'(15 * 2048))
+    // early in a bucket period, with the current bucket from first_bucket
+    // to first_bucket + 10, and short of bucket 31
+    while ((ccycle - ts_base_cycle) % 2048 != 40 || int'(ts_now()) < first_bucket * 2048
+           || int'(ts_now()) >= (first_bucket + 11) * 2048 || int'(ts_now()) >= 31 * 2048)
       @(negedge clk_core);
     now_bucket = int'(ts_now() >> 11);
     for (int b = 0; b < 32; b++) begin
@@ -2235,12 +2239,12 @@ module kqm_tb;
     check_counters("sets cancelling clears", 1);
   endtask
 
-  // In each of macros 1 and 3 in turn, the first wheel word is filled under
+  // In each wheel macro in turn, the first wheel word is filled under
   // an older bucket and picked while arrivals to empty queues of the same
   // macro take two write cycles in three. No command can issue meanwhile, so
   // the slots stay taken until the clears are written. Then a slow stream of
-  // arrivals to empty queues lands while the lanes read the same words. The
-  // VOQ at bit 0 of each word stays empty throughout.
+  // arrivals to empty queues of every macro lands while the lanes read the
+  // same words. The VOQ at bit 0 of each word stays empty throughout.
   task automatic clears_behind_sets();
     logic [31:0] stale_before;
     logic [31:0] stale_after;
@@ -2250,7 +2254,7 @@ module kqm_tb;
 
     #(SETTLE_NS);
     apb_read(REG_STALE_PICKS, stale_before);
-    for (int m = 1; m < 4; m += 2) begin
+    for (int m = 0; m < 4; m++) begin
       set_tokens_all(16'h0000, 24'h000000);
       #(SETTLE_NS + 200.0);
       for (int i = 1; i <= 8; i++) begin
@@ -2268,10 +2272,12 @@ module kqm_tb;
       set_eviction(1, fill);
       #(SETTLE_NS);
 
-      // the first of these starts selection
+      // The first of these starts selection. Four pairs in the middle go
+      // to VOQs 9 to 16, so that sets land on indices near the waiting clears.
       for (int i = 0; i < 48; i += 2) begin
-        send_arrival(256 * m + 65 + i, 1000);
-        send_arrival(256 * m + 66 + i, 1000);
+        voq = (i >= 16 && i < 24) ? 256 * m + 9 + (i - 16) : 256 * m + 65 + i;
+        send_arrival(voq, 1000);
+        send_arrival(voq + 1, 1000);
         wait_core(3);
       end
       wait_lists_empty();
@@ -2283,8 +2289,8 @@ module kqm_tb;
     end
 
     set_eviction(1, 0);
-    for (int i = 0; i < 150; i++) begin
-      voq = 256 + (i % 4) * 64 + 1 + (i / 4) % 63;
+    for (int i = 0; i < 240; i++) begin
+      voq = 256 * (i % 4) + 64 * ((i / 4) % 4) + 1 + (i / 16) % 63;
       send_arrival(voq, random_range(200, 2048));
       wait_core(2 + i % 3);
     end
@@ -2931,7 +2937,7 @@ module kqm_tb;
   //--------------------------------------------------------------------------
   // Main
 
-  // The longest run ends at about 90 us of simulated time.
+  // The longest run ends at about 130 us of simulated time.
   realtime watchdog_ns = 300000.0;
 
   initial begin
