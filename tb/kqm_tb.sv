@@ -2078,7 +2078,8 @@ module kqm_tb;
     check_pick_order(256, 1, 4);
     stop_eviction();
 
-    // late in the turn of the wheel, so that buckets 15 to 23 are younger
+    // Late in the turn of the wheel, so that buckets 15 to 23 are younger,
+    // and with selection started after the sweep of the period has merged
     check_pick_order(512, 0, 24);
     stop_eviction();
     check_fill("pick order");
@@ -2156,6 +2157,13 @@ module kqm_tb;
       foreach (buckets[k])
         send_arrival(pick_order_voq(first_voq, k, every_bank), random_range(1, 500));
       wait_lists_empty();
+    end
+    // The sweep of a period ends about 1,100 cycles into it. In the late
+    // check selection starts after it, so that a merge of the wrong bucket
+    // would move the oldest queue in among younger ones first.
+    if (first_bucket >= 16) begin
+      while ((ccycle - ts_base_cycle) % 2048 != 1150)
+        @(negedge clk_core);
     end
     command_log.delete();
     log_commands = 1;
@@ -2272,10 +2280,10 @@ module kqm_tb;
       set_eviction(1, fill);
       #(SETTLE_NS);
 
-      // The first of these starts selection. Four pairs in the middle go
-      // to VOQs 9 to 16, so that sets land on indices near the waiting clears.
+      // The first of these starts selection. Every third pair goes to VOQs 9
+      // to 24, so that sets land on indices near the waiting clears.
       for (int i = 0; i < 48; i += 2) begin
-        voq = (i >= 16 && i < 24) ? 256 * m + 9 + (i - 16) : 256 * m + 65 + i;
+        voq = ((i / 2) % 3 == 2) ? 256 * m + 23 - 2 * (i / 6) : 256 * m + 65 + i;
         send_arrival(voq, 1000);
         send_arrival(voq + 1, 1000);
         wait_core(3);
