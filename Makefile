@@ -547,8 +547,20 @@ mutant_proofs:
 	$(call formal_task,dequeue_queue,survivor,pass)
 	$(call formal_task,dequeue_queue,neighbour,fail)
 	$(call formal_task,dequeue_queue,fifth,pass)
+	$(MUTANT_COPY) rtl/es_wheel_bank.sv 300 'if (first_valid_q) begin' 'second_first_hit_q <= first_hit_q; if (first_valid_q) begin' \
+		es_wheel_bank_changed $(FORMAL_DIR)/src/es_wheel_bank_second_hit_open.sv
+	$(MUTANT_COPY) rtl/es_wheel_bank.sv 303 'second_first_hit_q <= first_hit_q;' "second_first_hit_q <= 1'b0;" \
+		es_wheel_bank_changed $(FORMAL_DIR)/src/es_wheel_bank_second_hit_lost.sv
+	$(MUTANT_COPY) rtl/select_lane.sv 183 "search_valid_q <= 1'b0;" 'search_valid_q <= !search_valid_q && idle && select_on && any_found;' \
+		select_lane_changed $(FORMAL_DIR)/src/select_lane_search_kept.sv
+	$(MUTANT_COPY) rtl/select_lane.sv 188 "inflight_q <= 1'b0;" 'inflight_q <= !arrive && (grant_take || inflight_q);' \
+		select_lane_changed $(FORMAL_DIR)/src/select_lane_inflight_kept.sv
 	$(call formal_task,token_buckets,survivor,pass)
 	$(call formal_task,token_buckets,neighbour,fail)
+	$(call formal_task,wheel_bank,survivor,pass)
+	$(call formal_task,wheel_bank,neighbour,fail)
+	$(call formal_task,select_lane,survivor,pass)
+	$(call formal_task,select_lane,neighbour,fail)
 
 # What CI runs on every landing
 bench_signoff:
