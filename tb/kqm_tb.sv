@@ -2245,6 +2245,130 @@ module kqm_tb;
     sets_cancel_waiting_clears();
     check_fill("sets cancelling clears");
     check_counters("sets cancelling clears", 1);
+
+    merged_pairs_on_evicted_queues();
+    check_fill("merged pairs on evicted queues");
+    check_counters("merged pairs on evicted queues", 1);
+  endtask
+
+  // Merged pairs on queues whose bytes are all off-chip, in the slice of
+  // VOQs 896 to 1023, which the steps before leave unused from VOQ 980 on.
+  // A pair taken at one edge whose dequeue leaves bytes files the queue
+  // under the dequeue's head stamp, here in bucket now + 5, which is not
+  // clamped. An arrival that waited for its bank and pairs ahead of a
+  // dequeue files the queue under its old head, here 16 bytes off-chip in
+  // bucket now - 6. Each arrival-first attempt meets a dequeue of another
+  // VOQ of its bank, and one of the two attempts loses the bank. The first
+  // command of each queue must then come oldest bucket first.
+  task automatic merged_pairs_on_evicted_queues();
+    int pair_voq;
+    int waiting_voqs[$];
+    int older_voq;
+    int younger_voq;
+    int bucket_of[int];
+    int now_bucket;
+    int age;
+    int last_age;
+    int seen;
+    arrival_t a;
+    dequeue_t d;
+    pair_voq = 981;
+    waiting_voqs = '{988, 990};
+    older_voq = 985;
+    younger_voq = 1002;
+
+    // all bytes off-chip
+    send_arrival(pair_voq, 4000);
+    foreach (waiting_voqs[i])
+      send_arrival(waiting_voqs[i], 16);
+    wait_lists_empty();
+    set_eviction(1, 0);
+    wait_all_evicted("queues for merged pairs", 20000.0);
+    stop_eviction();
+
+    // early in a period whose bucket has bit 2 clear
+    while ((ccycle - ts_base_cycle) % 2048 != 40 || ((ts_now() >> 11) & 16'd4) != 0)
+      @(negedge clk_core);
+    now_bucket = int'(ts_now() >> 11);
+
+    // old heads of the waiting queues, and the two plain queues
+    foreach (waiting_voqs[i]) begin
+      d.voq = waiting_voqs[i];
+      d.bytes = 0;
+      d.head_ts = {5'(now_bucket - 6), 11'(random_range(0, 2047))};
+      deq_list.push_back(pack_dequeue(d));
+      deq_list_valid.push_back(1);
+      bucket_of[waiting_voqs[i]] = (now_bucket + 26) % 32;
+    end
+    deq_mode = SRC_LIST;
+    a.voq = older_voq;
+    a.cls = voq_class[a.voq];
+    a.length = 1000;
+    a.ts = {5'(now_bucket + 4), 11'(random_range(0, 2047))};
+    bucket_of[older_voq] = (now_bucket + 4) % 32;
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    a.voq = younger_voq;
+    a.cls = voq_class[a.voq];
+    a.ts = {5'(now_bucket - 3), 11'(random_range(0, 2047))};
+    bucket_of[younger_voq] = (now_bucket + 29) % 32;
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    arr_mode = SRC_LIST;
+    wait_lists_empty();
+
+    // dequeue first, at one edge
+    d.voq = pair_voq;
+    d.bytes = 100;
+    d.head_ts = {5'(now_bucket + 5), 11'(random_range(0, 2047))};
+    avail[pair_voq] -= 100;
+    deq_list.push_back(pack_dequeue(d));
+    deq_list_valid.push_back(1);
+    bucket_of[pair_voq] = (now_bucket + 5) % 32;
+    send_arrival(pair_voq, 500);
+    wait_lists_empty();
+
+    // arrival first, twice
+    foreach (waiting_voqs[i]) begin
+      send_arrival(waiting_voqs[i], 300);
+      d.voq = waiting_voqs[i] + 8;
+      d.bytes = 0;
+      d.head_ts = ts_now();
+      deq_list.push_back(pack_dequeue(d));
+      deq_list_valid.push_back(1);
+      d.voq = waiting_voqs[i];
+      d.bytes = 8;
+      d.head_ts = {5'(now_bucket - 6), 11'(random_range(0, 2047))};
+      avail[waiting_voqs[i]] -= 8;
+      deq_list.push_back(pack_dequeue(d));
+      deq_list_valid.push_back(1);
+      deq_mode = SRC_LIST;
+      wait_lists_empty();
+      wait_core(4);
+    end
+
+    command_log.delete();
+    log_commands = 1;
+    set_eviction(1, 0);
+    wait_fill_zero("merged pairs on evicted queues", 20000.0);
+    log_commands = 0;
+    stop_eviction();
+
+    last_age = 32;
+    seen = 0;
+    foreach (command_log[i]) begin
+      if (bucket_of.exists(command_log[i])) begin
+        seen++;
+        age = (now_bucket - bucket_of[command_log[i]] + 32) % 32;
+        if (age > last_age)
+          fail($sformatf("VOQ %0d of bucket %0d (age %0d) evicted after a VOQ of age %0d, current bucket %0d",
+                         command_log[i], bucket_of[command_log[i]], age, last_age, now_bucket));
+        last_age = age;
+        bucket_of.delete(command_log[i]);
+      end
+    end
+    if (seen != 5)
+      fail($sformatf("%0d first commands for the 5 VOQs of the merged pairs", seen));
   endtask
 
   // In each wheel macro in turn, the first wheel word is filled under
