@@ -1608,6 +1608,53 @@ module kqm_tb;
     check_fill("reset_core_alone");
     check_counters("reset_core_alone", 0);
     check_config_readback();
+
+    time_base_slow_ticks();
+    check_fill("time base at ts_shift 6");
+    check_counters("time base at ts_shift 6", 0);
+  endtask
+
+  // The time base at ts_shift 6, one tick every 64 cycles. About 70,000
+  // cycles after a core reset now is still in bucket 0, so an arrival
+  // stamped in bucket 1 is from the last turn of the wheel and is filed as
+  // the oldest queue, ahead of one stamped in bucket 31. The wait is the
+  // shortest in which a time base ticking twice as fast shows.
+  task automatic time_base_slow_ticks();
+    arrival_t a;
+    int oldest;
+    int younger;
+    oldest = 70;
+    younger = 75;
+    apb_write(REG_CTRL, {20'b0, 4'd6, 8'b0});
+    #(SETTLE_NS);
+    pulse_resets(1, 0, 0, RESET_MIN_NS);
+    wait_clear("core reset at ts_shift 6");
+    while (ccycle - ts_base_cycle < 70000)
+      @(negedge clk_core);
+    if ((ts_now() >> 11) != 0)
+      fail($sformatf("time base model at %h, expected bucket 0", ts_now()));
+
+    a.voq = oldest;
+    a.cls = voq_class[a.voq];
+    a.length = 1000;
+    a.ts = {5'd1, 11'(random_range(0, 2047))};
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    a.voq = younger;
+    a.cls = voq_class[a.voq];
+    a.ts = {5'd31, 11'(random_range(0, 2047))};
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    arr_mode = SRC_LIST;
+    wait_lists_empty();
+
+    first_command_voq = -1;
+    set_eviction(1, 0);
+    wait_all_evicted("time base at ts_shift 6", 20000.0);
+    stop_eviction();
+    if (first_command_voq != oldest)
+      fail($sformatf("first pick at ts_shift 6 was VOQ %0d, expected VOQ %0d stamped in bucket 1", first_command_voq,
+                     oldest));
   endtask
 
   task automatic test_reset_mem_alone();
