@@ -1418,14 +1418,16 @@ module kqm_tb;
   //   linerate               uniform arrivals, 25 dequeues in 27 cycles,
   //                          then incast to one VOQ                      R11
   //   reset_core_alone       rst_core_n in mid-traffic, dequeues through
-  //                          reset and clear, first access after it      R2
+  //                          reset and clear, first access after it,
+  //                          the time base at ts_shift 6                 R2
   //   reset_mem_alone        rst_mem_n with commands outstanding, late
   //                          completions, exact rollback, live pages     R3
   //   reset_apb_alone        presetn during a division, reset values in
   //                          both domains, first APB access after it,
   //                          capture sessions in test mode with every
   //                          reset, two pulses for either controller:
-  //                          pulse counts and the epoch restart
+  //                          pulse counts, the epoch restart and an APB
+  //                          domain that pclk must not clock
   //   reset_min_crossing     100 ns resets alone and together in each
   //                          core cycle of an eviction request           R3
   //   reset_min_config       100 ns resets in each pclk cycle of a
@@ -1434,12 +1436,14 @@ module kqm_tb;
   //                          first pick after the wheel wraps, no
   //                          selection at FILL equal to the threshold,
   //                          oldest bucket first over all buckets, on
-  //                          every bank and with second packets          R4
+  //                          every bank, with second packets and late
+  //                          in the turn of the wheel                    R4
   //   stale_pick             stale picks raced by arrivals, one queue
   //                          word under eviction for 6,000 cycles, no
   //                          stale pick without dequeues while clears
   //                          wait behind wheel sets, sets that cancel
-  //                          waiting clears in every macro               R5 R6
+  //                          waiting clears in every macro, buckets of
+  //                          merged pairs on evicted queues              R5 R6
   //   page_split_tail_word   off-grid offsets across page ends, VOQs 4
   //                          to 7 in one tail word, page reuse with
   //                          the first page held open, four free pages
