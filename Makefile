@@ -555,12 +555,20 @@ mutant_proofs:
 		select_lane_changed $(FORMAL_DIR)/src/select_lane_search_kept.sv
 	$(MUTANT_COPY) rtl/select_lane.sv 188 "inflight_q <= 1'b0;" 'inflight_q <= !arrive && (grant_take || inflight_q);' \
 		select_lane_changed $(FORMAL_DIR)/src/select_lane_inflight_kept.sv
+	$(MUTANT_COPY) rtl/cdc_bus.sv 62 'sync_bit u_req_sync (' 'sync_bit_changed u_req_sync (' \
+		cdc_bus_changed $(FORMAL_DIR)/src/cdc_bus_changed.sv
+	$(MUTANT_COPY) rtl/sync_bit.sv 16 'if (!rst_n) begin' "if (1'b0) begin" \
+		sync_bit_changed $(FORMAL_DIR)/src/sync_bit_reset_lost.sv
+	$(MUTANT_COPY) rtl/sync_bit.sv 17 '{STAGES{RESET_VALUE}}' "{STAGES{1'b1}}" \
+		sync_bit_changed $(FORMAL_DIR)/src/sync_bit_reset_ones.sv
 	$(call formal_task,token_buckets,survivor,pass)
 	$(call formal_task,token_buckets,neighbour,fail)
 	$(call formal_task,wheel_bank,survivor,pass)
 	$(call formal_task,wheel_bank,neighbour,fail)
 	$(call formal_task,select_lane,survivor,pass)
 	$(call formal_task,select_lane,neighbour,fail)
+	$(call formal_task,core_config,survivor,pass)
+	$(call formal_task,core_config,neighbour,fail)
 
 # What CI runs on every landing
 bench_signoff:
