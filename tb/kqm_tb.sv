@@ -2124,14 +2124,16 @@ module kqm_tb;
 
     // Oldest bucket first over the whole wheel, in a slice of the first
     // lane and in one of a later lane
-    check_pick_order(0, 0, 4);
-    stop_eviction();
+    for (int block = 0; block < 2; block++) begin
+      check_pick_order(block * 512, 0, 4);
+      stop_eviction();
+    end
     check_pick_order(256, 1, 4);
     stop_eviction();
 
     // Late in the turn of the wheel, so that buckets 15 to 23 are younger,
     // and with selection started after the sweep of the period has merged
-    check_pick_order(512, 0, 24);
+    check_pick_order(768, 0, 24);
     stop_eviction();
     check_fill("pick order");
     check_counters("pick order", 1);
@@ -2422,13 +2424,17 @@ module kqm_tb;
       fail($sformatf("%0d first commands for the 5 VOQs of the merged pairs", seen));
   endtask
 
-  // In each wheel macro in turn, the first wheel word is filled under
-  // an older bucket and picked while arrivals to empty queues of the same
-  // macro take two write cycles in three. No command can issue meanwhile, so
+  // In each wheel macro in turn, twice over, the first wheel word is filled
+  // under an older bucket and picked while arrivals to empty queues of the
+  // same macro take two write cycles in three. No command can issue meanwhile, so
   // the slots stay taken until the clears are written. Then a slow stream of
-  // arrivals to empty queues of every macro lands while the lanes read the
-  // same words. The VOQ at bit 0 of each word stays empty throughout.
+  // arrivals to empty queues lands while the lanes read the same words, in
+  // macro 1 and then in every macro. The VOQ at bit 0 of each word stays
+  // empty throughout.
   task automatic clears_behind_sets();
+    int macros[$];
+    int m;
+    bit near;
     logic [31:0] stale_before;
     logic [31:0] stale_after;
     logic [31:0] fill;
@@ -2437,7 +2443,10 @@ module kqm_tb;
 
     #(SETTLE_NS);
     apb_read(REG_STALE_PICKS, stale_before);
-    for (int m = 0; m < 4; m++) begin
+    macros = '{1, 3, 0, 2, 0, 1, 2, 3};
+    foreach (macros[k]) begin
+      m = macros[k];
+      near = k >= 4;
       set_tokens_all(16'h0000, 24'h000000);
       #(SETTLE_NS + 200.0);
       for (int i = 1; i <= 8; i++) begin
@@ -2455,10 +2464,11 @@ module kqm_tb;
       set_eviction(1, fill);
       #(SETTLE_NS);
 
-      // The first of these starts selection. Every third pair goes to VOQs 9
-      // to 24, so that sets land on indices near the waiting clears.
+      // The first of these starts selection. In the second pass over the
+      // macros every third pair goes to VOQs 24 down to 9, so that sets land
+      // on indices near the waiting clears while the last of them wait.
       for (int i = 0; i < 48; i += 2) begin
-        voq = ((i / 2) % 3 == 2) ? 256 * m + 23 - 2 * (i / 6) : 256 * m + 65 + i;
+        voq = (near && (i / 2) % 3 == 2) ? 256 * m + 23 - 2 * (i / 6) : 256 * m + 65 + i;
         send_arrival(voq, 1000);
         send_arrival(voq + 1, 1000);
         wait_core(3);
@@ -2472,6 +2482,11 @@ module kqm_tb;
     end
 
     set_eviction(1, 0);
+    for (int i = 0; i < 150; i++) begin
+      voq = 256 + (i % 4) * 64 + 1 + (i / 4) % 63;
+      send_arrival(voq, random_range(200, 2048));
+      wait_core(2 + i % 3);
+    end
     for (int i = 0; i < 240; i++) begin
       voq = 256 * (i % 4) + 64 * ((i / 4) % 4) + 1 + (i / 16) % 63;
       send_arrival(voq, random_range(200, 2048));
@@ -2547,12 +2562,14 @@ module kqm_tb;
   endtask
 
   // Sets that cancel waiting clears. In each wheel macro in turn, twice
-  // over so that the clears land in more entries of its update queue, the
-  // first word is filled under an older bucket and picked empty. No tokens
+  // over so that the clears land in more entries of its update queue, eight
+  // VOQs of the first word are filled under an older bucket and picked
+  // empty. Their indices have bit 2 clear, so that an entry whose compare
+  // took that bit as set would miss the cancel. No tokens
   // are given, so the picks keep their slots, and an arrival to an empty
   // queue of the same macro comes in every cycle and takes every write
-  // cycle. The clears of the picks therefore wait, and arrivals to half of
-  // the picked queues, stamped as before, set the same bits again meanwhile,
+  // cycle. The clears of the picks therefore wait, and arrivals to the
+  // picked queues, stamped as before, set the same bits again meanwhile,
   // which must cancel those clears. Every queue must be evicted in the end.
   // Stale picks are not counted here: while clears wait this long, a lane
   // that reads the word again may pick a queue whose clear is still pending.
@@ -2563,14 +2580,16 @@ module kqm_tb;
     int fresh;
     int m;
     logic [15:0] old_ts;
+    int picked[$];
+    picked = '{1, 2, 3, 8, 9, 10, 11, 16};
 
     for (int round = 0; round < 8; round++) begin
       m = round % 4;
       set_tokens_all(16'h0000, 24'h000000);
       #(SETTLE_NS + 200.0);
       old_ts = ts_now() - 16'(2 * 2048);
-      for (int i = 1; i <= 8; i++) begin
-        a.voq = 256 * m + i;
+      foreach (picked[i]) begin
+        a.voq = 256 * m + picked[i];
         a.cls = voq_class[a.voq];
         a.length = 1000;
         a.ts = old_ts;
@@ -2588,8 +2607,8 @@ module kqm_tb;
       refilled = 0;
       fresh = 0;
       for (int i = 0; i < 100; i++) begin
-        if (i >= 40 && i % 8 == 0 && refilled < 4) begin
-          a.voq = 256 * m + 1 + (round / 4) % 2 + 2 * refilled;
+        if (i >= 40 && i % 6 == 0 && refilled < 8) begin
+          a.voq = 256 * m + picked[(7 - refilled + (round / 4) * 3) % 8];
           a.cls = voq_class[a.voq];
           a.length = 500;
           arr_list.push_back(pack_arrival(a));
@@ -3120,7 +3139,7 @@ module kqm_tb;
   //--------------------------------------------------------------------------
   // Main
 
-  // The longest run ends at about 130 us of simulated time.
+  // The longest run ends at about 150 us of simulated time.
   realtime watchdog_ns = 300000.0;
 
   initial begin
