@@ -119,3 +119,13 @@ cells without tap cells. The record of each run is beside this page.
      - 0 judged
      - 56,670
      - 54.5%
+   * - r11
+     - 555dafe
+     - bench and mutants on four draws
+     - the r07 layout
+     - 0
+     - +13.9 (FF, shift)
+     - 0
+     - 0 judged in 232 of 340 windows (17 draws)
+     - 56,670
+     - 54.5%

@@ -43,7 +43,7 @@ uncertainties.
 | Die | 1.2:1, at most 30,971 um2 | 192.78 x 160.65 um, 30,970 um2 | sign-off placement, goals |
 | DRC, LVS, routing | clean | 0 judged markers in 222 of 340 windows over 13 draws, LVS clean, 0 router violations | sign-off decks, routing |
 | Coverage, lines / branches | >= 90% | 98.5% / 97.0% | sign-off coverage |
-| Mutants, all / control | >= 85% / 70% | 93.3% / 85% (28 of 30, 17 of 20; two survivors proved equivalent) | sign-off mutants |
+| Mutants, all / control | >= 85% / 70% | 93.3% / 85% (28 of 30, 17 of 20; all five survivors proved equivalent, r11) | sign-off mutants |
 | Hand-off views against flat timing | within 5 ps | within 2.6 ps | `make views_check` |
 
 ## Hand-off
@@ -75,12 +75,12 @@ Open and weak points, with their records in `runs/`:
 - All four RAMs have typical-only timing views, so fast-corner hold, every
   path that touches a RAM, power and IR drop are estimates. lvs does not
   look inside the RAMs.
-- On the default draw of the mutants check, two survivors are proved
-  equivalent and three control survivors remain without a test. On the
-  draws of seeds 7 and 11 the bench catches 80% and 77% of all mutants,
-  under the 85% that the default draw passes, with 14 survivors left
-  (`runs/r09_mutants.rst`). The dequeue queue's sizing stays a question
-  (review row R23).
+- On the default draw of the mutants check, all five survivors are proved
+  equivalent (`make mutant_proofs`). On the draws of seeds 7, 11 and 23
+  the bench catches 90%, 87% and 87% of all mutants and 95%, 80% and
+  85% of control mutants, with 19 survivors left that have neither a test
+  nor a proof (`runs/r11_mutants.rst`). The dequeue queue's sizing stays a
+  question (review row R23).
 - The kit's extraction rules hold one process model, so the hand-off SPEF
   at min RC is the max-RC extraction, and the timing models' delay arcs
   carry no on-chip variation, which the top level must add.
