@@ -680,8 +680,28 @@ mutant_proofs:
 	$(call formal_task,dequeue_queue,survivor,pass)
 	$(call formal_task,dequeue_queue,neighbour,fail)
 	$(call formal_task,dequeue_queue,fifth,pass)
+	$(MUTANT_COPY) rtl/es_wheel_bank.sv 300 'if (first_valid_q) begin' 'second_first_hit_q <= first_hit_q; if (first_valid_q) begin' \
+		es_wheel_bank_changed $(FORMAL_DIR)/src/es_wheel_bank_second_hit_open.sv
+	$(MUTANT_COPY) rtl/es_wheel_bank.sv 303 'second_first_hit_q <= first_hit_q;' "second_first_hit_q <= 1'b0;" \
+		es_wheel_bank_changed $(FORMAL_DIR)/src/es_wheel_bank_second_hit_lost.sv
+	$(MUTANT_COPY) rtl/select_lane.sv 183 "search_valid_q <= 1'b0;" 'search_valid_q <= !search_valid_q && idle && select_on && any_found;' \
+		select_lane_changed $(FORMAL_DIR)/src/select_lane_search_kept.sv
+	$(MUTANT_COPY) rtl/select_lane.sv 188 "inflight_q <= 1'b0;" 'inflight_q <= !arrive && (grant_take || inflight_q);' \
+		select_lane_changed $(FORMAL_DIR)/src/select_lane_inflight_kept.sv
+	$(MUTANT_COPY) rtl/cdc_bus.sv 62 'sync_bit u_req_sync (' 'sync_bit_changed u_req_sync (' \
+		cdc_bus_changed $(FORMAL_DIR)/src/cdc_bus_changed.sv
+	$(MUTANT_COPY) rtl/sync_bit.sv 16 'if (!rst_n) begin' "if (1'b0) begin" \
+		sync_bit_changed $(FORMAL_DIR)/src/sync_bit_reset_lost.sv
+	$(MUTANT_COPY) rtl/sync_bit.sv 17 '{STAGES{RESET_VALUE}}' "{STAGES{1'b1}}" \
+		sync_bit_changed $(FORMAL_DIR)/src/sync_bit_reset_ones.sv
 	$(call formal_task,token_buckets,survivor,pass)
 	$(call formal_task,token_buckets,neighbour,fail)
+	$(call formal_task,wheel_bank,survivor,pass)
+	$(call formal_task,wheel_bank,neighbour,fail)
+	$(call formal_task,select_lane,survivor,pass)
+	$(call formal_task,select_lane,neighbour,fail)
+	$(call formal_task,core_config,survivor,pass)
+	$(call formal_task,core_config,neighbour,fail)
 
 # What CI runs on every landing
 bench_signoff: eco_src

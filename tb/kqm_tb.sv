@@ -1418,14 +1418,16 @@ module kqm_tb;
   //   linerate               uniform arrivals, 25 dequeues in 27 cycles,
   //                          then incast to one VOQ                      R11
   //   reset_core_alone       rst_core_n in mid-traffic, dequeues through
-  //                          reset and clear, first access after it      R2
+  //                          reset and clear, first access after it,
+  //                          the time base at ts_shift 6                 R2
   //   reset_mem_alone        rst_mem_n with commands outstanding, late
   //                          completions, exact rollback, live pages     R3
   //   reset_apb_alone        presetn during a division, reset values in
   //                          both domains, first APB access after it,
   //                          capture sessions in test mode with every
   //                          reset, two pulses for either controller:
-  //                          pulse counts and the epoch restart
+  //                          pulse counts, the epoch restart and an APB
+  //                          domain that pclk must not clock
   //   reset_min_crossing     100 ns resets alone and together in each
   //                          core cycle of an eviction request           R3
   //   reset_min_config       100 ns resets in each pclk cycle of a
@@ -1434,12 +1436,14 @@ module kqm_tb;
   //                          first pick after the wheel wraps, no
   //                          selection at FILL equal to the threshold,
   //                          oldest bucket first over all buckets, on
-  //                          every bank and with second packets          R4
+  //                          every bank, with second packets and late
+  //                          in the turn of the wheel                    R4
   //   stale_pick             stale picks raced by arrivals, one queue
   //                          word under eviction for 6,000 cycles, no
   //                          stale pick without dequeues while clears
   //                          wait behind wheel sets, sets that cancel
-  //                          waiting clears in every macro               R5 R6
+  //                          waiting clears in every macro, buckets of
+  //                          merged pairs on evicted queues              R5 R6
   //   page_split_tail_word   off-grid offsets across page ends, VOQs 4
   //                          to 7 in one tail word, page reuse with
   //                          the first page held open, four free pages
@@ -1608,6 +1612,53 @@ module kqm_tb;
     check_fill("reset_core_alone");
     check_counters("reset_core_alone", 0);
     check_config_readback();
+
+    time_base_slow_ticks();
+    check_fill("time base at ts_shift 6");
+    check_counters("time base at ts_shift 6", 0);
+  endtask
+
+  // The time base at ts_shift 6, one tick every 64 cycles. About 70,000
+  // cycles after a core reset now is still in bucket 0, so an arrival
+  // stamped in bucket 1 is from the last turn of the wheel and is filed as
+  // the oldest queue, ahead of one stamped in bucket 31. The wait is the
+  // shortest in which a time base ticking twice as fast shows.
+  task automatic time_base_slow_ticks();
+    arrival_t a;
+    int oldest;
+    int younger;
+    oldest = 70;
+    younger = 75;
+    apb_write(REG_CTRL, {20'b0, 4'd6, 8'b0});
+    #(SETTLE_NS);
+    pulse_resets(1, 0, 0, RESET_MIN_NS);
+    wait_clear("core reset at ts_shift 6");
+    while (ccycle - ts_base_cycle < 70000)
+      @(negedge clk_core);
+    if ((ts_now() >> 11) != 0)
+      fail($sformatf("time base model at %h, expected bucket 0", ts_now()));
+
+    a.voq = oldest;
+    a.cls = voq_class[a.voq];
+    a.length = 1000;
+    a.ts = {5'd1, 11'(random_range(0, 2047))};
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    a.voq = younger;
+    a.cls = voq_class[a.voq];
+    a.ts = {5'd31, 11'(random_range(0, 2047))};
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    arr_mode = SRC_LIST;
+    wait_lists_empty();
+
+    first_command_voq = -1;
+    set_eviction(1, 0);
+    wait_all_evicted("time base at ts_shift 6", 20000.0);
+    stop_eviction();
+    if (first_command_voq != oldest)
+      fail($sformatf("first pick at ts_shift 6 was VOQ %0d, expected VOQ %0d stamped in bucket 1", first_command_voq,
+                     oldest));
   endtask
 
   task automatic test_reset_mem_alone();
@@ -1762,10 +1813,13 @@ module kqm_tb;
     end
   endtask
 
-  // One capture with scan_clk held low, so that no shift edge comes with it
+  // One capture with scan_clk held low, so that no shift edge comes with it.
+  // scan_en is high for only 3 ns, two or three PLL edges, which must be
+  // enough to rearm both controllers. A controller that counted while
+  // scan_en is high instead of after its fall would then give no pulse.
   task automatic scan_capture();
     scan_en = 1;
-    #10.0;
+    #3.0;
     scan_en = 0;
     #30.0;
   endtask
@@ -1829,6 +1883,13 @@ module kqm_tb;
     // counted captures
     deq_event = pack_dequeue('{voq: 0, bytes: 0, head_ts: 16'h0});
     deq_valid = 1;
+
+    // APB setup phase held through them. The APB domain takes scan_clk
+    // alone in test mode, so it must not register the read while pclk runs.
+    paddr = 12'(REG_ID);
+    pwrite = 0;
+    penable = 0;
+    psel = 1;
     repeat (3) scan_capture();
     rst_mem_n = 1;
     repeat (2) scan_capture();
@@ -1837,6 +1898,9 @@ module kqm_tb;
     cpl_data = pack_completion(1, 0, (hm.epoch + 3) % EPOCHS, 0, 0);
     cpl_valid = 1;
     repeat (4) scan_capture();
+    if (prdata != 0 || pslverr)
+      fail($sformatf("APB domain clocked by pclk in test mode: prdata %h, pslverr %0d", prdata, pslverr));
+    psel = 0;
     core_edges = core_pulses * 9;
     mem_edges = mem_pulses * 4;
     deq_valid = 0;
@@ -2061,10 +2125,15 @@ module kqm_tb;
     // Oldest bucket first over the whole wheel, in a slice of the first
     // lane and in one of a later lane
     for (int block = 0; block < 2; block++) begin
-      check_pick_order(block * 512, 0);
+      check_pick_order(block * 512, 0, 4);
       stop_eviction();
     end
-    check_pick_order(256, 1);
+    check_pick_order(256, 1, 4);
+    stop_eviction();
+
+    // Late in the turn of the wheel, so that buckets 15 to 23 are younger,
+    // and with selection started after the sweep of the period has merged
+    check_pick_order(768, 0, 24);
     stop_eviction();
     check_fill("pick order");
     check_counters("pick order", 1);
@@ -2084,7 +2153,7 @@ module kqm_tb;
   // stamp has its top bit set. Starting selection must then give one
   // command per VOQ, oldest bucket first. The slice lies in one lane for any
   // lane count.
-  task automatic check_pick_order(int first_voq, bit every_bank);
+  task automatic check_pick_order(int first_voq, bit every_bank, int first_bucket);
     int buckets[$];
     int bucket_of[int];
     int now_bucket;
@@ -2096,8 +2165,10 @@ module kqm_tb;
     arrival_t a;
     dequeue_t d;
 
-    // early in a bucket period, with the current bucket past bucket 3
-    while ((ccycle - ts_base_cycle) % 2048 != 40 || ts_now() < 16'(4 * 2048) || ts_now() >= 16'(15 * 2048))
+    // early in a bucket period, with the current bucket from first_bucket
+    // to first_bucket + 10, and short of bucket 31
+    while ((ccycle - ts_base_cycle) % 2048 != 40 || int'(ts_now()) < first_bucket * 2048
+           || int'(ts_now()) >= (first_bucket + 11) * 2048 || int'(ts_now()) >= 31 * 2048)
       @(negedge clk_core);
     now_bucket = int'(ts_now() >> 11);
     for (int b = 0; b < 32; b++) begin
@@ -2139,6 +2210,13 @@ module kqm_tb;
       foreach (buckets[k])
         send_arrival(pick_order_voq(first_voq, k, every_bank), random_range(1, 500));
       wait_lists_empty();
+    end
+    // The sweep of a period ends about 1,100 cycles into it. In the late
+    // check selection starts after it, so that a merge of the wrong bucket
+    // would move the oldest queue in among younger ones first.
+    if (first_bucket >= 16) begin
+      while ((ccycle - ts_base_cycle) % 2048 != 1150)
+        @(negedge clk_core);
     end
     command_log.delete();
     log_commands = 1;
@@ -2220,15 +2298,143 @@ module kqm_tb;
     sets_cancel_waiting_clears();
     check_fill("sets cancelling clears");
     check_counters("sets cancelling clears", 1);
+
+    merged_pairs_on_evicted_queues();
+    check_fill("merged pairs on evicted queues");
+    check_counters("merged pairs on evicted queues", 1);
   endtask
 
-  // In each of macros 1 and 3 in turn, the first wheel word is filled under
-  // an older bucket and picked while arrivals to empty queues of the same
-  // macro take two write cycles in three. No command can issue meanwhile, so
+  // Merged pairs on queues whose bytes are all off-chip, in the slice of
+  // VOQs 896 to 1023, which the steps before leave unused from VOQ 980 on.
+  // A pair taken at one edge whose dequeue leaves bytes files the queue
+  // under the dequeue's head stamp, here in bucket now + 5, which is not
+  // clamped. An arrival that waited for its bank and pairs ahead of a
+  // dequeue files the queue under its old head, here 16 bytes off-chip in
+  // bucket now - 6. Each arrival-first attempt meets a dequeue of another
+  // VOQ of its bank, and one of the two attempts loses the bank. The first
+  // command of each queue must then come oldest bucket first.
+  task automatic merged_pairs_on_evicted_queues();
+    int pair_voq;
+    int waiting_voqs[$];
+    int older_voq;
+    int younger_voq;
+    int bucket_of[int];
+    int now_bucket;
+    int age;
+    int last_age;
+    int seen;
+    arrival_t a;
+    dequeue_t d;
+    pair_voq = 981;
+    waiting_voqs = '{988, 990};
+    older_voq = 985;
+    younger_voq = 1002;
+
+    // all bytes off-chip
+    send_arrival(pair_voq, 4000);
+    foreach (waiting_voqs[i])
+      send_arrival(waiting_voqs[i], 16);
+    wait_lists_empty();
+    set_eviction(1, 0);
+    wait_all_evicted("queues for merged pairs", 20000.0);
+    stop_eviction();
+
+    // early in a period whose bucket has bit 2 clear
+    while ((ccycle - ts_base_cycle) % 2048 != 40 || ((ts_now() >> 11) & 16'd4) != 0)
+      @(negedge clk_core);
+    now_bucket = int'(ts_now() >> 11);
+
+    // old heads of the waiting queues, and the two plain queues
+    foreach (waiting_voqs[i]) begin
+      d.voq = waiting_voqs[i];
+      d.bytes = 0;
+      d.head_ts = {5'(now_bucket - 6), 11'(random_range(0, 2047))};
+      deq_list.push_back(pack_dequeue(d));
+      deq_list_valid.push_back(1);
+      bucket_of[waiting_voqs[i]] = (now_bucket + 26) % 32;
+    end
+    deq_mode = SRC_LIST;
+    a.voq = older_voq;
+    a.cls = voq_class[a.voq];
+    a.length = 1000;
+    a.ts = {5'(now_bucket + 4), 11'(random_range(0, 2047))};
+    bucket_of[older_voq] = (now_bucket + 4) % 32;
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    a.voq = younger_voq;
+    a.cls = voq_class[a.voq];
+    a.ts = {5'(now_bucket - 3), 11'(random_range(0, 2047))};
+    bucket_of[younger_voq] = (now_bucket + 29) % 32;
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    arr_mode = SRC_LIST;
+    wait_lists_empty();
+
+    // dequeue first, at one edge
+    d.voq = pair_voq;
+    d.bytes = 100;
+    d.head_ts = {5'(now_bucket + 5), 11'(random_range(0, 2047))};
+    avail[pair_voq] -= 100;
+    deq_list.push_back(pack_dequeue(d));
+    deq_list_valid.push_back(1);
+    bucket_of[pair_voq] = (now_bucket + 5) % 32;
+    send_arrival(pair_voq, 500);
+    wait_lists_empty();
+
+    // arrival first, twice
+    foreach (waiting_voqs[i]) begin
+      send_arrival(waiting_voqs[i], 300);
+      d.voq = waiting_voqs[i] + 8;
+      d.bytes = 0;
+      d.head_ts = ts_now();
+      deq_list.push_back(pack_dequeue(d));
+      deq_list_valid.push_back(1);
+      d.voq = waiting_voqs[i];
+      d.bytes = 8;
+      d.head_ts = {5'(now_bucket - 6), 11'(random_range(0, 2047))};
+      avail[waiting_voqs[i]] -= 8;
+      deq_list.push_back(pack_dequeue(d));
+      deq_list_valid.push_back(1);
+      deq_mode = SRC_LIST;
+      wait_lists_empty();
+      wait_core(4);
+    end
+
+    command_log.delete();
+    log_commands = 1;
+    set_eviction(1, 0);
+    wait_fill_zero("merged pairs on evicted queues", 20000.0);
+    log_commands = 0;
+    stop_eviction();
+
+    last_age = 32;
+    seen = 0;
+    foreach (command_log[i]) begin
+      if (bucket_of.exists(command_log[i])) begin
+        seen++;
+        age = (now_bucket - bucket_of[command_log[i]] + 32) % 32;
+        if (age > last_age)
+          fail($sformatf("VOQ %0d of bucket %0d (age %0d) evicted after a VOQ of age %0d, current bucket %0d",
+                         command_log[i], bucket_of[command_log[i]], age, last_age, now_bucket));
+        last_age = age;
+        bucket_of.delete(command_log[i]);
+      end
+    end
+    if (seen != 5)
+      fail($sformatf("%0d first commands for the 5 VOQs of the merged pairs", seen));
+  endtask
+
+  // In each wheel macro in turn, twice over, the first wheel word is filled
+  // under an older bucket and picked while arrivals to empty queues of the
+  // same macro take two write cycles in three. No command can issue meanwhile, so
   // the slots stay taken until the clears are written. Then a slow stream of
-  // arrivals to empty queues lands while the lanes read the same words. The
-  // VOQ at bit 0 of each word stays empty throughout.
+  // arrivals to empty queues lands while the lanes read the same words, in
+  // macro 1 and then in every macro. The VOQ at bit 0 of each word stays
+  // empty throughout.
   task automatic clears_behind_sets();
+    int macros[$];
+    int m;
+    bit near;
     logic [31:0] stale_before;
     logic [31:0] stale_after;
     logic [31:0] fill;
@@ -2237,7 +2443,10 @@ module kqm_tb;
 
     #(SETTLE_NS);
     apb_read(REG_STALE_PICKS, stale_before);
-    for (int m = 1; m < 4; m += 2) begin
+    macros = '{1, 3, 0, 2, 0, 1, 2, 3};
+    foreach (macros[k]) begin
+      m = macros[k];
+      near = k >= 4;
       set_tokens_all(16'h0000, 24'h000000);
       #(SETTLE_NS + 200.0);
       for (int i = 1; i <= 8; i++) begin
@@ -2255,10 +2464,13 @@ module kqm_tb;
       set_eviction(1, fill);
       #(SETTLE_NS);
 
-      // the first of these starts selection
+      // The first of these starts selection. In the second pass over the
+      // macros every third pair goes to VOQs 24 down to 9, so that sets land
+      // on indices near the waiting clears while the last of them wait.
       for (int i = 0; i < 48; i += 2) begin
-        send_arrival(256 * m + 65 + i, 1000);
-        send_arrival(256 * m + 66 + i, 1000);
+        voq = (near && (i / 2) % 3 == 2) ? 256 * m + 23 - 2 * (i / 6) : 256 * m + 65 + i;
+        send_arrival(voq, 1000);
+        send_arrival(voq + 1, 1000);
         wait_core(3);
       end
       wait_lists_empty();
@@ -2272,6 +2484,11 @@ module kqm_tb;
     set_eviction(1, 0);
     for (int i = 0; i < 150; i++) begin
       voq = 256 + (i % 4) * 64 + 1 + (i / 4) % 63;
+      send_arrival(voq, random_range(200, 2048));
+      wait_core(2 + i % 3);
+    end
+    for (int i = 0; i < 240; i++) begin
+      voq = 256 * (i % 4) + 64 * ((i / 4) % 4) + 1 + (i / 16) % 63;
       send_arrival(voq, random_range(200, 2048));
       wait_core(2 + i % 3);
     end
@@ -2345,12 +2562,14 @@ module kqm_tb;
   endtask
 
   // Sets that cancel waiting clears. In each wheel macro in turn, twice
-  // over so that the clears land in more entries of its update queue, the
-  // first word is filled under an older bucket and picked empty. No tokens
+  // over so that the clears land in more entries of its update queue, eight
+  // VOQs of the first word are filled under an older bucket and picked
+  // empty. Their indices have bit 2 clear, so that an entry whose compare
+  // took that bit as set would miss the cancel. No tokens
   // are given, so the picks keep their slots, and an arrival to an empty
   // queue of the same macro comes in every cycle and takes every write
-  // cycle. The clears of the picks therefore wait, and arrivals to half of
-  // the picked queues, stamped as before, set the same bits again meanwhile,
+  // cycle. The clears of the picks therefore wait, and arrivals to the
+  // picked queues, stamped as before, set the same bits again meanwhile,
   // which must cancel those clears. Every queue must be evicted in the end.
   // Stale picks are not counted here: while clears wait this long, a lane
   // that reads the word again may pick a queue whose clear is still pending.
@@ -2361,14 +2580,16 @@ module kqm_tb;
     int fresh;
     int m;
     logic [15:0] old_ts;
+    int picked[$];
+    picked = '{1, 2, 3, 8, 9, 10, 11, 16};
 
     for (int round = 0; round < 8; round++) begin
       m = round % 4;
       set_tokens_all(16'h0000, 24'h000000);
       #(SETTLE_NS + 200.0);
       old_ts = ts_now() - 16'(2 * 2048);
-      for (int i = 1; i <= 8; i++) begin
-        a.voq = 256 * m + i;
+      foreach (picked[i]) begin
+        a.voq = 256 * m + picked[i];
         a.cls = voq_class[a.voq];
         a.length = 1000;
         a.ts = old_ts;
@@ -2386,8 +2607,8 @@ module kqm_tb;
       refilled = 0;
       fresh = 0;
       for (int i = 0; i < 100; i++) begin
-        if (i >= 40 && i % 8 == 0 && refilled < 4) begin
-          a.voq = 256 * m + 1 + (round / 4) % 2 + 2 * refilled;
+        if (i >= 40 && i % 6 == 0 && refilled < 8) begin
+          a.voq = 256 * m + picked[(7 - refilled + (round / 4) * 3) % 8];
           a.cls = voq_class[a.voq];
           a.length = 500;
           arr_list.push_back(pack_arrival(a));
@@ -2918,7 +3139,7 @@ module kqm_tb;
   //--------------------------------------------------------------------------
   // Main
 
-  // The longest run ends at about 90 us of simulated time.
+  // The longest run ends at about 150 us of simulated time.
   realtime watchdog_ns = 300000.0;
 
   initial begin
