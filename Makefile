@@ -449,7 +449,7 @@ views_check_fails: views $(VIEWS_CHECK_DIR)/func_ss_flat.txt tests/cases/views_b
 	@mkdir -p $(VIEWS_BAD_DIR)
 	@VIEWS_DIR=$(VIEWS_DIR) BAD_VIEWS_DIR=$(VIEWS_BAD_DIR) tclsh tests/cases/views_bad.tcl > $(VIEWS_BAD_DIR)/views_bad.log 2>&1 || \
 		{ cat $(VIEWS_BAD_DIR)/views_bad.log; exit 1; }
-	@cp $(VIEWS_CHECK_DIR)/func_ss_flat.txt $(VIEWS_BAD_DIR)/
+	@cp $(VIEWS_CHECK_DIR)/func_ss_flat.txt $(VIEWS_CHECK_DIR)/func_ss_flat_ports.txt $(VIEWS_BAD_DIR)/
 	$(call views_session,func,slow,view,$(VIEWS_BAD_DIR),$(VIEWS_BAD_DIR))
 	@if $(call views_compare,$(VIEWS_BAD_DIR),func,ss,model,$(VIEWS_BAD_DIR)/timing.txt) > $(VIEWS_BAD_DIR)/compare.log 2>&1; then \
 		echo "views_check passed a model with late verdict outputs"; exit 1; fi
@@ -726,8 +726,9 @@ signoff: layout equivalence_final power_sources clock_report slvt_share $(VIEW_S
 	$(MAKE) --no-print-directory sim_checks sim_checks_fail SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory worst_paths pin_table pin_table_fails clock_arrival mutant_proofs
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory eco eco_checks views views_check views_check_fails
+	$(MAKE) --no-print-directory eco eco_checks views
 	signoff run $(ECO_CONFIG)
+	$(MAKE) --no-print-directory views_check views_check_fails
 
 # Own simulations, each also run on a bad input that it must fail
 sim_checks: $(FLOW_DIR)/stitched.odb occ-sim xprop-sim scan-sim

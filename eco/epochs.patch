@@ -1,8 +1,7 @@
-diff --git a/model/kqm_model.sv b/model/kqm_model.sv
-index 2c46460..b48b0be 100644
+diff -ruN a/model/kqm_model.sv b/model/kqm_model.sv
 --- a/model/kqm_model.sv
 +++ b/model/kqm_model.sv
-@@ -11,7 +11,8 @@ package kqm_model_pkg;
+@@ -11,7 +11,8 @@
    localparam int PAGE_BYTES = 65536;
    localparam int BURST_BYTES = 2048;
    localparam int CMD_SLOTS = 16;
@@ -12,7 +11,7 @@ index 2c46460..b48b0be 100644
    localparam int BYTES_MAX = 16777215;
    localparam int LIMIT_CAP = 16760832;
    localparam int SOJOURN_MAX = 32767;
-@@ -27,9 +28,10 @@ package kqm_model_pkg;
+@@ -27,9 +28,10 @@
    localparam int REG_OLD_COMPLETIONS = 'h01C;
    localparam int REG_FILL = 'h020;
    localparam int REG_COMMANDS = 'h024;
@@ -24,7 +23,7 @@ index 2c46460..b48b0be 100644
  
    function automatic int reg_rate(int c);
      return REG_CLASS_BASE + 16 * c;
-@@ -92,9 +94,16 @@ package kqm_model_pkg;
+@@ -92,9 +94,16 @@
      int unsigned channel;
      int unsigned slot;
      int unsigned epoch;
@@ -42,7 +41,7 @@ index 2c46460..b48b0be 100644
    function automatic logic [63:0] pack_arrival(arrival_t a);
      logic [63:0] d;
      d = '0;
-@@ -139,20 +148,22 @@ package kqm_model_pkg;
+@@ -139,20 +148,22 @@
      c.length = d[51:40];
      c.channel = d[54:52];
      c.slot = d[58:55];
@@ -68,7 +67,7 @@ index 2c46460..b48b0be 100644
      return d;
    endfunction
  
-@@ -162,7 +173,7 @@ package kqm_model_pkg;
+@@ -162,7 +173,7 @@
      static function bit exists(int addr);
        int a;
        a = addr & 'hFFC;
@@ -77,7 +76,7 @@ index 2c46460..b48b0be 100644
          return 1;
        if (a >= REG_CLASS_BASE && a < REG_CLASS_BASE + 16 * CLASSES)
          return (a & 'hF) != 'hC;
-@@ -465,9 +476,13 @@ package kqm_model_pkg;
+@@ -465,9 +476,13 @@
      bit has_tail[VOQS];
      int unsigned tail_page[VOQS];
      int unsigned tail_end[VOQS];
@@ -92,7 +91,7 @@ index 2c46460..b48b0be 100644
      longint tokens[CHANNELS];
      longint token_rate[CHANNELS];
      longint token_depth[CHANNELS];
-@@ -479,11 +494,17 @@ package kqm_model_pkg;
+@@ -479,11 +494,17 @@
          token_depth[p] = 'h2000;
        end
        epoch = 0;
@@ -111,7 +110,7 @@ index 2c46460..b48b0be 100644
      function void reset_pages();
        foreach (owner[p])
          owner[p] = -1;
-@@ -492,6 +513,12 @@ package kqm_model_pkg;
+@@ -492,6 +513,12 @@
          tail_page[v] = 0;
          tail_end[v] = 0;
        end
@@ -124,7 +123,7 @@ index 2c46460..b48b0be 100644
        closed.delete();
      endfunction
  
-@@ -503,12 +530,22 @@ package kqm_model_pkg;
+@@ -503,12 +530,22 @@
          tokens[p] = 0;
      endfunction
  
@@ -149,7 +148,7 @@ index 2c46460..b48b0be 100644
      endfunction
  
      // One clk_mem cycle of token fill, in 1/256 byte
-@@ -534,9 +571,7 @@ package kqm_model_pkg;
+@@ -534,9 +571,7 @@
        c = unpack_command(word);
        commands++;
        message = "";
@@ -160,7 +159,7 @@ index 2c46460..b48b0be 100644
          message = $sformatf("length %0d out of range in command %h", c.length, word);
        else if (c.offset + c.length > PAGE_BYTES)
          message = $sformatf("command crosses page %0d: offset %0d length %0d", c.page, c.offset, c.length);
-@@ -560,6 +595,10 @@ package kqm_model_pkg;
+@@ -560,6 +595,10 @@
              message = $sformatf("VOQ %0d starts page %0d at offset %0d", c.voq, c.page, c.offset);
            else if (owner[c.page] >= 0)
              message = $sformatf("VOQ %0d takes page %0d, which VOQ %0d still uses", c.voq, c.page, owner[c.page]);
@@ -171,7 +170,7 @@ index 2c46460..b48b0be 100644
          end
        end
  
-@@ -568,7 +607,7 @@ package kqm_model_pkg;
+@@ -568,7 +607,7 @@
        tail_page[c.voq] = c.page;
        tail_end[c.voq] = c.offset + c.length;
        if (tail_end[c.voq] >= PAGE_BYTES)
@@ -180,11 +179,10 @@ index 2c46460..b48b0be 100644
        slot_busy[c.slot] = 1;
        tokens[c.channel] -= longint'(c.length) * 256;
        return message;
-diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
-index d4ba619..bb8ed97 100644
+diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
-@@ -41,11 +41,12 @@ module apb_regs
+@@ -41,11 +41,12 @@
    output logic [8*16-1:0]       cfg_token_rate,
    output logic [8*24-1:0]       cfg_token_depth,
    input  logic [31:0]           st_old_completions,
@@ -198,7 +196,7 @@ index d4ba619..bb8ed97 100644
    localparam logic [15:0] TOKEN_RATE_RESET = 16'h0100;
    localparam logic [23:0] TOKEN_DEPTH_RESET = 24'h00_2000;
  
-@@ -75,7 +76,7 @@ module apb_regs
+@@ -75,7 +76,7 @@
    assign sel_ctrl = paddr[11:2] == 10'h001;
    assign sel_threshold = paddr[11:2] == 10'h002;
    assign sel_status = paddr[11:2] == 10'h003;
@@ -207,7 +205,7 @@ index d4ba619..bb8ed97 100644
    assign sel_class = paddr[11:7] == 5'b00010;
    assign sel_rate = sel_class && paddr[3:2] == 2'd0;
    assign sel_bound = sel_class && paddr[3:2] == 2'd1;
-@@ -258,7 +259,7 @@ module apb_regs
+@@ -258,7 +259,7 @@
  
    // Status snapshots
    localparam int CORE_ST_W = 6*32 + 1;
@@ -216,7 +214,7 @@ index d4ba619..bb8ed97 100644
  
    logic [31:0] fill_saturated;
    logic [31:0] drops;
-@@ -270,6 +271,7 @@ module apb_regs
+@@ -270,6 +271,7 @@
    logic        core_clearing;
    logic        core_update;
    logic [31:0] old_completions;
@@ -224,7 +222,7 @@ index d4ba619..bb8ed97 100644
    logic [31:0] commands;
    logic        mem_init;
  
-@@ -296,11 +298,11 @@ module apb_regs
+@@ -296,11 +298,11 @@
      .src_clk    (mem_clk),
      .src_rst_n  (mem_rst_n),
      .src_start  (1'b1),
@@ -238,7 +236,7 @@ index d4ba619..bb8ed97 100644
      .dst_update ()
    );
  
-@@ -369,6 +371,7 @@ module apb_regs
+@@ -369,6 +371,7 @@
            4'h6: read_value = stale_picks;
            4'h7: read_value = old_completions;
            4'h8: read_value = fill_snapshot;
@@ -246,11 +244,10 @@ index d4ba619..bb8ed97 100644
            default: read_value = commands;
          endcase
        end
-diff --git a/rtl/evict_engine.sv b/rtl/evict_engine.sv
-index 1e24c95..2f6deb2 100644
+diff -ruN a/rtl/evict_engine.sv b/rtl/evict_engine.sv
 --- a/rtl/evict_engine.sv
 +++ b/rtl/evict_engine.sv
-@@ -31,6 +31,7 @@ module evict_engine
+@@ -31,6 +31,7 @@
    input  logic [31:0]         cpl_data,
  
    output logic [31:0]         st_old_completions,
@@ -258,7 +255,7 @@ index 1e24c95..2f6deb2 100644
    output logic [31:0]         st_commands,
    output logic                st_mem_init
  );
-@@ -63,40 +64,61 @@ module evict_engine
+@@ -63,40 +64,61 @@
  
    assign st_mem_init = init_busy;
  
@@ -341,7 +338,7 @@ index 1e24c95..2f6deb2 100644
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -107,15 +129,23 @@ module evict_engine
+@@ -107,15 +129,23 @@
    end
  
    always_ff @(posedge clk) begin
@@ -368,7 +365,7 @@ index 1e24c95..2f6deb2 100644
  
    // Request state
    state_e            state;
-@@ -258,7 +288,7 @@ module evict_engine
+@@ -258,7 +288,7 @@
  
    always_ff @(posedge clk) begin
      if (build_go) begin
@@ -377,7 +374,7 @@ index 1e24c95..2f6deb2 100644
        cmd_last_q <= build_fits;
        cmd_new_page_q <= need_page;
        cmd_entry_q <= build_entry;
-@@ -441,6 +471,14 @@ module evict_engine
+@@ -441,6 +471,14 @@
      end
    end
  
@@ -392,11 +389,10 @@ index 1e24c95..2f6deb2 100644
    always_ff @(posedge clk) begin
      if (rst_n && take_request) begin
        assert (req_data[11:0] != '0)
-diff --git a/rtl/kimbolton_qm.sv b/rtl/kimbolton_qm.sv
-index e76984f..8dd1aaa 100644
+diff -ruN a/rtl/kimbolton_qm.sv b/rtl/kimbolton_qm.sv
 --- a/rtl/kimbolton_qm.sv
 +++ b/rtl/kimbolton_qm.sv
-@@ -169,6 +169,7 @@ module kimbolton_qm #(
+@@ -169,6 +169,7 @@
    logic [33:0] fill;
    logic        clear_busy;
    logic [31:0] st_old_completions;
@@ -404,7 +400,7 @@ index e76984f..8dd1aaa 100644
    logic [31:0] st_commands;
    logic        st_mem_init;
  
-@@ -203,6 +204,7 @@ module kimbolton_qm #(
+@@ -203,6 +204,7 @@
      .cfg_token_rate     (cfg_token_rate),
      .cfg_token_depth    (cfg_token_depth),
      .st_old_completions (st_old_completions),
@@ -412,7 +408,7 @@ index e76984f..8dd1aaa 100644
      .st_commands        (st_commands),
      .st_mem_init        (st_mem_init)
    );
-@@ -356,6 +358,7 @@ module kimbolton_qm #(
+@@ -356,6 +358,7 @@
      .cpl_valid         (cpl_valid),
      .cpl_data          (cpl_data),
      .st_old_completions(st_old_completions),
@@ -420,11 +416,10 @@ index e76984f..8dd1aaa 100644
      .st_commands       (st_commands),
      .st_mem_init       (st_mem_init)
    );
-diff --git a/rtl/kqm_pkg.sv b/rtl/kqm_pkg.sv
-index c8a0790..f4a3792 100644
+diff -ruN a/rtl/kqm_pkg.sv b/rtl/kqm_pkg.sv
 --- a/rtl/kqm_pkg.sv
 +++ b/rtl/kqm_pkg.sv
-@@ -29,7 +29,7 @@ package kqm_pkg;
+@@ -29,7 +29,7 @@
    localparam int MNT_TAG_W = 4;
    localparam int CMD_SLOTS = 16;
    localparam int CMD_SLOT_W = 4;
@@ -433,11 +428,10 @@ index c8a0790..f4a3792 100644
    localparam int PAGE_W = 14;
    localparam int OFFSET_W = 16;
    localparam int CHANNELS = 8;
-diff --git a/tb/kqm_tb.sv b/tb/kqm_tb.sv
-index decbb48..70b36b6 100644
+diff -ruN a/tb/kqm_tb.sv b/tb/kqm_tb.sv
 --- a/tb/kqm_tb.sv
 +++ b/tb/kqm_tb.sv
-@@ -563,6 +563,7 @@ module kqm_tb;
+@@ -563,6 +563,7 @@
    completion_t completions[$];
    longint mcycle = 0;
    int mem_run_edges = 0;
@@ -445,7 +439,7 @@ index decbb48..70b36b6 100644
    bit smp_evict_valid = 1'b0;
    logic [63:0] smp_evict_cmd = '0;
    bit engine_in_reset = 1'b1;
-@@ -598,13 +599,99 @@ module kqm_tb;
+@@ -598,13 +599,99 @@
    int free_budget = 16;
    int cpl_episode = 0;
  
@@ -546,7 +540,7 @@ index decbb48..70b36b6 100644
        first_command_cycle = mcycle + 256;
      hm.tick();
      mem_transfers();
-@@ -626,8 +713,10 @@ module kqm_tb;
+@@ -626,8 +713,10 @@
        if (!epoch_reported)
          fail($sformatf("command epoch %0d, expected %0d (reported once per reset)", c.epoch, hm.epoch));
        epoch_reported = 1;
@@ -558,7 +552,7 @@ index decbb48..70b36b6 100644
      message = hm.command(word);
      if (message != "")
        fail(message);
-@@ -650,7 +739,13 @@ module kqm_tb;
+@@ -650,7 +739,13 @@
      done.due = mcycle + random_range(cpl_delay_low, cpl_delay_high);
      done.word = pack_completion(1, c.slot, c.epoch, 0, 0);
      done.episode = engine_resets;
@@ -573,7 +567,7 @@ index decbb48..70b36b6 100644
    endfunction
  
    function automatic bit owner_is_free(int unsigned page);
-@@ -666,11 +761,8 @@ module kqm_tb;
+@@ -666,11 +761,8 @@
        else
          hm.complete(word[4:1], hm.epoch);
      end
@@ -587,7 +581,7 @@ index decbb48..70b36b6 100644
    endfunction
  
    function automatic void mem_transfers();
-@@ -691,8 +783,14 @@ module kqm_tb;
+@@ -691,8 +783,14 @@
        end else begin
          back.due = mcycle;
          back.word = cpl_data;
@@ -603,7 +597,7 @@ index decbb48..70b36b6 100644
        end
      end
    endfunction
-@@ -721,11 +819,14 @@ module kqm_tb;
+@@ -721,11 +819,14 @@
      evict_ready = may_run && random_range(1, 100) <= evict_ready_pct;
      cpl_valid = 0;
      cpl_data = '0;
@@ -618,7 +612,7 @@ index decbb48..70b36b6 100644
      pick = -1;
      foreach (completions[i]) begin
        if (completions[i].due <= mcycle && (pick < 0 || completions[i].due < completions[pick].due))
-@@ -742,10 +843,9 @@ module kqm_tb;
+@@ -742,10 +843,9 @@
      // two cycles on average, which is what the engine's free queue takes.
      if (free_budget < 16)
        free_budget++;
@@ -631,7 +625,7 @@ index decbb48..70b36b6 100644
        free_budget -= 2;
      end
    endfunction
-@@ -755,7 +855,15 @@ module kqm_tb;
+@@ -755,7 +855,15 @@
      mem_drive();
    end
  
@@ -648,7 +642,7 @@ index decbb48..70b36b6 100644
    always @(rst_core_n or rst_mem_n) begin
      if (trace)
        $display("TRACE %0.3f rst_core_n %0d rst_mem_n %0d", $realtime, rst_core_n, rst_mem_n);
-@@ -768,8 +876,10 @@ module kqm_tb;
+@@ -768,8 +876,10 @@
          reset_had_core = 0;
          hm.reset_engine();
        end
@@ -660,7 +654,7 @@ index decbb48..70b36b6 100644
        if (!rst_core_n) begin
          reset_had_core = 1;
          hm.reset_pages();
-@@ -780,10 +890,6 @@ module kqm_tb;
+@@ -780,10 +890,6 @@
            page_held[p] = 0;
          end
        end
@@ -671,7 +665,7 @@ index decbb48..70b36b6 100644
      end
    end
  
-@@ -1053,6 +1159,7 @@ module kqm_tb;
+@@ -1053,6 +1159,7 @@
          && value != 32'(old_completions_sent - old_at_core_reset))
        fail($sformatf("%s: OLD_COMPLETIONS %0d, expected %0d counted from power-up, the last core reset or the last engine reset",
                       what, value, old_completions_sent));
@@ -679,7 +673,7 @@ index decbb48..70b36b6 100644
      apb_read(REG_STATUS, value);
      if (with_underflow && value[0] != qm.underflow)
        fail($sformatf("%s: STATUS.deq_underflow %0d, expected %0d", what, value[0], qm.underflow));
-@@ -1064,6 +1171,16 @@ module kqm_tb;
+@@ -1064,6 +1171,16 @@
                     what, qm.arrivals, qm.drops, dequeues_taken, hm.commands, verdicts_seen));
    endtask
  
@@ -696,14 +690,14 @@ index decbb48..70b36b6 100644
    // Wait until every byte of the VOQs that saw no dequeue is evicted
    task automatic do_wait_all_evicted(string what, realtime limit_ns);
      realtime start;
-@@ -1418,16 +1535,21 @@ module kqm_tb;
-   //   linerate               uniform arrivals, 25 dequeues in 27 cycles,
+@@ -1419,9 +1536,13 @@
    //                          then incast to one VOQ                      R11
    //   reset_core_alone       rst_core_n in mid-traffic, dequeues through
--  //                          reset and clear, first access after it      R2
-+  //                          reset and clear, first access after it,
-+  //                          page frees owed across it, a completion in
-+  //                          the first cycle after each engine reset     R2
+   //                          reset and clear, first access after it,
+-  //                          the time base at ts_shift 6                 R2
++  //                          the time base at ts_shift 6, page frees
++  //                          owed across it, a completion in the first
++  //                          cycle after each engine reset               R2
    //   reset_mem_alone        rst_mem_n with commands outstanding, late
 -  //                          completions, exact rollback, live pages     R3
 +  //                          completions, exact rollback, live pages,
@@ -712,8 +706,9 @@ index decbb48..70b36b6 100644
    //   reset_apb_alone        presetn during a division, reset values in
    //                          both domains, first APB access after it,
    //                          capture sessions in test mode with every
-   //                          reset, two pulses for either controller:
-   //                          pulse counts and the epoch restart
+@@ -1429,7 +1550,8 @@
+   //                          pulse counts, the epoch restart and an APB
+   //                          domain that pclk must not clock
    //   reset_min_crossing     100 ns resets alone and together in each
 -  //                          core cycle of an eviction request           R3
 +  //                          core cycle of an eviction request, and
@@ -721,7 +716,7 @@ index decbb48..70b36b6 100644
    //   reset_min_config       100 ns resets in each pclk cycle of a
    //                          configuration transfer
    //   wheel_wrap             a queue older than the wheel stays the
-@@ -1607,6 +1729,13 @@ module kqm_tb;
+@@ -1611,6 +1733,13 @@
      stop_eviction();
      check_fill("reset_core_alone");
      check_counters("reset_core_alone", 0);
@@ -733,9 +728,9 @@ index decbb48..70b36b6 100644
 +    overlapping_resets();
 +    mem_reset_inside_core_reset();
      check_config_readback();
-   endtask
  
-@@ -1649,6 +1778,13 @@ module kqm_tb;
+     time_base_slow_ticks();
+@@ -1700,6 +1829,13 @@
      note($sformatf("%0d old completions, %0d page frees, %0d freed pages reused", old_completions_sent,
                     frees_sent, pages_reused));
  
@@ -749,7 +744,7 @@ index decbb48..70b36b6 100644
      // Mid-traffic with dequeues
      cpl_delay_low = 20;
      cpl_delay_high = 300;
-@@ -1930,6 +2066,9 @@ module kqm_tb;
+@@ -1994,6 +2130,9 @@
      stop_eviction();
      check_fill("reset_min_crossing");
      check_counters("reset_min_crossing", 0);
@@ -759,7 +754,7 @@ index decbb48..70b36b6 100644
    endtask
  
    // Fill a VOQ to exactly its new limit while the old, lower one is in force
-@@ -2793,6 +2932,465 @@ module kqm_tb;
+@@ -3014,6 +3153,465 @@
      check_counters("deq_flood_phantom", 1);
    endtask
  
@@ -1225,11 +1220,10 @@ index decbb48..70b36b6 100644
    // Each run stands in a process of its own, again to keep each one small.
    bit run_started = 0;
    bit run_done = 0;
-diff --git a/tb/xprop_tb.sv b/tb/xprop_tb.sv
-index eb34e81..5eebe50 100644
+diff -ruN a/tb/xprop_tb.sv b/tb/xprop_tb.sv
 --- a/tb/xprop_tb.sv
 +++ b/tb/xprop_tb.sv
-@@ -263,7 +263,7 @@ module xprop_tb;
+@@ -263,7 +263,7 @@
  
    // Reset values of every register
    task automatic check_registers(string when);
@@ -1238,7 +1232,7 @@ index eb34e81..5eebe50 100644
      apb_check(12'h004, 32'h0, '1, 1'b0, "CTRL");
      apb_check(12'h008, 32'hFFFFFFFF, '1, 1'b0, "FILL_THRESHOLD");
      apb_check(12'h00C, 32'h0, 32'h0000_0301, 1'b0, "STATUS");
-@@ -273,6 +273,7 @@ module xprop_tb;
+@@ -273,6 +273,7 @@
      apb_check(12'h01C, 32'h0, '1, 1'b0, "OLD_COMPLETIONS");
      apb_check(12'h020, 32'h0, '1, 1'b0, "FILL");
      apb_check(12'h024, 32'h0, '1, 1'b0, "COMMANDS");
@@ -1246,7 +1240,7 @@ index eb34e81..5eebe50 100644
      for (int c = 0; c < 8; c++) begin
        apb_check(12'h100 + 12'(16 * c), 32'h0, '1, 1'b0, $sformatf("RATE[%0d]", c));
        apb_check(12'h104 + 12'(16 * c), 32'h0, '1, 1'b0, $sformatf("BOUND[%0d]", c));
-@@ -282,7 +283,7 @@ module xprop_tb;
+@@ -282,7 +283,7 @@
        apb_check(12'h200 + 12'(8 * p), 32'h100, '1, 1'b0, $sformatf("TOKEN_RATE[%0d]", p));
        apb_check(12'h204 + 12'(8 * p), 32'h2000, '1, 1'b0, $sformatf("TOKEN_DEPTH[%0d]", p));
      end
@@ -1255,7 +1249,7 @@ index eb34e81..5eebe50 100644
      apb_check(12'h300, 32'h0, '1, 1'b1, "unused address");
      $display("registers read %s", when);
    endtask
-@@ -417,7 +418,7 @@ module xprop_tb;
+@@ -417,7 +418,7 @@
      fork
        begin
          apb_checking = 1'b1;
@@ -1264,7 +1258,7 @@ index eb34e81..5eebe50 100644
        end
      join_none
      core_release("the release of all resets");
-@@ -443,7 +444,7 @@ module xprop_tb;
+@@ -443,7 +444,7 @@
      assert_resets(1'b0, 1'b0, 1'b1);
      #(RESET_LENGTH);
      presetn = 1'b1;
