@@ -183,11 +183,54 @@ if {$side eq "flat"} {
             }
         }
         close $flat
+
+        # The same arrival for each port of a group, as its own worst flat
+        # path has it. Ports of one group can launch or capture at registers
+        # whose common-path credit differs by some picoseconds, so each
+        # port's slack is taken back to its own arrival below.
+        set port_edge {}
+        set flat [open $results_dir/${mode}_${tag}_flat_ports.txt]
+        foreach line [split [string trim [read $flat]] \n] {
+            lassign $line group check port reference
+            dict set port_edge $group,$check,$port $reference
+        }
+        close $flat
         read_sdc tests/cases/views_top_$mode.sdc
     } else {
         top_constraints $views_dir/${design_top}_$mode.sdc $results_dir/${mode}_${tag}_top.sdc
         read_sdc $results_dir/${mode}_${tag}_top.sdc
     }
+}
+
+# Through the views, the worst slack of a group that a clock bounds is taken
+# port by port, each moved from the group's clock arrival, which the top's
+# port delays count from, to the port's own: later for an input's setup and
+# an output's hold, earlier for an input's hold and an output's setup.
+proc view_worst_by_port {report group direction patterns check path_groups} {
+    set sign [expr {($direction eq "input") == ($check eq "max") ? 1 : -1}]
+    set worst ""
+    foreach port [get_ports $patterns] {
+        set path [worst_path $port $direction $check $path_groups]
+        if {$path eq ""} {
+            continue
+        }
+        set name [get_full_name $port]
+        if {![dict exists $::port_edge $group,$check,$name]} {
+            error "views_check_timing: the flat run has no path for $name in $group $check"
+        }
+        set slack [expr {[get_property $path slack] + $sign * ($::block_edge($group,$check) - [dict get $::port_edge $group,$check,$name])}]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    if {$worst eq ""} {
+        puts $report [list $group $check clock - 0.0 - -]
+        return
+    }
+    lassign $worst slack from to
+    puts $report [list $group $check clock [format %.2f $slack] 0.0000 $from $to]
+    puts [format "views_check_timing: %-8s %-3s %-5s %-12s %-4s %-6s %9.2f  %s -> %s" \
+        $::mode $::tag view $group $check clock $slack $from $to]
 }
 
 # Worst slack of each group and check, apart for paths that a clock bounds
@@ -199,6 +242,10 @@ foreach {group direction patterns} $port_groups {
     set ports [get_ports $patterns]
     foreach check {max min} {
         foreach {bound path_groups} $bounds {
+            if {$side eq "view" && $bound eq "clock"} {
+                view_worst_by_port $report $group $direction $patterns $check $path_groups
+                continue
+            }
             set path [worst_path $ports $direction $check $path_groups]
             if {$path eq ""} {
                 puts $report [list $group $check $bound - 0.0 - -]
@@ -218,3 +265,20 @@ foreach {group direction patterns} $port_groups {
     }
 }
 close $report
+
+# Each port's clock arrival in the flat run, from its own worst path
+if {$side eq "flat"} {
+    set listing [open $results_dir/${mode}_${tag}_flat_ports.txt w]
+    foreach {group direction patterns} $port_groups {
+        foreach check {max min} {
+            foreach port [get_ports $patterns] {
+                set path [worst_path $port $direction $check [lmap clock [all_clocks] {get_name $clock}]]
+                if {$path ne ""} {
+                    puts $listing [list $group $check [get_full_name $port] \
+                        [format %.4f [reference_arrival $path $direction $check [path_text $path $check]]]]
+                }
+            }
+        }
+    }
+    close $listing
+}
