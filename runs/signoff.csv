@@ -17,3 +17,21 @@ kimbolton_qm,setup_slack_ns,0.044283
 kimbolton_qm,synth_cells,48153
 kimbolton_qm,timed_endpoints,73463
 kimbolton_qm,wire_length_um,415038
+kimbolton_qm_eco,bench_linerate_incast_pct,106.68
+kimbolton_qm_eco,bench_linerate_pct,104.32
+kimbolton_qm_eco,bench_linerate_uniform_pct,104.32
+kimbolton_qm_eco,bench_throughput_pct,100
+kimbolton_qm_eco,bench_verdict_latency_cycles,8
+kimbolton_qm_eco,cell_area_um2,8426.93
+kimbolton_qm_eco,core_area_um2,30211.4
+kimbolton_qm_eco,die_area_um2,30970.1
+kimbolton_qm_eco,excepted_endpoints,25822
+kimbolton_qm_eco,exceptions,27
+kimbolton_qm_eco,hold_slack_ns,0.01875
+kimbolton_qm_eco,max_delays_ns,12.361
+kimbolton_qm_eco,period_ns,1.111
+kimbolton_qm_eco,power_mw,48.0701
+kimbolton_qm_eco,setup_slack_ns,0.044342
+kimbolton_qm_eco,synth_cells,48507
+kimbolton_qm_eco,timed_endpoints,74268
+kimbolton_qm_eco,wire_length_um,449120
