@@ -10,17 +10,20 @@ registers themselves are specified in *Kimbolton-QM interface*, and the
 design and its budgets in *Kimbolton-QM specification*.
 
 These notes describe release 1.1, a functional ECO on the 1.0 layout (see
-Changes from release 1.0). Every figure below comes from run r07, the
-signed-off 1.0 layout of commit 421cc01, whose records are in the project's
-run records, and the text names the report or make target that gave it. The
-ECO's run and the next layout run will change them.
+Changes from release 1.0). Its layout was signed off by run r13, the first
+whole run of the sign-off command on it. Every check of that run passed
+except the recording of its figures, which a second whole run then wrote.
+The sign-off figures below are those of run r13, and the others come from
+the block's own checks on the r13 layout (``make eco_checks`` and ``make
+views_check``). The text names the report or make target that gave each
+figure, and the project's run records keep the details.
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final layout, that of the
 release 1.1 ECO, into ``build/views``. The figures in this section are from
-the views of the r07 layout, which the ECO starts from.
+the views of the r13 layout.
 
 .. list-table::
    :header-rows: 1
@@ -64,16 +67,16 @@ port registers added in, and the comment above each line gives both parts.
 That arrival is taken at the register nearest the mean (see Port budgets),
 late or early as the timer takes it for the check. A file holds one figure
 per mode for all corners, so a ``-max`` figure takes the arrival at SS and a
-``-min`` figure the one at FF. In func, for example, ``enq_desc`` has a
-``-max`` input delay of 720.5 ps, which is its 500 ps budget after a late
-arrival of 220.5 ps at SS, and a ``-min`` of 123.5 ps, the early arrival at
-FF. The clock table below gives midpoints of early and late instead, so its
+``-min`` figure the one at FF. In the func file of the r07 views, for
+example, ``enq_desc`` has a ``-max`` input delay of 720.5 ps, which is its
+500 ps budget after a late arrival of 220.5 ps at SS, and a ``-min`` of
+123.5 ps, the early arrival at FF. The clock table below gives midpoints of early and late instead, so its
 figures differ from these.
 
 The top should therefore read setup with these files at SS and hold at FF.
 Hold read at SS with them is pessimistic at the inputs and optimistic at
 the outputs, by the difference between the two corners' arrivals. In func
-at SS, for example, the dequeue inputs read -1.4 ps of hold slack at the
+at SS, for example, the dequeue inputs read -1.6 ps of hold slack at the
 top against +62.3 ps in the block's flat timing.
 
 The timing models' delay arcs (clock to output and input to output) carry
@@ -84,7 +87,7 @@ SDC files do, and must set no check derate on them. The models time
 ``scan_en`` at the opening edge of each clock controller's ``scan_en``
 latch, with no setup time, as the block's own timing does, and they have no
 arc from ``scan_en`` on to the PLL clocks. In shift at SS the model gives
-``scan_en`` 112.1 ps of setup slack against 111.9 ps flat.
+``scan_en`` 102.6 ps of setup slack against 102.4 ps flat.
 
 Two kinds of constraint do not carry over exactly. A model cannot hold the
 maximum delay without clock latency that bounds the scan ports outside
@@ -95,11 +98,14 @@ reset paths to the outputs in the test modes and ``scan_out`` outside shift.
 ``make views_check`` times a small top that holds the block as a macro from
 its LEF and timing model, and compares each port group's worst slack with
 the block's flat timing. The run record *r07: check of the hand-off views*
-gives the results and what was not checked. In short, the models agree with
-flat timing within 0.52 ps at SS and 2.64 ps at FF in every mode. With the
-SDC files every input group agrees within 0.5 ps, and every output group
-reads 5 to 37 ps less slack at the top than flat, because one figure per
-clock cannot carry the block's common-path credit.
+describes the check and what it leaves out. On the r13 layout the models
+agree with flat timing within 4.57 ps at SS and 1.94 ps at FF in every mode.
+In every mode the largest difference is the hold of the completion inputs,
+where the model reads more slack than flat, so a top level should take that
+much off their hold slack. With the SDC files every input group agrees
+within 0.6 ps at SS and 2.1 ps at FF, and every output group reads 5 to
+27 ps less slack at the top than flat, because one figure per clock cannot
+carry the block's common-path credit.
 
 The memories have typical views only, derated by 10% at the other corners, so
 every figure that rests on them, the timing models included, is an estimate.
@@ -134,9 +140,9 @@ which enters below the east side of the bank channel. ``clk_mem`` enters
 below the memory block. Each is placed close to its clock controller, and
 both positions are fixed by the floorplan. The others were placed by the pin
 placer, which does not keep bus bits in order, so most buses are spread
-along their edge. In r07 the core holds 56,670 standard cells, 3,013 (5.3%)
-of them SLVT, and the 14 macros, at 54.5% utilization
-(``build/flow/layout_summary.txt``).
+along their edge. In run r13 the core holds 58,037 standard cells and the 14
+macros, at 55.4% utilization, and 3,006 of the cells (5.2%) are SLVT
+(``make eco_checks``).
 
 The tables below are generated from the final DEF by
 ``scripts/pin_table.py``, and ``make pin_table`` fails when they differ from
@@ -179,13 +185,13 @@ most about 21 um apart along each pin. The top level's M8 must therefore
 cross every M7 pin, with vias to it, at 20 um or closer, or the figure below
 no longer holds.
 
-In r07 VSS drops 1.76% (12.3 mV at TT, 0.70 V) and VDD 1.40% (9.78 mV),
+In run r13 VSS drops 1.76% (12.3 mV at TT, 0.70 V) and VDD 1.40% (9.78 mV),
 estimates because the RAMs' power is the specification's stated figure.
 That is the block's share of the specification's 3% limit. The top level's
 own drop, from the bumps to the M7 pins, adds to it, so the chip's budget
 must leave room for both. If the chip holds the whole path from the bumps to
 the cells to 3%, the top level has 8.7 mV (1.24%) left for its grid at each
-copy. Each copy draws about 69 mA at the workload (48.0 mW at 0.70 V, TT).
+copy. Each copy draws about 69 mA at the workload (48.1 mW at 0.70 V, TT).
 
 Clocks
 ------
@@ -227,10 +233,10 @@ domain, the test clock mux). The "At the root" column is the arrival at
 the controller's output mux or at the APB clock mux, so the rest is the tree
 inside the domain. The registers are those that the port budgets count
 (rising-edge registers, without macros and clock gates), and an arrival is
-the midpoint of early and late. ``make clock_arrival`` writes these figures
-(``build/flow/clock_arrival.txt``).
+the midpoint of early and late. ``make clock_arrival`` writes these figures,
+and ``make eco_checks`` runs it on the r13 layout.
 
-.. list-table:: Clock arrival from the clock port, run r07, SS / FF (ps)
+.. list-table:: Clock arrival from the clock port, r13 layout, SS / FF (ps)
    :header-rows: 1
 
    * - Port
@@ -245,104 +251,104 @@ the midpoint of early and late. ``make clock_arrival`` writes these figures
      - func
      - ``clk_core_out``
      - 6,144
-     - 81.3 / 54.5
-     - 206.3 / 134.9
-     - 210.8 / 141.3
-     - 226.2 / 151.5
+     - 81.6 / 54.7
+     - 206.6 / 135.1
+     - 211.3 / 141.6
+     - 226.6 / 151.8
    * - ``clk_core``
      - capture
      - ``clk_core_out``
      - 6,144
-     - 116.5 / 76.6
-     - 241.2 / 156.8
-     - 245.7 / 163.2
-     - 261.1 / 173.5
+     - 116.8 / 76.8
+     - 241.5 / 157.0
+     - 246.1 / 163.6
+     - 261.4 / 173.7
    * - ``clk_mem``
      - func
      - ``clk_mem_out``
-     - 1,618
-     - 81.6 / 51.8
-     - 178.2 / 115.0
-     - 182.2 / 119.1
-     - 185.9 / 123.2
+     - 1,701
+     - 81.8 / 51.9
+     - 174.6 / 113.5
+     - 183.9 / 120.2
+     - 199.6 / 130.6
    * - ``clk_mem``
      - capture
      - ``clk_mem_out``
-     - 1,618
-     - 116.3 / 73.6
-     - 212.7 / 136.7
-     - 216.8 / 140.8
-     - 220.5 / 144.8
+     - 1,701
+     - 116.4 / 73.7
+     - 209.1 / 135.2
+     - 218.5 / 141.9
+     - 234.2 / 152.3
    * - ``pclk``
      - func
      - ``pclk_out``
-     - 2,089
-     - 90.4 / 59.1
-     - 219.9 / 144.6
-     - 223.4 / 148.3
-     - 227.1 / 150.6
+     - 2,121
+     - 91.0 / 59.6
+     - 221.5 / 145.7
+     - 228.4 / 151.4
+     - 241.8 / 156.8
    * - ``scan_clk``
      - shift
      - ``clk_core_shift``
      - 6,144
-     - 155.0 / 98.9
-     - 279.6 / 179.1
-     - 284.1 / 185.5
-     - 299.6 / 195.8
+     - 155.3 / 99.1
+     - 280.0 / 179.3
+     - 284.7 / 185.8
+     - 299.9 / 196.0
    * - ``scan_clk``
      - shift
      - ``clk_mem_shift``
-     - 1,618
-     - 161.1 / 101.5
-     - 257.5 / 164.6
-     - 261.6 / 168.7
-     - 265.3 / 172.8
+     - 1,701
+     - 161.5 / 101.8
+     - 254.2 / 163.3
+     - 263.6 / 170.0
+     - 279.3 / 180.4
    * - ``scan_clk``
      - shift
      - ``pclk_shift``
-     - 2,089
-     - 90.3 / 58.4
-     - 219.9 / 143.9
-     - 223.4 / 147.6
-     - 227.1 / 149.9
+     - 2,121
+     - 90.7 / 58.6
+     - 221.2 / 144.8
+     - 228.2 / 150.4
+     - 241.5 / 155.8
    * - ``scan_clk``
      - capture
      - ``scan_clk`` (APB domain and both control registers)
-     - 2,091
-     - 90.3 / 58.4
-     - 92.5 / 61.0
-     - 223.3 / 147.5
-     - 227.1 / 149.9
+     - 2,123
+     - 90.7 / 58.6
+     - 92.9 / 61.2
+     - 228.0 / 150.3
+     - 241.5 / 155.8
    * - ``scan_clk``
      - every mode
      - ``scan_clk`` (the two control registers)
      - 2
      -
-     - 92.5 / 61.0
-     - 92.6 / 61.0
-     - 92.6 / 61.0
+     - 92.9 / 61.2
+     - 92.9 / 61.2
+     - 92.9 / 61.2
 
 The limits are 350 ps of insertion delay from the clock port and 80 ps of
 skew per fast domain, in every mode. ``make clock_report`` measures both
-with the macros' clock pins included, and finds in r07 a skew of 19.9 ps at
-SS and 16.6 to 16.7 ps at FF for the core domain, 7.8 / 8.1 ps (SS / FF) for
-the memory domain in every mode, and the longest insertion, 299.6 ps, in
-shift at SS.
+with the macros' clock pins included. On the r13 layout it finds a skew of
+20.0 ps at SS and 16.7 ps at FF for the core domain and 25.0 to 25.1 ps at
+SS and 17.1 ps at FF for the memory domain, in every mode, and the longest
+insertion, 299.9 ps, in shift at SS.
 
 Every bank and wheel macro hangs on a leaf buffer at level 4 of the core
 tree, and the two memories of the eviction engine on leaf buffers at level 3
 of the memory tree. At SS in func mode their clock pins see the edge at
-208.0 to 226.2 ps (core) and at 180.4 and 183.4 ps (memory), up to 15 ps
+208.3 to 226.6 ps (core) and at 182.1 and 183.8 ps (memory), up to 15 ps
 after the mean of the registers that drive them (``make worst_paths``).
 
 A capture pulse passes the controller's clock gate and OR, so in capture the
 core and memory registers see their PLL clock about 35 ps (SS) or 22 ps (FF)
 later than in functional mode. In shift every domain runs on ``scan_clk``
 through its controller or the APB clock mux. In capture ``scan_clk`` clocks
-the APB domain and the two control registers, so its spread of 135 ps at
+the APB domain and the two control registers, so its spread of 149 ps at
 SS is between those registers and the APB domain and not a skew within a
 domain. The six flops of each controller's pulse sequencer run on the raw
-PLL clock, which reaches them at 224.0 ps (core) and 193.1 ps (memory) at SS
+PLL clock, which reaches them at 224.3 ps (core) and 193.2 ps (memory) at SS
 in every mode, and are left out of the table.
 
 Port budgets
@@ -362,8 +368,8 @@ which puts the block's clock pin that much earlier in the top level's tree,
 like a sink with its own insertion delay.
 
 For example, in functional mode at SS an edge that reaches ``clk_core`` at
-time 0 reaches the core registers at 210.8 ps on average. A neighbour whose
-flop sees that edge at 210.8 ps has the 500 ps input budget of ``enq_desc``
+time 0 reaches the core registers at 211.3 ps on average. A neighbour whose
+flop sees that edge at 211.3 ps has the 500 ps input budget of ``enq_desc``
 from its own edge to the block's pin, and may change ``enq_desc`` from that
 edge on, since the minimum input delay is 0. In the other direction
 ``enq_ready`` leaves the neighbour 500 ps from the pin to a flop that sees
@@ -373,22 +379,24 @@ difference between the neighbour's clock and the block's mean moves
 straight into those margins.
 
 In capture the functional ports keep their functional budgets, counted from
-the later capture arrival (245.7 ps for the core domain at SS). A tree
+the later capture arrival (246.1 ps for the core domain at SS). A tree
 balanced for functional mode therefore gives the west and east inputs about
 35 ps less hold margin and the outputs about 35 ps less setup margin in
 capture at SS, and about 22 ps at FF. In shift every port has 4 ns. The
-scan ports count from ``scan_clk`` at the two control registers (92.6 ps at
+scan ports count from ``scan_clk`` at the two control registers (92.9 ps at
 SS), and the functional ports from the shift clock of their own domain.
 
 Hold margin
 -----------
 
-The r07 sign-off run finds +17.5 ps of hold slack at FF on the block's
-internal paths in func and capture, where the worst path runs from
-``u_evict_engine/remaining[0]`` to a scan input in the page allocator. In
-shift the worst FF hold is +13.9 ps, on the input path from ``scan_in[9]``
-to a shadow register of the APB register block, so it also depends on how
-the top level drives ``scan_in``. At SS the worst hold is +46.2 ps. Hold
+Run r13 finds +18.8 ps of hold slack at FF in every mode, where the worst
+path runs from ``u_evict_engine/remaining[0]`` to a scan input in the page
+allocator. At SS the worst hold is +46.2 ps. The router's reading of the
+same layout (``make worst_paths``) puts the completion inputs lowest at FF.
+There the path from ``cpl_data[29]`` to its first register holds +15.2 ps
+in func, +13.2 ps in capture and +10.0 ps in shift, and ``cpl_data[25]``
+and ``cpl_data[22]`` follow within 2 ps. These are input paths, so their
+margin also depends on how the top level drives ``cpl_data``. Hold
 repair works to a margin of 22 ps, which leaves room for the 4 to 6 ps of a
 block's internal hold that flat timing at the top level can take.
 
@@ -521,13 +529,14 @@ it, each time with every clock stopped, and all three resets are asserted
 before functional use follows.
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each
-within one clock domain. The table gives their lengths from the scan
-stitching of r07 (``build/flow/chains.txt``, which also lists every element
-from ``scan_in`` to ``scan_out``), and the scan shift simulation on the r07
-netlist measured the same lengths and inversions. An inverting chain gives
-at ``scan_out`` the complement of what entered at ``scan_in``.
+within one clock domain. The table gives their lengths and inversions on
+the r13 layout, from the chain list that ``make eco_checks`` reads, which
+also names every element from ``scan_in`` to ``scan_out``. The same target
+runs the scan shift simulation through every chain of the r13 netlist. An
+inverting chain gives at ``scan_out`` the complement of what entered at
+``scan_in``.
 
-.. list-table:: Scan chains, run r07
+.. list-table:: Scan chains, r13 layout
    :header-rows: 1
 
    * - Chains
@@ -546,24 +555,32 @@ at ``scan_out`` the complement of what entered at ``scan_in``.
      - core
      - 679
      - yes
-   * - 9, 10
+   * - 9
      - APB
      - 521
+     - yes
+   * - 10
+     - APB
+     - 553
      - yes
    * - 11, 12
      - APB
      - 520
      - no
-   * - 13, 14
+   * - 13
      - memory
-     - 535
+     - 545
+     - yes
+   * - 14
+     - memory
+     - 543
      - yes
    * - 15
      - memory
-     - 535
-     - no
+     - 600
+     - yes
 
-There are 9,800 elements in all, and the longest chain needs 680 shift
+There are 9,915 elements in all, and the longest chain needs 680 shift
 cycles, 6.8 us at 100 MHz. A test pattern runs as follows.
 
 #. Shift with ``test_mode`` and ``scan_en`` high. Every chain shifts on
@@ -599,18 +616,19 @@ so these figures are estimates:
 
 - every timing figure of a path that starts or ends at a RAM, in every mode
   and at every corner, and the arcs of the timing models that pass a RAM
-- fast-corner hold, worst +13.9 ps in shift and +17.5 ps in func and capture
-- the power at the workload, 48.0 mW, of which 35.1 mW is the RAMs' stated
+- fast-corner hold, worst +18.8 ps in every mode
+- the power at the workload, 48.1 mW, of which 35.1 mW is the RAMs' stated
   power
 - the static drop of 1.76% (VSS) and 1.40% (VDD), and the current of about
   69 mA
 
 The RAMs' clock pins load the clock trees with their typical pin capacitance
-at both corners. In r07 the clock pin of bank 0 is the latest sink of the
-core tree in every mode at both corners, and that of the tail page memory
-the latest of the memory tree at FF. The latest register lies within 0.1 ps
-of each (``make clock_arrival``), so the clock figures above rest on the
-views only through that load.
+at both corners. In run r13 the clock pin of bank 0 is the latest sink of
+the core tree in func at both corners, and the two RAMs of the memory tree
+lie well inside its spread. In every mode the earliest and latest registers
+of each tree lie within 0.1 ps of its earliest and latest sinks (``make
+clock_arrival`` against ``make clock_report``), so the clock figures above
+rest on the views only through that load.
 
 Changes from release 1.0
 ------------------------
@@ -658,11 +676,42 @@ too, and eviction would stop. Software can tell the releases apart by
 ``ID``.
 
 The ECO keeps the outline, the pins, the supply straps and the reserved
-tracks of r07. It adds cells, puts its new registers on existing clock
-leaves and on a scan chain of their own domain, and routes the changed nets
-again. The chain lengths of the memory and APB domains, the cell count and
-the timing, clock and power figures of this page are those of r07 until the
-ECO's run is recorded.
+tracks of the 1.0 layout (run r07). It adds 2,258 cells and removes 891,
+puts its new registers on existing clock leaves and on scan chains of their
+own domains, and routes 5,949 nets again. The figures of this page are those
+of the 1.1 layout, signed off by run r13. The figures that a top level or a
+test program built for 1.0 may rely on changed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (r07)
+     - 1.1 (r13)
+   * - standard cells, SLVT share
+     - 56,670, 5.3%
+     - 58,037, 5.2%
+   * - registers of the memory and APB domains
+     - 1,618 and 2,089
+     - 1,701 and 2,121
+   * - mean clock arrival at the registers, func at SS, core / memory / APB
+     - 210.8 / 182.2 / 223.4 ps
+     - 211.3 / 183.9 / 228.4 ps
+   * - skew of the memory domain, SS / FF
+     - 7.8 / 8.1 ps
+     - 25.0 / 17.1 ps
+   * - length of chains 10, 13, 14 and 15
+     - 521, 535, 535 and 535
+     - 553, 545, 543 and 600
+   * - chain 15
+     - not inverting
+     - inverting
+   * - scan elements in all
+     - 9,800
+     - 9,915
+   * - worst hold at FF
+     - +13.9 ps (shift, from ``scan_in[9]``)
+     - +18.8 ps (every mode)
 
 Open items
 ----------
