@@ -532,7 +532,8 @@ The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each
 within one clock domain. The table gives their lengths and inversions on
 the r13 layout, from the chain list that ``make eco_checks`` reads, which
 also names every element from ``scan_in`` to ``scan_out``. The same target
-runs the scan shift simulation through every chain of the r13 netlist. An
+runs the scan shift simulation through every chain of the r13 netlist,
+which measured the lengths and inversions of the table on all 16 chains. An
 inverting chain gives at ``scan_out`` the complement of what entered at
 ``scan_in``.
 
