@@ -129,3 +129,53 @@ cells without tap cells. The record of each run is beside this page.
      - 0 judged in 232 of 340 windows (17 draws)
      - 56,670
      - 54.5%
+   * - r12
+     - de514b0 to 5b477c5
+     - ECO stage trials on the r07 layout, to GDS
+     - +39.3 (flow timing, trial 4)
+     - 0
+     - +10.7 (FF, shift, flow timing)
+     - 0
+     - not run
+     - 58,037
+     - 55.4%
+   * - r13
+     - 5b477c5 (layout), 6dfe129
+     - whole sign-off of 1.1, then the record run
+     - +44.3 (extracted)
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0 judged
+     - 58,037
+     - 55.4%
+   * - r14
+     - 32f7387, the r13 layout
+     - drc on 16 more draws of the 1.1 layout
+     - the r13 layout
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0 judged in 227 of 340 windows (17 draws); 96 of the 112 windows the ECO touched
+     - 58,037
+     - 55.4%
+   * - r15
+     - 571dc93
+     - make signoff from a clean checkout, 1.0 and 1.1, both SIGNOFF PASS
+     - +44.3 (both layouts)
+     - 0
+     - +13.9 (1.0) / +18.8 (1.1), FF
+     - 0
+     - 0 judged
+     - 56,670 / 58,037
+     - 54.5% / 55.4%
+   * - r16
+     - 32f7387
+     - release run of 1.1, SIGNOFF PASS with --release
+     - +44.3, the r13 layout
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0 judged
+     - 58,037
+     - 55.4%
