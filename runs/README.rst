@@ -151,12 +151,12 @@ cells without tap cells. The record of each run is beside this page.
      - 55.4%
    * - r14
      - 32f7387, the r13 layout
-     - drc on 16 more draws of the 1.1 layout
+     - drc on 24 more draws of the 1.1 layout
      - the r13 layout
      - 0
      - +18.8 (FF)
      - 0
-     - 0 judged in 227 of 340 windows (17 draws); 96 of the 112 windows the ECO touched
+     - 0 judged in 245 of 340 windows (25 draws); 101 of the 112 windows the ECO touched
      - 58,037
      - 55.4%
    * - r15

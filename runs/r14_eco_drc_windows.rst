@@ -14,47 +14,48 @@ run north to the register block.
 
 On the ECO's final layout (r13, the same layout as r15 and r16) we ran
 ``signoff run signoff/kimbolton_qm_eco.toml --only drc --seed N`` with
-seeds 1 to 11, 13, 15, 21, 23 and 25, each with its own ``--out``, beside
-the default draw of the whole run. ``scripts/drc_windows.py`` places each
+seeds 1 to 23 and 25, each with its own ``--out``, beside the default draw
+of the whole run. ``scripts/drc_windows.py`` places each
 window file on the grid and, given the list of touched windows, tells
-which of them were checked. Every one of the 17 runs passed with 0 judged
-markers (26,986 to 29,298 markers a run in the rules that stock blocks
+which of them were checked. Every one of the 25 runs passed with 0 judged
+markers (26,717 to 30,274 markers a run in the rules that stock blocks
 break too, which are not judged).
 
 .. code-block:: text
 
    drc_windows: build/eco_drc/s1/drc: 68 windows, 42 not in an earlier folder, 110 of 340 so far
    drc_windows: build/eco_drc/s11/drc: 68 windows, 7 not in an earlier folder, 219 of 340 so far
-   drc_windows: build/eco_drc/s25/drc: 68 windows, 2 not in an earlier folder, 227 of 340 so far
-   drc_windows: 227 of 340 windows checked (67%)
-   drc_windows: 96 of 112 wanted windows checked
+   drc_windows: build/eco_drc/s23/drc: 68 windows, 3 not in an earlier folder, 244 of 340 so far
+   drc_windows: build/eco_drc/s25/drc: 68 windows, 1 not in an earlier folder, 245 of 340 so far
+   drc_windows: 245 of 340 windows checked (72%)
+   drc_windows: 101 of 112 wanted windows checked
 
-So 96 of the 112 windows that the ECO touched were checked, and 16 were
+So 101 of the 112 windows that the ECO touched were checked, and 11 were
 not. The map shows the touched windows checked (#) and not checked (o),
 and the other windows checked (+) and not checked (.), north at the top,
 column 0 at the west edge:
 
 .. code-block:: text
 
-   16  +++.......+++++....o
-   15  ...+...+.+++++......
+   16  +++....++.+++++.++.o
+   15  +..+...+.+++++...+..
    14  ..+..+++..++++.++...
    13  ...+++++.+++++.+....
-   12  .+.+++++..++++.++++.
-   11  ...++++#+.#+++.+++..
+   12  .+++++++..++++.++++.
+   11  ++.++++#+.#+++.+++..
    10  ##.+++++..++##++++..
     9  ++.+++++++++++.++++.
     8  .++++++++.#+#++###+.
-    7  ...++++++.+###.###.o
-    6  ++.+++++..####o###.o
-    5  ++..++##.+####.###.o
-    4  +...+###oo####.#o#.o
-    3  .+.++###oo####o###.o
-    2  ++.+######o#######.#
+    7  ...++++++++###.###.o
+    6  ++.+++++..########.o
+    5  ++..++##++####.###.o
+    4  +...+###oo####.###.o
+    3  .+.++####o####o###.o
+    2  ++++######o#######.#
     1  ++################..
-    0  .+##############o..o
+    0  .+###############+.#
 
-The 16 windows left, with the share of each that a RAM covers and the
+The 11 windows left, with the share of each that a RAM covers and the
 number of changes the comparison placed in it:
 
 .. list-table::
@@ -63,28 +64,22 @@ number of changes the comparison placed in it:
    * - Column, row
      - RAM share
      - Changes
-   * - 8, 3 / 8, 4 / 9, 3 / 9, 4
+   * - 8, 4 / 9, 3 / 9, 4
      - 87% each
-     - 322 / 61 / 593 / 2
-   * - 14, 3 / 14, 6
-     - 100% / 57%
-     - 12 / 6
+     - 61 / 593 / 2
+   * - 14, 3
+     - 100%
+     - 12
    * - 19, 3 to 19, 7 and 19, 16
      - 51% to 89%
      - 3 to 43 each
    * - 10, 2
      - none
      - 1,305
-   * - 16, 0 / 16, 4
-     - none
-     - 1,365 / 849
-   * - 19, 0
-     - none
-     - 18
 
-Twelve of them lie mostly over RAM columns, where the draws rarely go, as
-in the 1.0 round (r07). Three hold many changes and no RAM (10, 2; 16, 0
-and 16, 4): they lie beside the register block, where most of the copied
-cones were placed, and no draw reached them. Their DRC is not checked. The
+Ten of them lie mostly over RAM columns, where the draws rarely go, as in
+the 1.0 round (r07). One holds many changes and no RAM (column 10, row 2):
+it lies beside the register block, where many of the copied cones were
+placed, and none of the 25 draws reached it. Its DRC is not checked. The
 router reported 0 violations on every net it routed again, and sign-off's
 routing check, which covers the whole die, passed.

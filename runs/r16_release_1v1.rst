@@ -24,4 +24,4 @@ mutants 93.3% of all and 85% of control on the default draw, and the ECO's
 Not applicable, as for release 1.0: antenna (the kit has no antenna
 rules), levels (no hardened block inside) and faults (no project fault is
 listed). The drc check covered its default 68 windows; r14 gives the
-further draws and the 16 touched windows that none reached.
+further draws and the 11 touched windows that none reached.

@@ -51,7 +51,7 @@ uncertainties.
 | Placed cells | about 50,000 | 58,037 routed (56,670 in 1.0) | `make eco_checks` |
 | Utilization | 52% at the floorplan | 51.9% at the floorplan, 55.4% routed | sign-off placement |
 | Die | 1.2:1, at most 30,971 um2 | 192.78 x 160.65 um, 30,970 um2 | sign-off placement, goals |
-| DRC, LVS, routing | clean | 0 judged markers in 227 of 340 windows over 17 draws, 96 of the 112 windows that the ECO touched among them (r14), LVS clean, 0 router violations | sign-off decks, routing |
+| DRC, LVS, routing | clean | 0 judged markers in 245 of 340 windows over 25 draws, 101 of the 112 windows that the ECO touched among them (r14), LVS clean, 0 router violations | sign-off decks, routing |
 | Coverage, lines / branches | >= 90% | 98.5% / 96.7% | sign-off coverage |
 | Mutants, all / control | >= 85% / 70% | 93.3% / 85% (28 of 30, 17 of 20; all five survivors proved equivalent, r11) | sign-off mutants |
 | ECO size: cells added / removed / moved, nets routed again | at most 2,600 / 1,000 / 0 / 7,000 (the plan's) | 2,258 / 891 / 0 / 5,949 | sign-off frozen, goals |
@@ -84,12 +84,12 @@ of 1.0 and 1.1.
 
 Open and weak points, with their records in `runs/`:
 
-- DRC ran on 227 of the die's 340 windows over 17 draws of the 1.1 layout,
-  every one clean. Of the 112 windows that the ECO touched, 16 were never
-  drawn: 12 lie mostly over RAM columns, and three that hold many changes
-  and no RAM (column 10 row 2, column 16 rows 0 and 4) lie beside the
-  register block (`runs/r14_eco_drc_windows.rst`). For 1.0 the figure was
-  232 windows over 17 draws (`runs/r07_drc_windows.rst`).
+- DRC ran on 245 of the die's 340 windows over 25 draws of the 1.1 layout,
+  every one clean. Of the 112 windows that the ECO touched, 11 were never
+  drawn: 10 lie mostly over RAM columns, and one that holds many changes
+  and no RAM (column 10, row 2) lies beside the register block
+  (`runs/r14_eco_drc_windows.rst`). For 1.0 the figure was 232 windows over
+  17 draws (`runs/r07_drc_windows.rst`).
 - All four RAMs have typical-only timing views, so fast-corner hold, every
   path that touches a RAM, power and IR drop are estimates. lvs does not
   look inside the RAMs.
