@@ -2,8 +2,14 @@
 
 set constraints_dir [file dirname [file normalize [info script]]]
 
+# Core clock period in ps: 900 MHz, unless a speed grade's constraints set
+# core_period before they read this file
+if {![info exists core_period]} {
+    set core_period 1111
+}
+
 # Core clock, whose capture pulses pass controller A
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

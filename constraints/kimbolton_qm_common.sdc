@@ -33,7 +33,7 @@ set reset_ports [get_ports {rst_core_n rst_mem_n presetn}]
 # test mode they pass the bypass straight to the synchronous resets. We bound
 # them by one core period, the time a synchronized reset has to reach its
 # domain, and drop removal and hold, which an asynchronous edge cannot meet.
-set_max_delay 1111 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Controllers, scan side to PLL side
@@ -41,6 +41,6 @@ set_false_path -hold -from $reset_ports
 # synchronizer on its PLL clock, and reads the pulse count of its control
 # register, which holds while the PLL clock runs. We bound both by one PLL
 # period and drop hold, which a crossing cannot meet.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_core]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_mem]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_core clk_mem}]

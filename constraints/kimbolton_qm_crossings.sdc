@@ -8,16 +8,16 @@ set apb [get_clocks $apb_clock]
 # The request FIFO's Gray pointers and words and the engine's slot records
 # cross here. We bound them by one core period, so the pointer bits arrive
 # within a cycle of either clock, and drop hold, which a crossing cannot meet.
-set_max_delay 1111 -ignore_clock_latency -from $core_out -to $mem_out
-set_max_delay 1111 -ignore_clock_latency -from $mem_out -to $core_out
+set_max_delay $core_period -ignore_clock_latency -from $core_out -to $mem_out
+set_max_delay $core_period -ignore_clock_latency -from $mem_out -to $core_out
 set_false_path -hold -from $core_out -to $mem_out
 set_false_path -hold -from $mem_out -to $core_out
 
 # APB and core clocks
 # The register set goes to the core shadows and the status snapshots come
 # back, each behind a synchronized handshake. Same bound as above.
-set_max_delay 1111 -ignore_clock_latency -from $apb -to $core_out
-set_max_delay 1111 -ignore_clock_latency -from $core_out -to $apb
+set_max_delay $core_period -ignore_clock_latency -from $apb -to $core_out
+set_max_delay $core_period -ignore_clock_latency -from $core_out -to $apb
 set_false_path -hold -from $apb -to $core_out
 set_false_path -hold -from $core_out -to $apb
 

@@ -2,6 +2,12 @@
 
 set constraints_dir [file dirname [file normalize [info script]]]
 
+# Core clock period in ps: 900 MHz, unless a speed grade's constraints set
+# core_period before they read this file
+if {![info exists core_period]} {
+    set core_period 1111
+}
+
 # Scan clock
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 35 [get_clocks scan_clk]
@@ -9,7 +15,7 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # PLL clocks, which keep running during shift and clock the controllers'
 # pulse logic
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 create_clock -name clk_mem -period 1250 [get_ports clk_mem]

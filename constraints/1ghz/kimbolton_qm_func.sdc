@@ -1,0 +1,6 @@
+# Kimbolton-QM constraints of the 1 GHz speed grade, functional mode: the
+# constraints of the release with the core period at 1000 ps
+
+set core_period 1000
+source [file join [file dirname [file dirname [file normalize [info script]]]] kimbolton_qm_func.sdc]
+unset core_period
