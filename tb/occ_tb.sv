@@ -12,10 +12,11 @@ module occ_tb;
   localparam int MAX_REGISTER_LENGTH = 16;
   localparam real EPSILON = 0.001;
 
-  // Controller A runs at 900 MHz and B at 800 MHz. The start offsets keep
+  // Controller A runs at 900 MHz unless +core_period_ns gives another period,
+  // and B at 800 MHz. With periods in whole picoseconds the start offsets keep
   // every PLL edge off the 1 ps grid on which scan_clk and scan_en change, so
   // each edge at clk_out has exactly one source.
-  localparam real PLL_PERIOD [CONTROLLERS] = '{1.111, 1.25};
+  real pll_period [CONTROLLERS] = '{1.111, 1.25};
   localparam real PLL_OFFSET [CONTROLLERS] = '{0.1237, 0.3331};
   localparam string NAME [CONTROLLERS] = '{"occ_core", "occ_mem"};
 
@@ -74,10 +75,10 @@ module occ_tb;
       forever begin
         pll_rise_time[c] = $realtime;
         pll_clk[c] = 1'b1;
-        #(PLL_PERIOD[c] / 2.0);
+        #(pll_period[c] / 2.0);
         pll_fall_time[c] = $realtime;
         pll_clk[c] = 1'b0;
-        #(PLL_PERIOD[c] / 2.0);
+        #(pll_period[c] / 2.0);
       end
     end
   end
@@ -85,9 +86,11 @@ module occ_tb;
   // Scan clock and the shift model
   // The generator decides whether a rising edge shifts before it raises
   // scan_clk, from the values that the flip-flops see at that edge. Before
-  // each capture one low phase is stretched by a random fraction of a PLL
-  // period, because 10 ns is a whole number of 800 MHz periods and the two
-  // clocks would otherwise keep one phase.
+  // each capture one low phase is stretched by a random 0 to 1.249 ns,
+  // because 10 ns is a whole number of 800 MHz periods, and of 1 GHz periods
+  // at the fast grade, so those clocks would otherwise keep one phase against
+  // scan_clk. The stretches add up, so the sampling of scan_en walks over the
+  // whole period of either PLL clock.
   bit  scan_clk_run = 1'b0;
   real scan_low_stretch = 0.0;
   real scan_rise_time = -1.0;
@@ -125,6 +128,7 @@ module occ_tb;
   int  capture_pulses [CONTROLLERS];
   real first_pulse_time [CONTROLLERS];
   real capture_shortest [CONTROLLERS];
+  real sample_phase [CONTROLLERS][$];
 
   // Phase and pulse statistics
   real     out_rise_time [CONTROLLERS] = '{-1.0, -1.0};
@@ -141,7 +145,42 @@ module occ_tb;
     if (source == SOURCE_SCAN) begin
       return SCAN_PERIOD / 2.0;
     end
-    return PLL_PERIOD[c] / 2.0;
+    return pll_period[c] / 2.0;
+  endfunction
+
+  // Fraction of a PLL period since the last rising PLL edge
+  function automatic real pll_phase(int c, real time_ns);
+    real cycles;
+
+    cycles = (time_ns - PLL_OFFSET[c]) / pll_period[c];
+    return cycles - $floor(cycles);
+  endfunction
+
+  // Widest part of the PLL period in which scan_en was never sampled. Equal
+  // phases count once, so captures that all keep one phase leave a whole
+  // period unswept.
+  function automatic real widest_phase_gap(int c);
+    real widest;
+    real nearest;
+    real ahead;
+
+    widest = 0.0;
+    for (int i = 0; i < sample_phase[c].size(); i++) begin
+      nearest = 1.0;
+      for (int j = 0; j < sample_phase[c].size(); j++) begin
+        ahead = sample_phase[c][j] - sample_phase[c][i];
+        if (ahead < 0.0) begin
+          ahead += 1.0;
+        end
+        if (ahead * pll_period[c] > EPSILON && ahead < nearest) begin
+          nearest = ahead;
+        end
+      end
+      if (nearest > widest) begin
+        widest = nearest;
+      end
+    end
+    return widest * pll_period[c];
   endfunction
 
   function automatic void note_phase(int c, real phase);
@@ -374,6 +413,7 @@ module occ_tb;
       sample_time = fall_time;
     end
     for (int c = 0; c < CONTROLLERS; c++) begin
+      sample_phase[c].push_back(pll_phase(c, sample_time));
       capture_pulses[c] = 0;
       first_pulse_time[c] = -1.0;
       capture_shortest[c] = 1.0e9;
@@ -393,7 +433,7 @@ module occ_tb;
     for (int c = 0; c < CONTROLLERS; c++) begin
       expected = (two_pulses[c] ? 2 : 1) + count_offset;
       if (first_pulse_time[c] >= 0.0) begin
-        wait_cycles = (first_pulse_time[c] - sample_time) / PLL_PERIOD[c];
+        wait_cycles = (first_pulse_time[c] - sample_time) / pll_period[c];
       end else begin
         wait_cycles = 0.0;
       end
@@ -435,9 +475,23 @@ module occ_tb;
   real delays [9] = '{0.0, 0.5, 1.0, 1.5, 2.0, 2.5, 3.0, 3.5, 4.0};
 
   initial begin
+    real whole_ps;
+
     if ($value$plusargs("count_offset=%d", count_offset)) begin
       $display("expected pulse counts offset by %0d", count_offset);
     end
+
+    // Core PLL period
+    // The mode change steps 0.1 ns into a low phase of both PLL clocks, and
+    // whole picoseconds keep the core edges off the grid of scan_clk.
+    if ($value$plusargs("core_period_ns=%f", pll_period[0])) begin
+      whole_ps = real'($rtoi(pll_period[0] * 1000.0 + 0.5)) / 1000.0;
+      if (pll_period[0] <= 0.2 || pll_period[0] > whole_ps + 1.0e-9 || pll_period[0] < whole_ps - 1.0e-9) begin
+        $fatal(1, "+core_period_ns=%.6f must be a whole number of picoseconds over 0.2 ns", pll_period[0]);
+      end
+      pll_period[0] = whole_ps;
+    end
+    $display("%s: PLL period %.4f ns, %s: PLL period %.4f ns", NAME[0], pll_period[0], NAME[1], pll_period[1]);
     #2.0;
     checking = 1'b1;
 
@@ -470,6 +524,17 @@ module occ_tb;
     scan_clk_run = 1'b0;
     #20.0;
     checking = 1'b0;
+
+    // Phase sweep
+    // A gap of more than a quarter period means that the stretch of scan_clk
+    // no longer moves the sampling of scan_en against that PLL clock.
+    for (int c = 0; c < CONTROLLERS; c++) begin
+      $display("%s: widest gap between the phases at which scan_en was sampled %.4f ns",
+               NAME[c], widest_phase_gap(c));
+      if (widest_phase_gap(c) > pll_period[c] / 4.0) begin
+        fail($sformatf("%s: the captures left %.4f ns of the PLL period unswept", NAME[c], widest_phase_gap(c)));
+      end
+    end
 
     for (int c = 0; c < CONTROLLERS; c++) begin
       $display("%s: %0d captures, %0d capture pulses, %0d shift pulses, shortest high phase %.4f ns, shortest low phase %.4f ns",
