@@ -35,12 +35,17 @@ endef
 
 .PHONY: occ-sim occ-sim-bad xprop-sim xprop-sim-bad scan-sim scan-sim-bad
 
+# Core PLL period of the controller simulation in ns, for a speed grade
+# (1.0 for 1 GHz). Left empty, the bench runs clk_core at 900 MHz.
+OCC_CORE_PERIOD_NS ?=
+OCC_PLUSARGS = $(if $(OCC_CORE_PERIOD_NS),+core_period_ns=$(OCC_CORE_PERIOD_NS))
+
 occ-sim:
-	$(call sim_run,occ,occ_tb,$(SIM_TB)/occ_tb.sv,)
+	$(call sim_run,occ,occ_tb,$(SIM_TB)/occ_tb.sv,$(OCC_PLUSARGS))
 
 # Expected to fail: every capture is checked against one pulse more than asked.
 occ-sim-bad:
-	$(call sim_run,occ_bad,occ_tb,$(SIM_TB)/occ_tb.sv,+count_offset=1)
+	$(call sim_run,occ_bad,occ_tb,$(SIM_TB)/occ_tb.sv,$(strip +count_offset=1 $(OCC_PLUSARGS)))
 
 xprop-sim:
 	$(call sim_run,xprop,xprop_tb,$(SIM_TB)/xprop_tb.sv,)

@@ -24,7 +24,13 @@ set_flatten_separator /
 set_keep_hierarchy -all -across
 
 read_rtl -top $design_top {*}$env(RTL_FILES)
-read_sdc -read_dir $env(SIGNOFF_DIR) $sdc_dir/${design_top}_func.sdc
+# A speed grade's constraints read the release's from the folder above.
+# A file that cannot be read is only a warning here, and would leave the
+# netlist built for area, so a run without clocks stops.
+read_sdc -read_dir $env(SIGNOFF_DIR) -read_dir [file normalize constraints] $sdc_dir/${design_top}_func.sdc
+if {![llength [all_clocks]]} {
+    error "synthesis: $sdc_dir/${design_top}_func.sdc defines no clock"
+}
 
 # Instantiated clock gates stay even where an enable is tied
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*} u_cell]
