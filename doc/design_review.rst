@@ -7,7 +7,10 @@ to R16 come from that review, rows R17 to R22 from the review of later changes
 to the architecture, R23 from the mutants check, R24 to R33 from the review of
 the release 1.1 plan (*Kimbolton-QM specification, Release 1.1: epochs across
 resets*), which a reviewer worked through with only the requirements, the
-specification and the plan, and R34 from the release 1.1 testbench. The fixes
+specification and the plan, R34 from the release 1.1 testbench, R35 to R39
+from the review of the 1 GHz speed grade's plan (*Kimbolton-QM
+specification, Speed grade: 1 GHz core*), worked the same way, and R40 from
+the controller simulation at the grade's period. The fixes
 are those that *Kimbolton-QM interface* and *Kimbolton-QM microarchitecture*
 now state. Run names in the last column are the testbench's runs.
 
@@ -334,3 +337,71 @@ now state. Run names in the last column are the testbench's runs.
        stops draining it when the core reset begins. The integration notes
        state the rule.
      - reset_core_alone (core_reset_frees_owed)
+   * - R35
+     - The grade's plan expected 50 to 90 ps from synthesis and Vt swaps per
+       class. At the low end of those figures the fill accumulator, the
+       admission product, the last stage and the lane word still miss by 4 to
+       12 ps (24 to 32 ps against repair's 20 ps margin), 223 of the 332
+       missed endpoints. The fallbacks named for them, useful skew and a split
+       stage, do not serve the two classes that are one-cycle loops.
+     - moderate
+     - The plan gives the gain that each class needs, names for the two loops
+       an RTL fallback that keeps the loop, limits useful skew to paths
+       between different registers, and treats the trial through global route
+       as an estimate.
+     - the grade's sign-off (slack, every mode), worst paths and path classes
+       on its final layout
+   * - R36
+     - At 1 GHz the first capture edge can come earlier after the fall of
+       ``scan_en`` than at 900 MHz, and the plan checked only the latest end
+       of a capture, not the settling of ``scan_en`` before the first edge.
+     - minor
+     - The plan works the earliest case through: 6 PLL cycles after the latch
+       opens, 11.0 ns after the ``scan_clk`` edge, while shift timing settles
+       ``scan_en`` by 10 ns, which leaves 1.0 ns (1.7 ns at 900 MHz). The
+       wait stays four cycles. The controller bench accepts a first pulse 4
+       cycles after sampling, looser than the 6 the RTL gives, which is listed
+       as a weakness of that bench.
+     - controller simulation at 1.0 ns (first pulse 6.02 to 6.98 cycles after
+       sampling)
+   * - R37
+     - The plan expected hold at FF of +12 ps or more from release 1.1's
+       +18.8, while its own timing of release 1.1 at 1 GHz read +10.0 ps, and
+       it claimed that no Vt swap touches the hold paths, though a swapped
+       launching flop also drives a scan path.
+     - minor
+     - The plan quotes like with like: the flow's timer gives +10.0 ps with the
+       grade's constraints and +10.7 ps with 1.1's, sign-off's +18.8 ps, and
+       hold repair follows every repair that swaps Vt.
+     - the grade's sign-off (slack, hold at FF in every mode)
+   * - R38
+     - The grade's checks named equivalence with release 1.1's RTL, which a
+       split stage would fail by construction.
+     - minor
+     - Equivalence is with the RTL that the grade is built from, and a
+       netlist of a split stage is also proved against 1.1's RTL where the
+       register boundaries are kept.
+     - the grade's ``equivalence_final``
+   * - R39
+     - The time base counts core cycles, so at 1 GHz the wheel spans 65.5 us
+       at ``ts_shift = 0``, against 72.8 us. A router whose longest wait is
+       70 us and that kept its 900 MHz setting would see old heads as young.
+     - minor
+     - The plan and the integration notes give the grade's bucket and wheel
+       spans and ask the top level to choose ``ts_shift`` again.
+     - integration notes (time base)
+   * - R40
+     - Found by the controller simulation, not by the review. The mode change
+       of ``test_mode`` is timed in the bench against the core PLL only. With
+       other seeds than the bench's own, ``clk_mem`` shows a low phase of
+       0.28 to 0.39 ns when ``test_mode`` falls (seeds 2 at 1.111 ns, 9 and 11
+       at 1.0 ns), because the controller's static mux passes a running PLL
+       clock at once.
+     - moderate
+     - None in the block, whose mux is static by design (R1). The
+       specification's reason, that ``test_mode`` is static for a test session,
+       does not keep the mux from switching under a running clock at the end
+       of one. The integration notes now ask the top level to change
+       ``test_mode`` only while both PLL clocks are held low. The bench still
+       changes it with the clocks running, and its seed stays 1.
+     - listed miss: the controller simulation with seeds 2, 9 and 11
