@@ -3,15 +3,46 @@
 TOP := kimbolton_qm
 THREADS ?= 4
 BUILD := build
-FLOW_DIR := $(BUILD)/flow
 ECO_DIR := $(BUILD)/eco
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR ?= /opt/signoff
-SIGNOFF_CONFIG := signoff/$(TOP).toml
 EQ_WALL_S ?= 1800
 
 RTL := rtl/kqm_pkg.sv $(filter-out rtl/kqm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Release 1.1's sources: the patch in eco/ applied to a copy of the frozen
+# RTL, model and testbench
+ECO_PATCH := eco/epochs.patch
+ECO_SRC := $(ECO_DIR)/src
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+
+# Release 1.0's layout, on which the ECO builds release 1.1
+RELEASE_DIR := $(BUILD)/flow
+
+# Speed grade. Left empty, the flow builds release 1.0 in build/flow, on
+# which the ECO builds release 1.1. GRADE=1ghz lays out release 1.1's
+# function again with the core clock at 1 GHz, in build/flow_1ghz, with the
+# constraints of constraints/1ghz and the settings of flow/grade_1ghz.tcl,
+# and with the pins of release 1.1's final layout.
+GRADE ?=
+ifeq ($(GRADE),)
+FLOW_DIR := $(RELEASE_DIR)
+FLOW_RTL := $(RTL)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+GRADE_SETTINGS :=
+PIN_SOURCE :=
+else
+FLOW_DIR := $(BUILD)/flow_$(GRADE)
+FLOW_RTL := $(ECO_RTL)
+SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE).toml
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+PIN_SOURCE := $(ECO_DIR)/final.def
+VIEW_SOURCE := $(FLOW_DIR)
+VIEWS_DIR := $(BUILD)/views_$(GRADE)
+VIEWS_CHECK_DIR := $(BUILD)/views_check_$(GRADE)
+endif
+export GRADE PIN_SOURCE
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 MODES := func shift capture
 
@@ -21,9 +52,9 @@ MACRO_LIBS := views/sram2p_128x64.lib views/sram2pm_128x64.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 MACRO_LEFS := views/sram2p_128x64.lef views/sram2pm_128x64.lef \
 	views/fakeram_256x64.lef views/fakeram_256x128.lef
-FLOW_SETTINGS := flow/settings.tcl flow/common.tcl
+FLOW_SETTINGS := flow/settings.tcl flow/common.tcl $(GRADE_SETTINGS)
 
-RTL_FILES = $(RTL)
+RTL_FILES = $(FLOW_RTL)
 export FLOW_HOME FLOW_DIR PLATFORM_DIR SIGNOFF_DIR THREADS RTL_FILES
 
 comma := ,
@@ -66,7 +97,7 @@ timed = @echo "$(1)"; start=$$(date +%s); $(2) > $(FLOW_DIR)/$(1).log 2>&1; stat
 # Synthesis
 synth: $(FLOW_DIR)/synth.v
 
-$(FLOW_DIR)/synth.hash: $(RTL) $(CONSTRAINTS) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(FLOW_SETTINGS) FORCE
+$(FLOW_DIR)/synth.hash: $(FLOW_RTL) $(CONSTRAINTS) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(FLOW_SETTINGS) FORCE
 	$(call input_hash,$(TOP))
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.hash
@@ -78,8 +109,10 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 scan_swap: $(FLOW_DIR)/scan.odb
 
+# A grade's pin source counts by content only, so that a grade's run never
+# rebuilds the release that it takes its pins from
 $(FLOW_DIR)/floorplan.hash: $(FLOW_DIR)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(MACRO_LEFS) FORCE
-	$(call input_hash)
+	$(call input_hash,$(if $(PIN_SOURCE),$(shell sha256sum $(PIN_SOURCE) || echo missing)))
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.hash
 	$(call logged,floorplan,$(call ROUTER_STAGE,floorplan,$(CHECKS_floorplan)))
@@ -409,7 +442,8 @@ $(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_flat.txt: $(VIEWS_FLAT_INPUTS)
 	$$(call views_session,$(1),$(2),flat,$(VIEWS_DIR),$(VIEWS_CHECK_DIR))
 
 $(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_view.txt: $(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_flat.txt \
-		$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_$(1)_$(VIEWS_TAG_$(2)).lib $(VIEWS_TOP) tests/cases/views_top_$(1).sdc
+		$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_$(1)_$(VIEWS_TAG_$(2)).lib $(VIEWS_TOP) tests/cases/views_top_$(1).sdc \
+		$(if $(GRADE),tests/cases/$(GRADE)/views_top_$(1).sdc)
 	$$(call views_session,$(1),$(2),view,$(VIEWS_DIR),$(VIEWS_CHECK_DIR))
 
 $(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_sdc.txt: $(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_flat.txt \
@@ -479,15 +513,15 @@ $(FLOW_DIR)/layout_summary.txt: $(FLOW_DIR)/final.gds $(FLOW_DIR)/clock_report.t
 # eco/ applies to a copy of the frozen RTL, model and testbench, the copy
 # is synthesized, and the ECO stage brings the changed registers' cones
 # into the 1.0 database. Fill and the final stage then run as in the flow.
-ECO_PATCH := eco/epochs.patch
-ECO_SRC := $(ECO_DIR)/src
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+# The ECO's stages hash the release's settings, whatever the grade, so that
+# a grade's run finds release 1.1 up to date
+RELEASE_SETTINGS := flow/settings.tcl flow/common.tcl
 ECO_SOURCES := $(RTL) $(sort $(wildcard model/*.sv tb/*.sv))
 
 .PHONY: eco_src eco_synth eco_cones eco
 
 # $(call eco_timed,name,command): a stage of the ECO, logged in its folder
-eco_timed = @echo "$(1)"; mkdir -p $(ECO_DIR); start=$$(date +%s); $(2) > $(ECO_DIR)/$(1).log 2>&1; status=$$?; \
+eco_timed = @echo "$(1)"; mkdir -p $(ECO_DIR); export GRADE=; start=$$(date +%s); $(2) > $(ECO_DIR)/$(1).log 2>&1; status=$$?; \
 	echo "$(1): wall time $$(($$(date +%s) - start)) s" >> $(ECO_DIR)/$(1).log; \
 	if [ $$status -ne 0 ]; then tail -40 $(ECO_DIR)/$(1).log; exit 1; fi
 
@@ -507,9 +541,12 @@ $(ECO_SRC)/patched: $(ECO_DIR)/src.hash
 	@cat $(ECO_DIR)/patch.log
 	@touch $@
 
+# The speed grade synthesizes the patched copy
+$(ECO_RTL): $(ECO_SRC)/patched ;
+
 eco_synth: $(ECO_DIR)/synth/synth.v
 
-$(ECO_DIR)/synth.hash: $(ECO_SRC)/patched $(CONSTRAINTS) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(FLOW_SETTINGS) FORCE
+$(ECO_DIR)/synth.hash: $(ECO_SRC)/patched $(CONSTRAINTS) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(RELEASE_SETTINGS) FORCE
 	$(call input_hash,$(shell cat $(ECO_DIR)/src.hash 2>/dev/null))
 
 $(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.hash
@@ -523,27 +560,27 @@ ECO_LIBS := $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 
 eco_cones: $(ECO_DIR)/eco_cones.tcl
 
-$(ECO_DIR)/eco_cones.tcl: $(ECO_DIR)/synth/synth.v $(FLOW_DIR)/synth.v eco/registers.txt scripts/eco_cones.py
-	python3 scripts/eco_cones.py $(ECO_DIR)/synth/synth.v $(FLOW_DIR)/synth.v eco/registers.txt $@ $(ECO_LIBS)
+$(ECO_DIR)/eco_cones.tcl: $(ECO_DIR)/synth/synth.v $(RELEASE_DIR)/synth.v eco/registers.txt scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(ECO_DIR)/synth/synth.v $(RELEASE_DIR)/synth.v eco/registers.txt $@ $(ECO_LIBS)
 
 # The ECO stage on the 1.0 database, then fill and the final stage
 eco: $(ECO_DIR)/final.gds
 
-$(ECO_DIR)/eco.hash: $(FLOW_DIR)/final.odb $(ECO_DIR)/eco_cones.tcl flow/eco.tcl $(LAYOUT_SETTINGS) $(CONSTRAINTS) FORCE
+$(ECO_DIR)/eco.hash: $(RELEASE_DIR)/final.odb $(ECO_DIR)/eco_cones.tcl flow/eco.tcl $(RELEASE_SETTINGS) flow/scenes.tcl $(CONSTRAINTS) FORCE
 	$(call input_hash)
 
 $(ECO_DIR)/routed.odb: $(ECO_DIR)/eco.hash
-	$(call eco_timed,eco,ECO_START=$(FLOW_DIR)/final.odb ECO_CONES=$(ECO_DIR)/eco_cones.tcl \
-		ECO_CHAINS=$(FLOW_DIR)/chains.txt FLOW_DIR=$(ECO_DIR) $(call ROUTER_STAGE,eco,$(CHECKS_eco)))
+	$(call eco_timed,eco,ECO_START=$(RELEASE_DIR)/final.odb ECO_CONES=$(ECO_DIR)/eco_cones.tcl \
+		ECO_CHAINS=$(RELEASE_DIR)/chains.txt FLOW_DIR=$(ECO_DIR) $(call ROUTER_STAGE,eco,$(CHECKS_eco)))
 	@grep '^eco:' $(ECO_DIR)/eco.log | grep -v 'chain'
 
-$(ECO_DIR)/fill.hash: $(ECO_DIR)/routed.odb flow/fill.tcl $(FLOW_SETTINGS) FORCE
+$(ECO_DIR)/fill.hash: $(ECO_DIR)/routed.odb flow/fill.tcl $(RELEASE_SETTINGS) FORCE
 	$(call input_hash)
 
 $(ECO_DIR)/filled.odb: $(ECO_DIR)/fill.hash
 	$(call eco_timed,fill,FLOW_DIR=$(ECO_DIR) $(call ROUTER_STAGE,fill,$(CHECKS_fill)))
 
-$(ECO_DIR)/final.hash: $(ECO_DIR)/filled.odb flow/final.tcl scripts/stream_gds.py $(LAYOUT_SETTINGS) $(CONSTRAINTS) FORCE
+$(ECO_DIR)/final.hash: $(ECO_DIR)/filled.odb flow/final.tcl scripts/stream_gds.py $(RELEASE_SETTINGS) flow/scenes.tcl $(CONSTRAINTS) FORCE
 	$(call input_hash)
 
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds &: $(ECO_DIR)/final.hash
@@ -604,7 +641,7 @@ $(ECO_DIR)/eq_final.ok: $(ECO_DIR)/eq_final.hash
 # Equivalence of the synthesized and the placed netlist with the RTL
 equivalence: $(FLOW_DIR)/eq_synth.ok $(FLOW_DIR)/eq_placed.ok
 
-$(FLOW_DIR)/eq_synth.hash: $(FLOW_DIR)/synth.v $(RTL) $(MACRO_LIBS) FORCE
+$(FLOW_DIR)/eq_synth.hash: $(FLOW_DIR)/synth.v $(FLOW_RTL) $(MACRO_LIBS) FORCE
 	$(call input_hash,$(EQ_WALL_S))
 
 $(FLOW_DIR)/eq_synth.ok: $(FLOW_DIR)/eq_synth.hash
@@ -612,7 +649,7 @@ $(FLOW_DIR)/eq_synth.ok: $(FLOW_DIR)/eq_synth.hash
 	$(call EQUIVALENCE,synth,$(FLOW_DIR)/synth.v)
 	@touch $@
 
-$(FLOW_DIR)/eq_placed.hash: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/synth.v $(RTL) $(MACRO_LIBS) FORCE
+$(FLOW_DIR)/eq_placed.hash: $(FLOW_DIR)/placed.odb $(FLOW_DIR)/synth.v $(FLOW_RTL) $(MACRO_LIBS) FORCE
 	$(call input_hash,$(EQ_WALL_S))
 
 $(FLOW_DIR)/eq_placed.ok: $(FLOW_DIR)/eq_placed.hash
@@ -625,7 +662,7 @@ $(FLOW_DIR)/eq_placed.ok: $(FLOW_DIR)/eq_placed.hash
 # them low, and they are left out; the scan shift simulation covers them.
 equivalence_final: $(FLOW_DIR)/eq_final.ok
 
-$(FLOW_DIR)/eq_final.hash: $(FLOW_DIR)/final.odb $(RTL) $(MACRO_LIBS) FORCE
+$(FLOW_DIR)/eq_final.hash: $(FLOW_DIR)/final.odb $(FLOW_RTL) $(MACRO_LIBS) FORCE
 	$(call input_hash,$(EQ_WALL_S))
 
 $(FLOW_DIR)/eq_final.ok: $(FLOW_DIR)/eq_final.hash
@@ -723,12 +760,63 @@ power_sources: $(SOURCES_DEF)
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 
 signoff: layout equivalence_final power_sources clock_report slvt_share $(VIEW_SRAMS)
+	@test -z "$(GRADE)" || { echo "signoff builds every release; a grade alone is make GRADE=$(GRADE) grade_signoff"; exit 1; }
 	$(MAKE) --no-print-directory sim_checks sim_checks_fail SCAN_NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory worst_paths pin_table pin_table_fails clock_arrival mutant_proofs
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory eco eco_checks views
 	signoff run $(ECO_CONFIG)
 	$(MAKE) --no-print-directory views_check views_check_fails
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) grade_signoff &&) true
+
+# Speed grades, each with its core period for the controller simulation
+GRADES := 1ghz
+GRADE_PERIOD_NS_1ghz := 1.0
+
+# A grade's whole sign-off, on release 1.1's final layout for its pins: its
+# layout from synthesis to GDS, its own checks, its sign-off run, and its
+# hand-off views with their check and the comparison of its abstract with
+# release 1.1's
+.PHONY: grade_signoff lef_compare lef_compare_fails path_classes
+
+grade_signoff: layout equivalence_final power_sources pin_table $(VIEW_SRAMS)
+	@test -n "$(GRADE)" || { echo "grade_signoff needs GRADE, one of $(GRADES)"; exit 1; }
+	$(MAKE) --no-print-directory sim_checks sim_checks_fail SIM_RTL='$(FLOW_RTL)' SIM_TB=$(ECO_SRC)/tb \
+		SIM_DIR=$(FLOW_DIR)/sim SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_CHAIN_LIST=$(FLOW_DIR)/chains.txt \
+		OCC_CORE_PERIOD_NS=$(GRADE_PERIOD_NS_$(GRADE))
+	$(MAKE) --no-print-directory worst_paths clock_arrival path_classes
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory views views_check views_check_fails lef_compare lef_compare_fails
+
+# The grade's abstract against release 1.1's: outline, pins, pin order,
+# directions and shapes. Also seen to fail on a copy with enq_valid moved
+# one M6 track north.
+RELEASE_LEF := $(BUILD)/views/$(TOP).lef
+
+lef_compare: $(VIEWS_DIR)/$(TOP).lef
+	@$(MAKE) --no-print-directory GRADE= VIEW_SOURCE=$(ECO_DIR) VIEWS_DIR=$(BUILD)/views $(RELEASE_LEF)
+	python3 scripts/lef_compare.py $(RELEASE_LEF) $(VIEWS_DIR)/$(TOP).lef
+
+lef_compare_fails: $(VIEWS_DIR)/$(TOP).lef
+	@awk '/^  PIN enq_valid$$/ {pin = 1} pin && /RECT/ {$$3 += 0.064; $$5 += 0.064; $$3 = sprintf("%.3f", $$3); \
+		$$5 = sprintf("%.3f", $$5); pin = 0; $$0 = "        " $$0} {print}' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_DIR)/pin_moved.lef
+	@if python3 scripts/lef_compare.py $(RELEASE_LEF) $(VIEWS_DIR)/pin_moved.lef > $(VIEWS_DIR)/lef_compare_fails.log 2>&1; then \
+		echo "lef_compare passed a moved pin"; exit 1; fi
+	@grep 'pin enq_valid: shapes' $(VIEWS_DIR)/lef_compare_fails.log
+
+# Endpoints under a slack threshold on the final layout, by path class,
+# setup at the slow corner and hold at the fast one
+CLASS_SLACK_slow := 30
+CLASS_SLACK_fast := 20
+
+path_classes: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef scripts/path_classes.tcl
+	@for corner in slow fast; do echo "path_classes $$corner"; \
+		CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final.spef CHECK_CORNER=$$corner \
+		CHECK_SLACK=$$([ $$corner = slow ] && echo $(CLASS_SLACK_slow) || echo $(CLASS_SLACK_fast)) \
+		CHECK_REPORT=$(FLOW_DIR)/path_classes_$$corner.txt STAGE_CHECKS='$(CHECKS_report_timing)' \
+		STAGE_SCRIPT=scripts/path_classes.tcl $(call ROUTER_CHECK,tools/hooks/stage.tcl) \
+		> $(FLOW_DIR)/path_classes_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/path_classes_$$corner.log; exit 1; }; \
+		cat $(FLOW_DIR)/path_classes_$$corner.txt; done
 
 # Own simulations, each also run on a bad input that it must fail
 sim_checks: $(FLOW_DIR)/stitched.odb occ-sim xprop-sim scan-sim

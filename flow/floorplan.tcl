@@ -3,6 +3,52 @@
 source flow/settings.tcl
 source flow/common.tcl
 
+# Signal pins of a DEF, each with its layer, box and status, created on
+# the ports of the same name. Every port must find its pin and every pin its
+# port.
+proc copy_pins {def_file} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set channel [open $def_file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units]} {
+        error "floorplan: $def_file has no units"
+    }
+    if {$def_units != [$block getDbUnitsPerMicron]} {
+        error "floorplan: $def_file has $def_units units a micron, the database [$block getDbUnitsPerMicron]"
+    }
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+        error "floorplan: $def_file has no PINS section"
+    }
+    set copied 0
+    foreach pin [regexp -all -inline {\n\s*- [^;]*;} $pins] {
+        if {[string match "*+ SPECIAL*" $pin]} continue
+        if {![regexp {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} \
+                $pin -> name layer x0 y0 x1 y1 status x y]} {
+            error "floorplan: a pin of $def_file is not read: [string trim $pin]"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: pin $name of $def_file is no port of the design"
+        }
+        foreach old [$bterm getBPins] {
+            odb::dbBPin_destroy $old
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        $bpin setPlacementStatus [dict get {PLACED PLACED FIXED LOCKED} $status]
+        incr copied
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[llength [$bterm getBPins]] != 1} {
+            error "floorplan: port [$bterm getName] has no pin in $def_file"
+        }
+    }
+    puts "floorplan: $copied pins copied from $def_file"
+}
+
 read_libraries
 read_verilog $flow_dir/synth.v
 link_design $design_top
@@ -155,30 +201,36 @@ puts "floorplan: [llength $macros] macros, [llength $keep_outs] channel keep-out
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins by side. clk_core enters below the east side of the bank channel and
-# clk_mem below the memory block, so both trees start near their controllers.
-set south_x0 [expr {($core_x0 + $core_x1) / 2.0}]
-set west_ports {}
-foreach pattern $pins_west {
-    lappend west_ports {*}[lmap port [get_ports $pattern] {get_full_name $port}]
-}
-set east_ports {}
-foreach pattern $pins_east {
-    lappend east_ports {*}[lmap port [get_ports $pattern] {get_full_name $port}]
-}
-set south_ports {}
-foreach pattern $pins_south {
-    lappend south_ports {*}[lmap port [get_ports $pattern] {get_full_name $port}]
-}
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $east_ports -region right:*
-set_io_pin_constraint -pin_names $south_ports -region bottom:$south_x0-$core_x1
+# Pins. A speed grade takes every signal pin of the release's final DEF
+# (pin_source), box for box, so that its abstract keeps the release's pins.
+if {[info exists pin_source]} {
+    copy_pins $pin_source
+} else {
+    # Pins by side. clk_core enters below the east side of the bank channel and
+    # clk_mem below the memory block, so both trees start near their controllers.
+    set south_x0 [expr {($core_x0 + $core_x1) / 2.0}]
+    set west_ports {}
+    foreach pattern $pins_west {
+        lappend west_ports {*}[lmap port [get_ports $pattern] {get_full_name $port}]
+    }
+    set east_ports {}
+    foreach pattern $pins_east {
+        lappend east_ports {*}[lmap port [get_ports $pattern] {get_full_name $port}]
+    }
+    set south_ports {}
+    foreach pattern $pins_south {
+        lappend south_ports {*}[lmap port [get_ports $pattern] {get_full_name $port}]
+    }
+    set_io_pin_constraint -pin_names $west_ports -region left:*
+    set_io_pin_constraint -pin_names $east_ports -region right:*
+    set_io_pin_constraint -pin_names $south_ports -region bottom:$south_x0-$core_x1
 
-set clk_core_x [expr {[dict get $column_x banks_east] - $macro_halo - 2.0}]
-set clk_mem_x [expr {([dict get $column_x wheel] + [dict get $column_width wheel] + [dict get $column_x memory]) / 2.0}]
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $clk_core_x 0] -force_to_die_boundary
-place_pin -pin_name clk_mem -layer $pin_layer_vertical -location [list $clk_mem_x 0] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $pin_corner_keep_out
+    set clk_core_x [expr {[dict get $column_x banks_east] - $macro_halo - 2.0}]
+    set clk_mem_x [expr {([dict get $column_x wheel] + [dict get $column_width wheel] + [dict get $column_x memory]) / 2.0}]
+    place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $clk_core_x 0] -force_to_die_boundary
+    place_pin -pin_name clk_mem -layer $pin_layer_vertical -location [list $clk_mem_x 0] -force_to_die_boundary
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $pin_corner_keep_out
+}
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

@@ -190,3 +190,11 @@ set clock_domains_by_mode {
 # The specification's ceiling on the SLVT share of the standard cells,
 # fill, taps and decaps left out
 set slvt_limit 32.0
+
+# Views check: the folder of the views top's constraints
+set views_top_dir tests/cases
+
+# A speed grade's settings, by stage, over those above
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/grade_$::env(GRADE).tcl
+}

@@ -7,7 +7,7 @@ source flow/scenes.tcl
 set views_dir $::env(VIEWS_DIR)
 set mode $::env(VIEW_MODE)
 set sdc_file [file normalize $sdc_dir/${design_top}_$mode.sdc]
-set constraints_root [file dirname $sdc_file]
+set constraints_root [file normalize constraints]
 set this_script [file normalize [info script]]
 
 # Both corners, because a port budget is written against the clock arrival
@@ -68,7 +68,7 @@ foreach command $constraint_commands {
 
 # A constraint command that is not recorded would be lost from the hand-off
 # copy, so any other command of that kind in the constraints stops the run.
-foreach file [glob $constraints_root/*.sdc] {
+foreach file [glob $constraints_root/*.sdc $constraints_root/*/*.sdc] {
     set number 0
     foreach line [split [read [set channel [open $file]]] \n] {
         incr number

@@ -195,7 +195,7 @@ if {$side eq "flat"} {
             dict set port_edge $group,$check,$port $reference
         }
         close $flat
-        read_sdc tests/cases/views_top_$mode.sdc
+        read_sdc $views_top_dir/views_top_$mode.sdc
     } else {
         top_constraints $views_dir/${design_top}_$mode.sdc $results_dir/${mode}_${tag}_top.sdc
         read_sdc $results_dir/${mode}_${tag}_top.sdc

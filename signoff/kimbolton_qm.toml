@@ -7,6 +7,10 @@ include = [
 ]
 design = "design.json"
 
+# Constraints folder of the modes
+[vars]
+constraints = "constraints"
+
 [files]
 synth = "build/flow/synth.v"
 def = "build/flow/final.def"

@@ -8,6 +8,10 @@ include = [
 ]
 design = "eco/design.json"
 
+# Constraints folder of the modes
+[vars]
+constraints = "constraints"
+
 [files]
 synth = "build/eco/synth/synth.v"
 def = "build/eco/final.def"

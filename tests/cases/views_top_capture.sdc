@@ -3,8 +3,13 @@
 # block's reference register that each budget counts from, as the flat run
 # of the block measured it.
 
+# Core period in ps, unless a speed grade's copy sets it
+if {![info exists core_period]} {
+    set core_period 1111
+}
+
 # Clocks
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -37,22 +42,22 @@ set_timing_derate -late 1.05 -net_delay
 # Controllers, scan side to PLL side, bounded as in the block. At the top
 # every domain clock is its master, so these and the crossings below also
 # bound the port paths that the model carries from one domain to another.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_core]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_mem]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_core clk_mem}]
 
 # Crossings between the domains
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mem]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mem]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mem]
 set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks clk_core]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks scan_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks scan_clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks {clk_core clk_mem}] -to [get_clocks scan_clk]
 
 # Reset inputs, bounded by one core period as in the block
 set reset_ports [get_ports {rst_core_n rst_mem_n presetn}]
-set_max_delay 1111 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # West, enqueue
