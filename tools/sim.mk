@@ -17,7 +17,8 @@ SIM_CELL_MODELS := \
 	$(SIM_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 # The cell models carry specify blocks with zero delays, which are left out.
-SIM_FLAGS := --timescale 1ns/1ps -nospecify --seed 1 \
+SIM_SEED ?= 1
+SIM_FLAGS := --timescale 1ns/1ps -nospecify --seed $(SIM_SEED) \
 	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # A run passes only with exit status 0 and BENCH PASS as the last line.
