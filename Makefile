@@ -777,7 +777,7 @@ GRADE_PERIOD_NS_1ghz := 1.0
 # layout from synthesis to GDS, its own checks, its sign-off run, and its
 # hand-off views with their check and the comparison of its abstract with
 # release 1.1's
-.PHONY: grade_signoff lef_compare lef_compare_fails path_classes
+.PHONY: grade_signoff lef_compare lef_compare_fails path_classes occ_mode_change_miss
 
 grade_signoff: layout equivalence_final power_sources pin_table $(VIEW_SRAMS)
 	@test -n "$(GRADE)" || { echo "grade_signoff needs GRADE, one of $(GRADES)"; exit 1; }
@@ -826,6 +826,21 @@ sim_checks_fail: $(FLOW_DIR)/stitched.odb
 		if $(MAKE) --no-print-directory $$bad > /dev/null 2>&1; then \
 			echo "$$bad passed a bad input"; exit 1; fi; \
 		echo "$$bad fails as it must"; done
+
+# Listed miss of review row R40: with these draws the controller bench drops
+# test_mode while clk_mem runs, and clk_mem shows a short low phase. The
+# target shows that each draw still fails for that reason, and fails itself
+# once a draw passes, so that the row is looked at again.
+OCC_MISS_DRAWS := 2:1.111 9:1.0 11:1.0
+
+occ_mode_change_miss:
+	@for draw in $(OCC_MISS_DRAWS); do seed=$${draw%%:*}; period=$${draw##*:}; \
+		if $(MAKE) --no-print-directory occ-sim SIM_SEED=$$seed OCC_CORE_PERIOD_NS=$$period \
+			SIM_DIR=$(BUILD)/sim_miss/$$seed > $(BUILD)/sim_miss_$$seed.log 2>&1; then \
+			echo "occ-sim seed $$seed at $$period ns passes: review row R40 no longer shows"; exit 1; fi; \
+		grep -m1 'occ_mem: low phase' $(BUILD)/sim_miss_$$seed.log || \
+			{ echo "occ-sim seed $$seed fails for another reason"; tail -5 $(BUILD)/sim_miss_$$seed.log; exit 1; }; \
+	done
 
 ci: bench_signoff timing equivalence early check_floorplan check_floorplan_fails sim_checks sim_checks_fail
 

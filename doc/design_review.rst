@@ -401,7 +401,8 @@ now state. Run names in the last column are the testbench's runs.
      - None in the block, whose mux is static by design (R1). The
        specification's reason, that ``test_mode`` is static for a test session,
        does not keep the mux from switching under a running clock at the end
-       of one. The integration notes now ask the top level to change
-       ``test_mode`` only while both PLL clocks are held low. The bench still
-       changes it with the clocks running, and its seed stays 1.
+       of one. The integration notes already ask the top level to set and
+       clear ``test_mode`` with every clock stopped, and the specification now
+       gives that rule as the reason. The bench still changes ``test_mode``
+       with the PLL clocks running, and its seed stays 1.
      - listed miss: the controller simulation with seeds 2, 9 and 11
