@@ -744,6 +744,7 @@ mutant_proofs:
 bench_signoff: eco_src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage
+	$(foreach grade,$(GRADES),signoff run signoff/$(TOP)_$(grade).toml --only lock,design,bench &&) true
 
 # Feed points of the static drop check, from the final layout's M7 pins.
 # The file is committed, and make signoff fails when it is out of date.
@@ -777,7 +778,7 @@ GRADE_PERIOD_NS_1ghz := 1.0
 # layout from synthesis to GDS, its own checks, its sign-off run, and its
 # hand-off views with their check and the comparison of its abstract with
 # release 1.1's
-.PHONY: grade_signoff lef_compare lef_compare_fails path_classes occ_mode_change_miss
+.PHONY: grade_signoff grade_early lef_compare lef_compare_fails path_classes occ_mode_change_miss
 
 grade_signoff: layout equivalence_final power_sources pin_table $(VIEW_SRAMS)
 	@test -n "$(GRADE)" || { echo "grade_signoff needs GRADE, one of $(GRADES)"; exit 1; }
@@ -842,7 +843,15 @@ occ_mode_change_miss:
 			{ echo "occ-sim seed $$seed fails for another reason"; tail -5 $(BUILD)/sim_miss_$$seed.log; exit 1; }; \
 	done
 
-ci: bench_signoff timing equivalence early check_floorplan check_floorplan_fails sim_checks sim_checks_fail
+ci: bench_signoff timing equivalence early check_floorplan check_floorplan_fails sim_checks sim_checks_fail grade_early
+
+# The speed grade's early check, on its placed and stitched design: its
+# synthesis, placement and timing in every mode, and sign-off's early checks.
+# CI builds no release 1.1 layout, so the pins come from release 1.0's
+# stitched design, which has the same pins (release 1.1's sign-off holds
+# them to 1.0's), and the grade's floorplan then equals that of its release.
+grade_early: $(RELEASE_DIR)/stitched.odb
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) PIN_SOURCE=$(RELEASE_DIR)/stitched.def timing early &&) true
 
 # README picture: the placed (later the routed) layout without supply wiring
 PICTURE_SOURCE ?= $(FLOW_DIR)/placed.def

@@ -17,6 +17,24 @@ kimbolton_qm,setup_slack_ns,0.044283
 kimbolton_qm,synth_cells,48153
 kimbolton_qm,timed_endpoints,73463
 kimbolton_qm,wire_length_um,415038
+kimbolton_qm_1ghz,bench_linerate_incast_pct,106.68
+kimbolton_qm_1ghz,bench_linerate_pct,104.24
+kimbolton_qm_1ghz,bench_linerate_uniform_pct,104.24
+kimbolton_qm_1ghz,bench_throughput_pct,100
+kimbolton_qm_1ghz,bench_verdict_latency_cycles,8
+kimbolton_qm_1ghz,cell_area_um2,8509.09
+kimbolton_qm_1ghz,core_area_um2,30211.4
+kimbolton_qm_1ghz,die_area_um2,30970.1
+kimbolton_qm_1ghz,excepted_endpoints,25822
+kimbolton_qm_1ghz,exceptions,27
+kimbolton_qm_1ghz,hold_slack_ns,0.018045
+kimbolton_qm_1ghz,max_delays_ns,12.25
+kimbolton_qm_1ghz,period_ns,1
+kimbolton_qm_1ghz,power_mw,48.3591
+kimbolton_qm_1ghz,setup_slack_ns,0.036773
+kimbolton_qm_1ghz,synth_cells,48699
+kimbolton_qm_1ghz,timed_endpoints,74268
+kimbolton_qm_1ghz,wire_length_um,416369
 kimbolton_qm_eco,bench_linerate_incast_pct,106.68
 kimbolton_qm_eco,bench_linerate_pct,104.32
 kimbolton_qm_eco,bench_linerate_uniform_pct,104.32
