@@ -65,7 +65,7 @@ EQUIV_LIBS = $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib))
 define EQUIVALENCE
 	@rm -rf $(EQ_ROOT)/$(1) && mkdir -p $(EQ_ROOT)/$(1)/in
 	@$(SYNTH_TOOL) ref --top $(TOP) $(EQUIV_LIBS) -o $(EQ_ROOT)/$(1)/in/ref.v \
-		--findings $(EQ_ROOT)/$(1)/in/ref.findings $(addprefix --remove-port ,$(3)) $(or $(4),$(RTL)) > $(EQ_ROOT)/$(1)/ref.log 2>&1
+		--findings $(EQ_ROOT)/$(1)/in/ref.findings $(addprefix --remove-port ,$(3)) $(or $(4),$(FLOW_RTL)) > $(EQ_ROOT)/$(1)/ref.log 2>&1
 	@sed -e '' $(foreach port,$(3),-e '/^    $(port),$$/d' -e 's/^ output \(.*\) $(port);$$/ wire \1 $(port);/') \
 		$(2) > $(EQ_ROOT)/$(1)/in/net.v
 	@cp -r $(or $(5),$(FLOW_DIR)/synth_stages) $(EQ_ROOT)/$(1)/in/stages
