@@ -855,13 +855,14 @@ grade_early: $(RELEASE_DIR)/stitched.odb
 
 # README picture: the placed (later the routed) layout without supply wiring
 PICTURE_SOURCE ?= $(FLOW_DIR)/placed.def
+PICTURE_PNG ?= doc/layout$(if $(GRADE),_$(GRADE)).png
 
 picture: $(PICTURE_SOURCE)
 	mkdir -p $(FLOW_DIR)/picture
 	awk '/^SPECIALNETS/{skip=1} !skip{print} /^END SPECIALNETS/{skip=0}' $(PICTURE_SOURCE) > $(FLOW_DIR)/picture/layout.def
 	PICTURE_DEF=$(FLOW_DIR)/picture/layout.def PICTURE_PNG=$(FLOW_DIR)/picture/layout_full.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
-	convert $(FLOW_DIR)/picture/layout_full.png -resize 520x doc/layout.png
+	convert $(FLOW_DIR)/picture/layout_full.png -resize 520x $(PICTURE_PNG)
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -10,7 +10,8 @@ registers themselves are specified in *Kimbolton-QM interface*, and the
 design and its budgets in *Kimbolton-QM specification*.
 
 These notes describe release 1.1, a functional ECO on the 1.0 layout (see
-Changes from release 1.0). Its layout was signed off by run r13, the first
+Changes from release 1.0), and its 1 GHz speed grade, release 1.2, whose
+differences for the top level are in Speed grade 1.2 at 1 GHz. Its layout was signed off by run r13, the first
 whole run of the sign-off command on it. Every check of that run passed
 except the recording of its figures, which a second whole run then wrote.
 The sign-off figures below are those of run r13, and the others come from
@@ -713,6 +714,83 @@ test program built for 1.0 may rely on changed as follows.
    * - worst hold at FF
      - +13.9 ps (shift, from ``scan_in[9]``)
      - +18.8 ps (every mode)
+
+Speed grade 1.2 at 1 GHz
+------------------------
+
+Release 1.2 is a speed grade: release 1.1's function laid out again with
+``clk_core`` at 1.000 ns in func and capture (*Kimbolton-QM specification,
+Speed grade: 1 GHz core*). ``clk_mem`` stays at 1.25 ns, and ``pclk`` and
+``scan_clk`` at 10 ns. The grade has release 1.1's outline, macro placement,
+power grid, reserved M7 tracks, pins and pin order, so it takes 1.1's slot
+with the same abstract. Its placement, scan chains, clock trees and routing
+are its own. ``make GRADE=1ghz views`` writes its views into
+``build/views_1ghz``, beside those of 1.1 in ``build/views``, and ``make
+GRADE=1ghz lef_compare`` holds its LEF to 1.1's: same outline, pins, pin
+order, directions and shapes. The grade's sign-off run r19 holds ports,
+pins, pin order and outline to 1.1's final layout.
+
+What the top level changes for the grade:
+
+- The core period, 1.000 ns in func and capture, and in shift for the
+  controllers' pulse logic, with the same uncertainties (35 / 8 ps).
+- The reference arrivals of the port budgets. The budgets keep their
+  picoseconds and still count from the mean clock arrival at the registers
+  of each domain, which moves with the grade's trees (func at SS, from the
+  clock port).
+- Power and drop, which change little: the macros' power is as the
+  specification states it, and the cells' activity at 1 GHz adds 0.3 mW.
+- ``ts_shift``, chosen again for the grade, because the time base counts
+  core cycles: at ``ts_shift = 0`` a bucket lasts 2.048 us and the wheel
+  65.5 us, against 2.28 us and 72.8 us at 900 MHz. The wheel must still
+  span the longest time that a packet waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 at 900 MHz (r13)
+     - 1.2 at 1 GHz (r19)
+   * - mean clock arrival at the registers, func at SS, core / memory / APB
+     - 211.3 / 183.9 / 228.4 ps
+     - 219.9 / 196.0 / 214.3 ps
+   * - the same at FF
+     - 141.6 / 120.2 / 151.4 ps
+     - 145.5 / 128.5 / 141.5 ps
+   * - capture arrival of the core domain, SS
+     - 246.1 ps
+     - 254.9 ps
+   * - skew, core / memory, worst corner
+     - 20.0 / 25.1 ps
+     - 18.3 / 6.5 ps
+   * - insertion delay, core / memory, worst mode (shift, SS)
+     - 299.9 / 279.3 ps
+     - 320.7 / 291.2 ps
+   * - worst setup at SS, func / shift / capture
+     - +44.3 / +95.6 / +44.3 ps
+     - +36.8 / +58.5 / +36.8 ps
+   * - worst hold at FF, every mode
+     - +18.8 ps
+     - +18.0 ps
+   * - power at TT with the workload, static drop VSS / VDD
+     - 48.1 mW, 1.76% / 1.40%
+     - 48.4 mW, 1.77% / 1.33%
+   * - standard cells, SLVT share
+     - 58,037, 5.2%
+     - 58,737, 5.3%
+   * - scan chains: lengths of chains 9 to 15, inverting chains
+     - 520 to 600; 3 to 10 and 13 to 15
+     - 528 to 563; 3 to 10 and 14
+   * - scan elements in all
+     - 9,915
+     - 9,915
+
+The grade's worst setup path at SS runs inside the enqueue pipeline's S5
+(``s5_word[24]`` to ``s5_word[0]``), and its worst hold at FF from the fill
+counter to the status snapshot of the register block. The scan chains are
+the grade's own: the test program takes their lengths and inversions from
+the grade's chain list (``build/flow_1ghz/chains.txt``), which the scan
+shift simulation measured on all 16 chains of the grade's netlist.
 
 Open items
 ----------
