@@ -799,8 +799,8 @@ lef_compare: $(VIEWS_DIR)/$(TOP).lef
 	python3 scripts/lef_compare.py $(RELEASE_LEF) $(VIEWS_DIR)/$(TOP).lef
 
 lef_compare_fails: $(VIEWS_DIR)/$(TOP).lef
-	@awk '/^  PIN enq_valid$$/ {pin = 1} pin && /RECT/ {$$3 += 0.064; $$5 += 0.064; $$3 = sprintf("%.3f", $$3); \
-		$$5 = sprintf("%.3f", $$5); pin = 0; $$0 = "        " $$0} {print}' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_DIR)/pin_moved.lef
+	@awk '/^  PIN enq_valid$$/ {pin = 1} pin && $$1 == "RECT" {$$3 = sprintf("%.3f", $$3 + 0.064); $$5 = sprintf("%.3f", $$5 + 0.064); $$0 = "        " $$0; pin = 0} {print}' \
+		$(VIEWS_DIR)/$(TOP).lef > $(VIEWS_DIR)/pin_moved.lef
 	@if python3 scripts/lef_compare.py $(RELEASE_LEF) $(VIEWS_DIR)/pin_moved.lef > $(VIEWS_DIR)/lef_compare_fails.log 2>&1; then \
 		echo "lef_compare passed a moved pin"; exit 1; fi
 	@grep 'pin enq_valid: shapes' $(VIEWS_DIR)/lef_compare_fails.log
