@@ -110,3 +110,27 @@ We have not looked into why synthesis built that cone slower.
 
 Not covered here: this record is the router's timing. Sign-off's figures
 for the same layout are in r19.
+
+Worst paths at 1.0 ns
+---------------------
+
+``make GRADE=1ghz worst_paths`` on the final layout, the router's timer with
+the extracted SPEF, one corner a session. Setup at SS:
+
+.. code-block:: text
+
+   func, capture   +27.3  u_qstate_core/u_enq_pipe/s5_word[24] -> u_enq_pipe/s5_word[0], 24 cells, data path 914.0 ps
+   func, capture   +36.6  u_qstate_core/u_deq_pipe/s5_total[0] -> u_enq_pipe/s5_word[18], 23 cells, 899.0 ps
+   func, capture   +37.2  u_evict_engine/u_tokens/tokens[3][0] -> tokens[3][5] (memory domain), 33 cells, 1,122.4 ps
+   shift           +50.7  scan_en -> u_occ_core/u_scan_en_latch, 22 cells (20 of them the scan_en buffer tree)
+
+The worst core path is launched 35 ps later than it is captured (237.8
+against 202.7 ps of clock arrival), so the grade's tree costs it about
+that much; no useful skew was planned or applied. Hold at FF:
+
+.. code-block:: text
+
+   func     +17.9  u_evict_engine/u_tokens/tokens[3][5] -> u_apb_regs/u_mem_cfg/dst_data[248]/SI
+   func     +18.9  u_qstate_core/fill[21] -> u_apb_regs/u_core_status/held[86]
+   shift    +15.0  enq_desc[5] -> the enqueue queue's slot 0
+   capture  +17.9  as func
