@@ -63,3 +63,46 @@ the cells' share rose by 0.3 mW only, so both figures stay near 1.1's.
 Not covered: the power and drop are estimates, because the RAM views are
 typical only and their power is the specification's figure. The drc check
 draws 68 of the 340 windows; the further draws are in r20.
+
+Mutants at 1.0 ns
+-----------------
+
+The mutants check of this run drew 30 mutants on release 1.1's RTL, with
+every bench run at ``+period_ns=1.0``. It caught 27 of all (90%, one more
+proved equivalent) and 16 of 20 control mutants (80%), against the limits
+of 85% and 70%. Besides 4, 11, 98, 102 and 103, which release 1.1's run r13
+left too and which ``make mutant_proofs`` proves equivalent (r11), two
+mutants survive that the same bench catches at 1.111 ns:
+
+- 5: ``select_lane.sv`` line 72, ``rearm_valid`` stuck at 1 in one lane-1
+  term (bucket 26, word 8). When slot 0's record names that word and
+  bucket, lane 1 keeps rereading an empty word and stops. At 1.111 ns
+  wheel_wrap's pick order step happened to send such a queue into slot 0;
+  at 1.0 ns the completions, timed in memory cycles, release the slots in
+  another order, and the queue takes slot 1.
+- 95: ``select_lane.sv`` line 279, lane 0's word register enabled in every
+  cycle. A word read that waits an odd number of cycles behind the sweep's
+  merge read is dropped. At 1.111 ns stale_pick's single-queue step met one
+  such read on a queue that never empties again; at 1.0 ns none of its
+  reads met a merge.
+
+Neither catch depended on a time in nanoseconds: each rested on one
+interleaving of the core and memory clocks that the new ratio does not
+repeat. The bench is locked for this release, so the tests that would catch
+both at either period are written down for the next change of the bench.
+Each was tried in a scratch copy of the bench, outside the repository: it
+failed on its mutant and passed on the unmutated RTL at 1.111 and 1.0 ns,
+in the simulator that sign-off uses and in the team's.
+
+- For 5, a step at the end of wheel_wrap tries every pair of wheel word and
+  bucket once: a queue alone in that bucket, which must take slot 0, then a
+  younger queue of the same word in the current bucket, which must get a
+  command within 3,000 cycles.
+- For 95, a step in stale_pick after the single-queue step sends one packet
+  to one queue in each bucket period, one cycle later each period across
+  the cycles where the sweep's merge read starts, and each packet must be
+  evicted within 1,500 cycles. It depends on the merge starting where it
+  does at ``ts_shift = 0``, and would pass unseen if that moved.
+
+Both steps lengthen their runs' simulated time by about a half, still
+inside the bench's watchdog.
