@@ -179,3 +179,73 @@ cells without tap cells. The record of each run is beside this page.
      - 0 judged
      - 58,037
      - 55.4%
+   * - r17
+     - 60d4f03, the r13 layout
+     - release 1.1 timed with the 1 GHz constraints, by path class
+     - −71.7 / +62.1 (extracted)
+     - −5,922 (func)
+     - +10.0 (FF, shift, router's timer)
+     - the r13 layout
+     - the r13 layout
+     - 58,037
+     - 55.4%
+   * - r18
+     - 2ed7233
+     - the 1 GHz grade from synthesis to GDS, the router's timing
+     - −70.7 placed; +27.3 / +37.2 routed (extracted)
+     - 0 routed
+     - +16.5 (FF, shift)
+     - 0
+     - not run
+     - 51,336 placed / 58,737 routed
+     - 53% / 55.7%
+   * - r19
+     - ddc1ece, the r18 layout
+     - whole sign-off of the grade, then the record run, SIGNOFF PASS
+     - +36.8 (extracted)
+     - 0
+     - +18.0 (FF)
+     - 0
+     - 0 judged
+     - 58,737
+     - 55.7%
+   * - r20
+     - the r18 layout
+     - drc on further draws of the grade's layout
+     - the r18 layout
+     - 0
+     - +18.0 (FF)
+     - 0
+     - 0 judged in 245 of 340 windows (25 draws)
+     - 58,737
+     - 55.7%
+   * - r21
+     - the r18 layout
+     - hand-off views of the grade and their check, abstract against 1.1's
+     - the r18 layout
+     - 0
+     - +18.0 (FF)
+     - 0
+     - the r18 layout
+     - 58,737
+     - 55.7%
+   * - r22
+     - 65f6ac4
+     - make signoff from a clean checkout, 1.0, 1.1 and the grade, all SIGNOFF PASS
+     - +44.3 / +44.3 / +36.8
+     - 0
+     - +13.9 / +18.8 / +18.0 (FF)
+     - 0
+     - 0 judged
+     - 56,670 / 58,037 / 58,737
+     - 54.5% / 55.4% / 55.7%
+   * - r23
+     - 01a900d
+     - release run of the grade (1.2), SIGNOFF PASS with --release
+     - +36.8, the r18 layout
+     - 0
+     - +18.0 (FF)
+     - 0
+     - 0 judged
+     - 58,737
+     - 55.7%

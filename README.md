@@ -6,57 +6,67 @@ head age of 1,024 virtual output queues, admits or drops one enqueue
 descriptor and applies one dequeue event every core cycle, and, when on-chip
 fill crosses a threshold, evicts the queues with the oldest heads to HBM in
 2 KB bursts on the memory clock. It is hardened as one flat ASAP7 block,
-`kimbolton_qm`, at 900 MHz, with 14 SRAM macros and three modes (func,
-shift, capture).
+`kimbolton_qm`, with 14 SRAM macros and three modes (func, shift,
+capture), at a 900 MHz core clock in releases 1.0 and 1.1 and at 1 GHz in
+release 1.2.
 
-**Release 1.1.** The release run of the sign-off command on the ECO's
-configuration (`signoff run signoff/kimbolton_qm_eco.toml --release`, run
-r16) on commit 32f7387 ended `SIGNOFF PASS`, with nothing open in
-`signoff/pending`. Release 1.1 is a functional ECO on the routed 1.0 layout:
-page frees of commands issued before a core reset are dropped and counted,
-and the epoch has five bits (*Kimbolton-QM specification, Release 1.1:
-epochs across resets*). `make signoff` from a clean checkout of 571dc93 (run
-r15) rebuilt both layouts and ended `SIGNOFF PASS` for both, with every own
-check passing, in 1 hour 14 minutes; both final DEFs equal those of the
-release run to the byte.
+## Releases
 
-Release 1.0 stays buildable: its RTL and layout scripts are unchanged, and
-`make layout` rebuilds its database (release run r10, commit 8942a5d). The
-ECO is `eco/epochs.patch`, which the build applies to a copy of the RTL,
-model and bench, and `flow/eco.tcl`, a stage on the routed 1.0 database.
+| Release | What it is | Core clock | Release run | Commit |
+|---|---|---|---|---|
+| 1.0 | the block, laid out from RTL | 900 MHz | r10, `SIGNOFF PASS` | 8942a5d |
+| 1.1 | a functional ECO on the routed 1.0 layout: five-bit epochs across resets | 900 MHz | r16, `SIGNOFF PASS` | 32f7387 |
+| 1.2 | speed grade: 1.1's function laid out again at a 1 GHz core clock, with 1.1's outline, pins and abstract | 1 GHz | r23, `SIGNOFF PASS` | 01a900d |
+
+All three stay buildable. `make layout` rebuilds the 1.0 database and the
+ECO (`eco/epochs.patch` on a copy of the RTL, model and bench, and
+`flow/eco.tcl` on the routed 1.0 database) rebuilds 1.1, each to the byte
+(final DEF digests in `runs/r22_clean_checkout.rst`). `make GRADE=1ghz layout`
+builds the speed grade in `build/flow_1ghz` with the constraints of
+`constraints/1ghz` (the release's, with the core period at 1,000 ps), the
+settings of `flow/grade_1ghz.tcl` and the pins of 1.1's final layout. The
+grade's plan is the specification's section *Speed grade: 1 GHz core*.
+`make signoff` from a clean checkout of 65f6ac4 (run r22, 1 hour 44 minutes)
+built and signed off all three, each ending `SIGNOFF PASS` with every own
+check passing, and rebuilt each final DEF to the byte of the release runs'.
 
 ![Routed layout, release 1.1](doc/layout.png)
+![Routed layout, release 1.2 at 1 GHz](doc/layout_1ghz.png)
 
 ## Targets and results
 
-Figures are from the release run r16 on the 1.1 layout (commit
-32f7387) unless the row says otherwise; the own checks ran on the same
-layout. Slack is extracted, with 5% derates and the specification's
-uncertainties.
+Figures of release 1.1 are from its release run r16 (commit 32f7387), and
+those of release 1.2 from the grade's whole sign-off run r19 (the r18
+layout, commit ddc1ece), which its release run r23 (commit 01a900d)
+repeated to the digit. The project's own checks ran on the same layouts. Slack is extracted, with 5% derates and the
+specification's uncertainties. The limits are the same for both, but for
+the core period.
 
-| Target | Limit | Measured | Where |
-|---|---|---|---|
-| Setup, SS 0.63 V 100 C, func / shift / capture | >= 0 | +44.3 / +95.6 / +44.3 ps | sign-off slack |
-| Hold, SS, every mode | >= 0 | +46.2 ps | sign-off slack |
-| Hold, FF, every mode | >= 0 | +18.8 ps (estimate: RAM views typical only) | sign-off slack |
-| Skew, clk_core / clk_mem, every mode | <= 80 ps | 20.0 / 25.1 ps (worst corner) | `make eco_checks` |
-| Insertion delay from the port, clk_core / clk_mem | <= 350 ps | 299.9 / 279.3 ps (shift, SS) | `make eco_checks` |
-| SLVT share | <= 32% of cells | 5.2% (3,006 of 58,037) | `make eco_checks` |
-| Static IR drop per rail | <= 3% | 1.76% VSS, 1.40% VDD (12.3 / 9.8 mV at TT 0.70 V; estimate, RAM power as stated) | sign-off ir |
-| Verdict latency | <= 10 cycles | 8 cycles | bench, workload |
-| Throughput, arrival and dequeue every cycle | >= 100% | 100.0% | bench, workload |
-| Line rate, 160-byte packets, uniform / incast | >= 100% | 104.3% / 106.7% | bench, linerate |
-| Controller simulation | exact pulses, no short phase | passes | `make eco_sim_checks` |
-| Scan shift through all 16 chains | every chain | passes (9,915 elements; the ECO's 116 new registers are on chains 10, 13, 14 and 15) | `make eco_sim_checks` |
-| Placed cells | about 50,000 | 58,037 routed (56,670 in 1.0) | `make eco_checks` |
-| Utilization | 52% at the floorplan | 51.9% at the floorplan, 55.4% routed | sign-off placement |
-| Die | 1.2:1, at most 30,971 um2 | 192.78 x 160.65 um, 30,970 um2 | sign-off placement, goals |
-| DRC, LVS, routing | clean | 0 judged markers in 245 of 340 windows over 25 draws, 101 of the 112 windows that the ECO touched among them (r14), LVS clean, 0 router violations | sign-off decks, routing |
-| Coverage, lines / branches | >= 90% | 98.5% / 96.7% | sign-off coverage |
-| Mutants, all / control | >= 85% / 70% | 93.3% / 85% (28 of 30, 17 of 20; all five survivors proved equivalent, r11) | sign-off mutants |
-| ECO size: cells added / removed / moved, nets routed again | at most 2,600 / 1,000 / 0 / 7,000 (the plan's) | 2,258 / 891 / 0 / 5,949 | sign-off frozen, goals |
-| Equivalence of the ECO netlist with the patched RTL | proved | proved | `make eco_equivalence` |
-| Hand-off views against flat timing | within 5 ps | within 4.6 ps | `make views_check` |
+| Target | Limit | 1.1 at 900 MHz | 1.2 at 1 GHz | Where |
+|---|---|---|---|---|
+| Core clock period | 1.111 / 1.000 ns | 1.111 ns | 1.000 ns | constraints |
+| Setup, SS 0.63 V 100 C, func / shift / capture | >= 0 | +44.3 / +95.6 / +44.3 ps | +36.8 / +58.5 / +36.8 ps | sign-off slack |
+| Hold, SS, every mode | >= 0 | +46.2 ps | +43.0 ps | sign-off slack |
+| Hold, FF, every mode | >= 0 | +18.8 ps | +18.0 ps | sign-off slack (estimate: RAM views typical only) |
+| Skew, clk_core / clk_mem, every mode | <= 80 ps | 20.0 / 25.1 ps | 18.3 / 6.5 ps | `make eco_checks`, `make GRADE=1ghz layout` (worst corner) |
+| Insertion delay from the port, clk_core / clk_mem | <= 350 ps | 299.9 / 279.3 ps | 320.7 / 291.2 ps | same (shift, SS) |
+| SLVT share | <= 32% of cells | 5.2% (3,006 of 58,037) | 5.3% (3,099 of 58,737) | same |
+| Static IR drop per rail, VSS / VDD | <= 3% | 1.76% / 1.40% | 1.77% / 1.33% | sign-off ir (estimate, RAM power as stated) |
+| Power at TT, workload | | 48.1 mW | 48.4 mW | sign-off power |
+| Verdict latency | <= 10 cycles | 8 cycles | 8 cycles | bench, workload |
+| Throughput, arrival and dequeue every cycle | >= 100% | 100.0% | 100.0% | bench, workload |
+| Line rate, 160-byte packets, uniform / incast | >= 100% | 104.3% / 106.7% | 104.2% / 106.7% | bench, linerate (25 of 27 cycles at either clock) |
+| Controller simulation | exact pulses, no short phase | passes at 1.111 ns | passes at 1.0 ns | `make eco_sim_checks`, `grade_signoff` (one seed: see the open points) |
+| Scan shift through all 16 chains | every chain | passes, 9,915 elements | passes, 9,915 elements | same |
+| Placed cells | about 50,000 | 58,037 routed | 58,737 routed | sign-off placement |
+| Utilization | 52% at the floorplan | 51.9% at the floorplan, 55.4% routed | 52.2% at the floorplan, 55.7% routed | sign-off placement |
+| Die, pins, abstract | 1.2:1, at most 30,971 um2 | 192.78 x 160.65 um | the same outline, pins and pin order ([frozen], 0 changes; `make GRADE=1ghz lef_compare`) | sign-off goals, frozen |
+| DRC, LVS, routing | clean | 0 judged markers in 245 of 340 windows over 25 draws (r14), LVS clean, 0 router violations | 0 judged markers in 245 of 340 windows over 25 draws (r20), LVS clean, 0 router violations | sign-off decks, routing |
+| Coverage, lines / branches | >= 90% | 98.5% / 96.7% | 98.5% / 96.7% | sign-off coverage |
+| Mutants, all / control | >= 85% / 70% | 93.3% / 85% (1.0's draw, r11) | 90% / 80% (the grade's draw) | sign-off mutants |
+| ECO size: cells added / removed / moved, nets routed again | at most 2,600 / 1,000 / 0 / 7,000 (the plan's) | 2,258 / 891 / 0 / 5,949 | not an ECO | sign-off frozen, goals |
+| Equivalence of the final netlist with release 1.1's RTL | proved | proved | proved | `make eco_equivalence`, `make GRADE=1ghz equivalence_final` |
+| Hand-off views against flat timing | within 5 ps | within 4.57 ps | within 4.89 ps | `make views_check`, `make GRADE=1ghz views_check` |
 
 ## Hand-off
 
@@ -68,7 +78,9 @@ obstructions that leave every third M7 track free), the final netlist with
 its scan chains, the SPEF, one standalone SDC per mode, and a timing model
 per mode at SS, FF and TT, each written in a session with one corner
 loaded. `make views VIEW_SOURCE=build/flow VIEWS_DIR=build/views_1v0`
-writes those of release 1.0. `make views_check` holds the models and
+writes those of release 1.0, and `make GRADE=1ghz views` those of the
+1 GHz grade into `build/views_1ghz`, whose LEF `make GRADE=1ghz
+lef_compare` holds to 1.1's. `make views_check` holds the models and
 constraints to the block's flat timing and the LEF to the floorplan. What
 the top level must do with them, and what changed from 1.0, is in
 `doc/integration.rst`.
@@ -80,7 +92,8 @@ reference model; RTL (1.0 frozen at commit c693f8f, 1.1 as the patch in
 `eco/`); the top-level bench; controller, four-state and scan shift
 simulations; constraints for the three modes; the flow to GDS and the ECO
 stage; the hand-off views and their check; sign-off and the release runs
-of 1.0 and 1.1.
+of 1.0 and 1.1; the 1 GHz grade's plan and its review, its flow, layout,
+sign-off, own checks and views (records r17 to r23).
 
 Open and weak points, with their records in `runs/`:
 
@@ -111,6 +124,27 @@ Open and weak points, with their records in `runs/`:
   drop-in for an HBM side built for 1.0 (review rows R24, R25 and R29).
 - The block has no port that gives the packet pipeline its time base; that
   rule stays in the integration notes.
+- The 1 GHz grade closed at its first pass, with synthesis and repair at
+  1,000 ps and no RTL change. Its worst setup path, in the enqueue
+  pipeline's S5, has 36.8 ps at SS. The bench runs every test at the
+  grade's period, but its line-rate run still offers arrivals in 25 of 27
+  cycles, more than the grade's line rate needs.
+- DRC ran on 245 of 340 windows over 25 draws of the grade's layout, every
+  one clean. Of the 95 never drawn, 63 lie mostly over RAM columns, and the
+  others along the west edge, the north edge and beside the wheel and
+  memory columns (`runs/r20_grade_drc_windows.rst`).
+- On the grade's draw of the mutants check, two mutants that the bench
+  catches at 900 MHz survive at 1 GHz (5 and 95, both in the lanes of
+  `select_lane`), besides the five of the 1.0 draw that are proved
+  equivalent. The bench is locked for this release, so they stay listed with
+  the test that would catch them (`runs/r19_grade_signoff.rst`).
+- The controller bench times the change of `test_mode` against the core PLL
+  clock only. With three other seeds than its own it sees `clk_mem` low for
+  0.28 to 0.39 ns as `test_mode` falls, at either core period; the rule that
+  `test_mode` changes only with every clock stopped is the top level's
+  (review row R40, listed miss `make occ_mode_change_miss`). The same bench
+  accepts a first capture pulse 4 PLL cycles after sampling, where the RTL
+  gives 6, and does not check that two pulses are back to back.
 - The ECO copies whole cones, so the register block's read multiplexer was
   built again (2,078 cells in the copied cones), and the wire length grew
   by 8% over 1.0 (`runs/r12_eco_trials.rst`).
@@ -126,18 +160,23 @@ the bench and coverage of release 1.1 on the patched sources; the
 controller, four-state and scan shift simulations, each also on a bad input
 that must fail; the flow through scan stitching with timing in all three
 modes; equivalence of the synthesized and placed netlists with the RTL;
-sign-off's early checks on the stitched design; and the floorplan and scan
+sign-off's early checks on the stitched design; the floorplan and scan
 check, also on a bad input (a turned bank, a grown die and a strap beside a
-reserved track) that must fail.
+reserved track) that must fail; and for the 1 GHz grade the bench at its
+period and its early check on its placed and stitched design (synthesis,
+placement, timing in all three modes and sign-off's early checks).
 
 `make signoff` rebuilds release 1.0 to GDS and runs its whole sign-off and
 the project's own checks on it, then builds the 1.1 ECO on that layout and
 does the same for it: clock skew and insertion, SLVT share, equivalence of
 the final netlists, the simulations on the final netlists, the worst-path
 report, the pin tables of the integration notes, the hand-off views of 1.1
-and their check. Other targets: `make synth`, `make place`, `make layout`,
-`make eco`, `make views`, `make worst_paths`, `make picture`. Results go to
-`build/`.
+and their check. It ends with `make GRADE=1ghz grade_signoff`, which builds
+the 1 GHz grade from synthesis to GDS on release 1.1's pins and runs the same
+for it, with its views, their check and the comparison of its abstract with
+1.1's. Other targets: `make synth`, `make place`, `make layout`, `make eco`,
+`make views`, `make worst_paths`, `make path_classes`, `make picture`, each
+also with `GRADE=1ghz`. Results go to `build/`.
 
 ## Tools
 
@@ -157,11 +196,12 @@ their versions and the steps they run.
 | `model/` | reference model |
 | `tb/` | top-level bench, controller simulation, four-state simulation, scan shift simulation |
 | `views/` | generated RAM views and the project's RAM models |
-| `constraints/` | SDC by mode |
-| `flow/` | one script per stage of the layout flow and of the ECO, the hand-off views, settings by stage |
+| `constraints/` | SDC by mode; `1ghz/` sets the grade's core period and reads them |
+| `flow/` | one script per stage of the layout flow and of the ECO, the hand-off views, settings by stage, the grade's settings |
 | `tools/` | everything that names the team's tools |
 | `scripts/` | view generator, own checks and reports |
-| `tests/cases/` | bad inputs of the own checks, the views check's top |
+| `tests/cases/` | bad inputs of the own checks, the views check's top and its constraints (`1ghz/` for the grade) |
 | `eco/` | the release 1.1 patch, its list of changed registers and its design description for sign-off |
-| `signoff/` | sign-off configurations of 1.0 and 1.1 and the locked limits |
+| `signoff/` | sign-off configurations of 1.0, 1.1 and the 1 GHz grade, and the locked limits |
 | `runs/` | table of runs and their records |
+| `design_1ghz.json` | design description of the 1 GHz grade for sign-off: release 1.1's sources, the bench at `+period_ns=1.0` |
