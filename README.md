@@ -128,7 +128,13 @@ Open and weak points, with their records in `runs/`:
   1,000 ps and no RTL change. Its worst setup path, in the enqueue
   pipeline's S5, has 36.8 ps at SS. The bench runs every test at the
   grade's period, but its line-rate run still offers arrivals in 25 of 27
-  cycles, more than the grade's line rate needs.
+  cycles, more than the grade's line rate needs. Its memory domain, whose
+  clock did not change, has 25 ps less setup slack than in 1.1 (token
+  buckets, +37.2 ps in the router's timing), for a reason not looked into.
+  Sign-off's equivalence check leaves 52 bits of the admission multiply to
+  random simulation; the project's own check proves the grade's netlists in
+  full. The time base counts core cycles, so the top level chooses
+  `ts_shift` again for the grade (integration notes).
 - DRC ran on 245 of 340 windows over 25 draws of the grade's layout, every
   one clean. Of the 95 never drawn, 63 lie mostly over RAM columns, and the
   others along the west edge, the north edge and beside the wheel and
