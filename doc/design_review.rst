@@ -9,8 +9,10 @@ the release 1.1 plan (*Kimbolton-QM specification, Release 1.1: epochs across
 resets*), which a reviewer worked through with only the requirements, the
 specification and the plan, R34 from the release 1.1 testbench, R35 to R39
 from the review of the 1 GHz speed grade's plan (*Kimbolton-QM
-specification, Speed grade: 1 GHz core*), worked the same way, and R40 from
-the controller simulation at the grade's period. The fixes
+specification, Speed grade: 1 GHz core*), worked the same way, R40 from
+the controller simulation at the grade's period, and R41 to R48 from the
+review of the release 1.3 plan (*Kimbolton-QM specification, Release 1.3:
+mode changes with the clocks running*), worked the same way. The fixes
 are those that *Kimbolton-QM interface* and *Kimbolton-QM microarchitecture*
 now state. Run names in the last column are the testbench's runs.
 
@@ -406,3 +408,78 @@ now state. Run names in the last column are the testbench's runs.
        gives that rule as the reason. The bench still changes ``test_mode``
        with the PLL clocks running, and its seed stays 1.
      - listed miss: the controller simulation with seeds 2, 9 and 11
+   * - R41
+     - Entry with ``scan_clk`` running and ``scan_en`` low, where ``scan_en``
+       fell inside the last high phase of ``scan_clk`` before the change. The
+       scan gate still holds ``scan_en`` high, so ``B2`` opens at F3 onto a
+       high ``scan_clk`` and the domain sees a 60 to 75 ps pulse. The
+       ``scan_en`` latch also still holds the high level, so the sequencer is
+       armed and releases a capture that nobody asked for.
+     - serious
+     - The second rule of the protocol now holds ``scan_clk`` low or
+       ``scan_en`` low from 10 ns before each change, so that the latch and
+       the gate have seen ``scan_en`` low.
+     - controller simulation: entries with ``scan_clk`` running
+   * - R42
+     - A PLL clock stops low after F2 of an entry and runs again 20 ns later.
+       The tester, after its 10 ns, shifts twice: the domain misses both
+       edges while the control register takes them, and ``B2`` then opens onto
+       a high ``scan_clk`` (100 ps). The tester cannot see that the change has
+       not ended.
+     - moderate
+     - A first rule: both PLL clocks run from each change until 10 ns after
+       it, and the waits count again from the moment a stopped clock runs
+       again. The integration notes say that test mode needs both PLL clocks.
+     - controller simulation: a PLL clock stopped low and high inside a change
+   * - R43
+     - A capture whose ``scan_en`` falls while ``scan_clk`` is held low is
+       sampled at once, so at 1 GHz the first capture edge can come 6.0 ns
+       after the port, where shift timing only proves ``scan_en`` settled
+       6.0 ns after it. The margin is about nothing.
+     - moderate
+     - The fourth rule: a capture starts as in release 1.1, with ``scan_en``
+       falling at most 4 ns after a rising edge of a running ``scan_clk``,
+       which keeps the 1.0 ns of settling (1.7 ns at 900 MHz).
+     - controller simulation: every capture starts so
+   * - R44
+     - The worst-case ends of a capture quoted for release 1.1 (16.3, 15.0
+       and 14.0 ns) are those of the second pulse's rising edge. Its high
+       phase ends half a period later, at 16.9, 15.6 and 14.5 ns.
+     - minor
+     - Figures corrected in the plan. They still fit in the 20 ns for which
+       ``scan_en`` stays low.
+     - specification text
+   * - R45
+     - A reset released 0.2 ns before R1 of an entry leaves the domain's reset
+       at R2, on functional edges, not in the mode that follows as the plan
+       said.
+     - minor
+     - Wording corrected: a released reset is taken at the first domain edge
+       after it, which during an entry can be R1 or R2.
+     - specification text; no simulation changes a reset inside a mode change
+   * - R46
+     - The APB clock mux still selects on ``test_mode`` alone. With ``pclk``
+       low and ``scan_clk`` high at an entry, the APB domain sees a 50 ps
+       pulse, so keeping ``pclk`` low is not enough.
+     - minor
+     - The plan states when that is harmless (a shift follows every entry
+       and a reset every exit) and asks a top level that keeps the APB
+       state across a test session to hold both clocks low at a change.
+     - integration notes; the controller simulation does not hold the APB mux
+   * - R47
+     - The phase check held each phase against "its source", which a phase
+       begun by one clock and ended by the other does not have. Against
+       ``scan_clk``'s half period a correct exit fails, against the PLL's a
+       short phase at the end of a shift passes.
+     - minor
+     - Each phase is held to half the period of the clock whose edge ends it.
+     - controller simulation
+   * - R48
+     - Exact counts cannot hold on a netlist with delays, where an edge in a
+       synchronizer's setup window gives R1 or R1 + 1, and without delays the
+       select's order against its clock falls into one time step.
+     - minor
+     - The simulations run without delays on the RTL and on the final
+       netlists and hold the exact counts and the phase of the edge that
+       each select follows. The layout check holds the select paths' delays.
+     - controller simulation; select timing on each final layout
