@@ -18,8 +18,8 @@ SIM_CELL_MODELS := \
 
 # The cell models carry specify blocks with zero delays, which are left out.
 SIM_SEED ?= 1
-SIM_FLAGS := --timescale 1ns/1ps -nospecify --seed $(SIM_SEED) \
-	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+SIM_BASE_FLAGS := --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+SIM_FLAGS := $(SIM_BASE_FLAGS) --seed $(SIM_SEED)
 
 # A run passes only with exit status 0 and BENCH PASS as the last line.
 # $(call sim_run,log name,top,bench,plusargs)
@@ -39,7 +39,8 @@ endef
 # Core PLL period of the controller simulation in ns, for a speed grade
 # (1.0 for 1 GHz). Left empty, the bench runs clk_core at 900 MHz.
 OCC_CORE_PERIOD_NS ?=
-OCC_PLUSARGS = $(if $(OCC_CORE_PERIOD_NS),+core_period_ns=$(OCC_CORE_PERIOD_NS))
+OCC_BENCH_PLUSARGS ?=
+OCC_PLUSARGS = $(strip $(if $(OCC_CORE_PERIOD_NS),+core_period_ns=$(OCC_CORE_PERIOD_NS)) $(OCC_BENCH_PLUSARGS))
 
 occ-sim:
 	$(call sim_run,occ,occ_tb,$(SIM_TB)/occ_tb.sv,$(OCC_PLUSARGS))
@@ -47,6 +48,164 @@ occ-sim:
 # Expected to fail: every capture is checked against one pulse more than asked.
 occ-sim-bad:
 	$(call sim_run,occ_bad,occ_tb,$(SIM_TB)/occ_tb.sv,$(strip +count_offset=1 $(OCC_PLUSARGS)))
+
+# Draws of the controller bench: one run a seed, SIM_JOBS runs at a time, on
+# the RTL of OCC_RTL_DIR if it is given and on SIM_RTL otherwise. Each seed
+# gets a line (seed, PASS or FAIL, run time, first failure) in the report.
+.PHONY: occ-draw occ-netlist-draw occ-bad-inputs
+
+occ_rtl_list = $(1)/kqm_pkg.sv $(filter-out $(1)/kqm_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
+OCC_RTL_DIR ?=
+OCC_SIM_RTL = $(if $(OCC_RTL_DIR),$(call occ_rtl_list,$(OCC_RTL_DIR)),$(SIM_RTL))
+OCC_SEEDS ?= $(shell seq 1 20)
+SIM_JOBS ?= 4
+OCC_CELL_FLAGS = $(SIM_VIEWS) $(addprefix -v ,$(SIM_CELL_MODELS))
+OCC_DRAW_NAME = $(or $(OCC_CORE_PERIOD_NS),1.111)$(if $(filter +static_mode,$(OCC_BENCH_PLUSARGS)),_static)
+
+# $(call occ_draw,report,run folder,sources and plusargs)
+define occ_draw
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set, so the cell models cannot be found"; exit 1; }
+	@ls $(SIM_CELL_MODELS) > /dev/null
+	@mkdir -p $(2)
+	@rm -f $(2)/seed_*
+	@echo "controller bench: seeds $(firstword $(OCC_SEEDS)) to $(lastword $(OCC_SEEDS)), $(SIM_JOBS) at a time, logs in $(2)"
+	@printf '%s\n' $(OCC_SEEDS) | xargs -P $(SIM_JOBS) -n 1 sh -c 'start=$$(date +%s%N); \
+		poppy sim $(SIM_BASE_FLAGS) --seed $$1 --top occ_tb $(3) > $(2)/seed_$$1.log 2>&1; \
+		echo $$? > $(2)/seed_$$1.status; \
+		echo $$((($$(date +%s%N) - start) / 1000000)) > $(2)/seed_$$1.ms' occ_draw
+	@for seed in $(OCC_SEEDS); do \
+		log=$(2)/seed_$$seed.log; ms=$$(cat $(2)/seed_$$seed.ms); \
+		if [ "$$(cat $(2)/seed_$$seed.status)" = 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+			echo "$$seed PASS $$((ms / 1000)).$$((ms % 1000 / 100)) s"; \
+		else \
+			echo "$$seed FAIL $$((ms / 1000)).$$((ms % 1000 / 100)) s $$(grep -m1 'BENCH FAIL' $$log | sed 's/.*BENCH FAIL *//')"; \
+		fi; done > $(1)
+	@cat $(1)
+	@awk '{ seeds++; seconds += $$3; if ($$2 == "FAIL") failed++ } \
+		END { printf "%d seeds, %d failed, %.1f s a seed\n", seeds, failed, seconds / seeds }' $(1)
+	@! grep -q '^[0-9]* FAIL' $(1)
+endef
+
+occ-draw:
+	$(call occ_draw,$(SIM_DIR)/occ_draw_$(OCC_DRAW_NAME).txt,$(SIM_DIR)/occ_draw/$(OCC_DRAW_NAME),\
+		$(OCC_SIM_RTL) $(SIM_TB)/occ_tb.sv $(OCC_CELL_FLAGS) $(OCC_PLUSARGS))
+
+# The same bench on a final netlist of the block, with the cells mapped onto
+# the RVT models as for the scan simulation. The include names the control
+# registers, the first flops of chains 0 and 15, whose instance names and
+# output pins depend on the netlist.
+OCC_NETLIST ?= build/eco/final.v
+OCC_NETLIST_DIR = $(SIM_DIR)/occ_netlist
+
+occ-netlist-draw:
+	@mkdir -p $(OCC_NETLIST_DIR)
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(OCC_NETLIST) > $(OCC_NETLIST_DIR)/netlist_rvt.v
+	awk '$$1 != "wire" && $$2 ~ /^\\u_occ_(core|mem)\/cfg_q/ { side = ($$2 ~ /u_occ_mem/); inverted = ($$1 ~ /QN/); \
+		printf "assign cfg_so[%d] = %su_dut.%s .%s;\n", side, inverted ? "~" : "", $$2, inverted ? "QN" : "Q" }' \
+		$(OCC_NETLIST_DIR)/netlist_rvt.v > $(OCC_NETLIST_DIR)/occ_netlist_probes.svh
+	@cat $(OCC_NETLIST_DIR)/occ_netlist_probes.svh
+	@test "$$(grep -c 'cfg_so\[0\]' $(OCC_NETLIST_DIR)/occ_netlist_probes.svh)" = 1 && \
+		test "$$(grep -c 'cfg_so\[1\]' $(OCC_NETLIST_DIR)/occ_netlist_probes.svh)" = 1 || \
+		{ echo "$(OCC_NETLIST) does not hold exactly one control register per controller"; exit 1; }
+	$(call occ_draw,$(SIM_DIR)/occ_netlist_draw_$(OCC_DRAW_NAME).txt,$(OCC_NETLIST_DIR)/$(OCC_DRAW_NAME),\
+		+define+OCC_NETLIST +incdir+$(OCC_NETLIST_DIR) $(OCC_NETLIST_DIR)/netlist_rvt.v \
+		$(SIM_TB)/occ_tb.sv $(OCC_CELL_FLAGS) $(OCC_PLUSARGS))
+
+# Bad inputs, each of which must fail the bench with the message that shows
+# its fault: the controllers of release 1.1 on a set of seeds, one-line
+# mutants of the release 1.3 RTL, and a bench that expects one pulse more.
+OCC_OLD_RTL_DIR ?= build/eco/src/rtl
+OCC_OLD_SEEDS ?= 1 2 3 4 5 6 7 8
+OCC_BAD_PERIODS ?= 1.111 1.0
+OCC_BAD_DIR = $(SIM_DIR)/bad
+
+OCC_OLD_SHOWS := at no PLL edge.*expected A2
+
+# Mutants: file, line, text, replacement, and the message that shows the fault
+OCC_MUTANTS := pll_no_sync test_no_sync test_select_raw pll_rising test_rising pll_early test_early pulse_dropped pulse_added
+
+OCC_MUTANT_pll_no_sync := clk_select.sv 33
+OCC_MUTANT_OLD_pll_no_sync := mode_sync ||
+OCC_MUTANT_NEW_pll_no_sync := test_mode ||
+OCC_MUTANT_SHOWS_pll_no_sync := A2 fell at F[01] and
+
+OCC_MUTANT_test_no_sync := clk_select.sv 34
+OCC_MUTANT_OLD_test_no_sync := !mode_sync
+OCC_MUTANT_NEW_test_no_sync := !test_mode
+OCC_MUTANT_SHOWS_test_no_sync := B2 fell at F[01], expected
+
+OCC_MUTANT_test_select_raw := clk_select.sv 53
+OCC_MUTANT_OLD_test_select_raw := (test_on)
+OCC_MUTANT_NEW_test_select_raw := (test_mode)
+OCC_MUTANT_SHOWS_test_select_raw := A2 and B2 both high
+
+OCC_MUTANT_pll_rising := clk_select.sv 36
+OCC_MUTANT_OLD_pll_rising := DFFLQNx1_ASAP7_75t_R
+OCC_MUTANT_NEW_pll_rising := DFFHQNx1_ASAP7_75t_R
+OCC_MUTANT_SHOWS_pll_rising := A2 (rose|fell) at [0-9.]+ ns while A1 was not low
+
+OCC_MUTANT_test_rising := clk_select.sv 42
+OCC_MUTANT_OLD_test_rising := DFFLQNx1_ASAP7_75t_R
+OCC_MUTANT_NEW_test_rising := DFFHQNx1_ASAP7_75t_R
+OCC_MUTANT_SHOWS_test_rising := B2 (rose|fell) at R[0-9]+, expected
+
+OCC_MUTANT_pll_early := clk_select.sv 33
+OCC_MUTANT_OLD_pll_early := mode_sync || test_on
+OCC_MUTANT_NEW_pll_early := mode_sync
+OCC_MUTANT_SHOWS_pll_early := A2 rose at F2 and
+
+OCC_MUTANT_test_early := clk_select.sv 34
+OCC_MUTANT_OLD_test_early := !mode_sync || pll_on
+OCC_MUTANT_NEW_test_early := !mode_sync
+OCC_MUTANT_SHOWS_test_early := B2 rose at F2, expected
+
+OCC_MUTANT_pulse_dropped := occ_pulse_ctrl.sv 44
+OCC_MUTANT_OLD_pulse_dropped := 3'd5 && two_pulses
+OCC_MUTANT_NEW_pulse_dropped := 3'd5 && 1'b0
+OCC_MUTANT_SHOWS_pulse_dropped := gave 1 pulses, expected 2
+
+OCC_MUTANT_pulse_added := occ_pulse_ctrl.sv 44
+OCC_MUTANT_OLD_pulse_added := 3'd5 && two_pulses
+OCC_MUTANT_NEW_pulse_added := 3'd5
+OCC_MUTANT_SHOWS_pulse_added := gave 2 pulses, expected 1
+
+OCC_COUNT_OFFSET_SHOWS := gave [0-9]+ pulses, expected [0-9]+
+
+# One run that must fail with the given message
+# $(call occ_bad_run,name,period,seed,sources and plusargs,message)
+define occ_bad_run
+	log=$(OCC_BAD_DIR)/$(1)_$(2)_$(3).log; \
+	poppy sim $(SIM_BASE_FLAGS) --seed $(3) --top occ_tb $(4) $(OCC_CELL_FLAGS) +core_period_ns=$(2) > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+		echo "$(1) $(2) seed $(3): PASSES"; \
+	elif shown=$$(grep -E -m1 -e "$(5)" $$log); then \
+		echo "$(1) $(2) seed $(3): fails, $$(echo "$$shown" | sed 's/.*BENCH FAIL *//')"; \
+	else \
+		echo "$(1) $(2) seed $(3): fails for another reason, $$(grep -m1 'BENCH FAIL' $$log | sed 's/.*BENCH FAIL *//')"; \
+	fi;
+endef
+
+occ_mutant_file = $(word 1,$(OCC_MUTANT_$(1)))
+occ_mutant_sources = $(patsubst %/$(call occ_mutant_file,$(1)),$(OCC_BAD_DIR)/$(1)/$(call occ_mutant_file,$(1)),$(OCC_SIM_RTL))
+
+occ-bad-inputs:
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set, so the cell models cannot be found"; exit 1; }
+	@test -d $(OCC_OLD_RTL_DIR) || { echo "$(OCC_OLD_RTL_DIR) is missing: make eco_src builds it"; exit 1; }
+	@mkdir -p $(OCC_BAD_DIR)
+	@$(foreach mutant,$(OCC_MUTANTS),mkdir -p $(OCC_BAD_DIR)/$(mutant) && \
+		python3 scripts/mutant_copy.py $(filter %/$(call occ_mutant_file,$(mutant)),$(OCC_SIM_RTL)) \
+			$(word 2,$(OCC_MUTANT_$(mutant))) "$(OCC_MUTANT_OLD_$(mutant))" "$(OCC_MUTANT_NEW_$(mutant))" \
+			$(basename $(call occ_mutant_file,$(mutant))) $(OCC_BAD_DIR)/$(mutant)/$(call occ_mutant_file,$(mutant)) &&) true
+	@{ $(foreach period,$(OCC_BAD_PERIODS),$(foreach seed,$(OCC_OLD_SEEDS),\
+		$(call occ_bad_run,release_1.1,$(period),$(seed),$(call occ_rtl_list,$(OCC_OLD_RTL_DIR)) $(SIM_TB)/occ_tb.sv,$(OCC_OLD_SHOWS)))) \
+	$(foreach period,$(OCC_BAD_PERIODS),$(foreach mutant,$(OCC_MUTANTS),\
+		$(call occ_bad_run,$(mutant),$(period),1,$(call occ_mutant_sources,$(mutant)) $(SIM_TB)/occ_tb.sv,$(OCC_MUTANT_SHOWS_$(mutant))))) \
+	$(foreach period,$(OCC_BAD_PERIODS),\
+		$(call occ_bad_run,count_offset,$(period),1,$(OCC_SIM_RTL) $(SIM_TB)/occ_tb.sv +count_offset=1,$(OCC_COUNT_OFFSET_SHOWS))) \
+	} > $(SIM_DIR)/occ_bad_inputs.txt
+	@cat $(SIM_DIR)/occ_bad_inputs.txt
+	@! grep -E -q ': (PASSES|fails for another reason)' $(SIM_DIR)/occ_bad_inputs.txt
 
 xprop-sim:
 	$(call sim_run,xprop,xprop_tb,$(SIM_TB)/xprop_tb.sv,)
