@@ -122,42 +122,48 @@ OCC_BAD_DIR = $(SIM_DIR)/bad
 OCC_OLD_SHOWS := at no PLL edge.*expected A2
 
 # Mutants: file, line, text, replacement, and the message that shows the fault
-OCC_MUTANTS := pll_no_sync test_no_sync test_select_raw pll_rising test_rising pll_early test_early pulse_dropped pulse_added
+OCC_MUTANTS := pll_no_sync test_no_sync test_select_raw pll_rising test_rising pll_early test_early pll_unforced \
+	pulse_dropped pulse_added
 
-OCC_MUTANT_pll_no_sync := clk_select.sv 33
+OCC_MUTANT_pll_no_sync := clk_select.sv 37
 OCC_MUTANT_OLD_pll_no_sync := mode_sync ||
 OCC_MUTANT_NEW_pll_no_sync := test_mode ||
 OCC_MUTANT_SHOWS_pll_no_sync := A2 fell at F[01] and
 
-OCC_MUTANT_test_no_sync := clk_select.sv 34
+OCC_MUTANT_test_no_sync := clk_select.sv 38
 OCC_MUTANT_OLD_test_no_sync := !mode_sync
 OCC_MUTANT_NEW_test_no_sync := !test_mode
 OCC_MUTANT_SHOWS_test_no_sync := B2 fell at F[01], expected
 
-OCC_MUTANT_test_select_raw := clk_select.sv 53
+OCC_MUTANT_test_select_raw := clk_select.sv 61
 OCC_MUTANT_OLD_test_select_raw := (test_on)
 OCC_MUTANT_NEW_test_select_raw := (test_mode)
 OCC_MUTANT_SHOWS_test_select_raw := A2 and B2 both high
 
-OCC_MUTANT_pll_rising := clk_select.sv 36
+OCC_MUTANT_pll_rising := clk_select.sv 40
 OCC_MUTANT_OLD_pll_rising := DFFLQNx1_ASAP7_75t_R
 OCC_MUTANT_NEW_pll_rising := DFFHQNx1_ASAP7_75t_R
 OCC_MUTANT_SHOWS_pll_rising := A2 (rose|fell) at [0-9.]+ ns while A1 was not low
 
-OCC_MUTANT_test_rising := clk_select.sv 42
+OCC_MUTANT_test_rising := clk_select.sv 46
 OCC_MUTANT_OLD_test_rising := DFFLQNx1_ASAP7_75t_R
 OCC_MUTANT_NEW_test_rising := DFFHQNx1_ASAP7_75t_R
 OCC_MUTANT_SHOWS_test_rising := B2 (rose|fell) at R[0-9]+, expected
 
-OCC_MUTANT_pll_early := clk_select.sv 33
+OCC_MUTANT_pll_early := clk_select.sv 37
 OCC_MUTANT_OLD_pll_early := mode_sync || test_on
 OCC_MUTANT_NEW_pll_early := mode_sync
 OCC_MUTANT_SHOWS_pll_early := A2 rose at F2 and
 
-OCC_MUTANT_test_early := clk_select.sv 34
+OCC_MUTANT_test_early := clk_select.sv 38
 OCC_MUTANT_OLD_test_early := !mode_sync || pll_on
 OCC_MUTANT_NEW_test_early := !mode_sync
 OCC_MUTANT_SHOWS_test_early := B2 rose at F2, expected
+
+OCC_MUTANT_pll_unforced := clk_select.sv 54
+OCC_MUTANT_OLD_pll_unforced := pll_on || (!rst_n && !test_mode)
+OCC_MUTANT_NEW_pll_unforced := pll_on
+OCC_MUTANT_SHOWS_pll_unforced := of power-up
 
 OCC_MUTANT_pulse_dropped := occ_pulse_ctrl.sv 44
 OCC_MUTANT_OLD_pulse_dropped := 3'd5 && two_pulses
@@ -198,7 +204,7 @@ occ-bad-inputs:
 			$(word 2,$(OCC_MUTANT_$(mutant))) "$(OCC_MUTANT_OLD_$(mutant))" "$(OCC_MUTANT_NEW_$(mutant))" \
 			$(basename $(call occ_mutant_file,$(mutant))) $(OCC_BAD_DIR)/$(mutant)/$(call occ_mutant_file,$(mutant)) &&) true
 	@{ $(foreach period,$(OCC_BAD_PERIODS),$(foreach seed,$(OCC_OLD_SEEDS),\
-		$(call occ_bad_run,release_1.1,$(period),$(seed),$(call occ_rtl_list,$(OCC_OLD_RTL_DIR)) $(SIM_TB)/occ_tb.sv,$(OCC_OLD_SHOWS)))) \
+		$(call occ_bad_run,release_1.1,$(period),$(seed),+define+OCC_WITHOUT_RESET $(call occ_rtl_list,$(OCC_OLD_RTL_DIR)) $(SIM_TB)/occ_tb.sv,$(OCC_OLD_SHOWS)))) \
 	$(foreach period,$(OCC_BAD_PERIODS),$(foreach mutant,$(OCC_MUTANTS),\
 		$(call occ_bad_run,$(mutant),$(period),1,$(call occ_mutant_sources,$(mutant)) $(SIM_TB)/occ_tb.sv,$(OCC_MUTANT_SHOWS_$(mutant))))) \
 	$(foreach period,$(OCC_BAD_PERIODS),\
