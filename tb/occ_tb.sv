@@ -14,6 +14,7 @@ module occ_tb;
   localparam int ENTRY_LAST_PULSE = 2;
   localparam int EXIT_FIRST_PULSE = 4;
   localparam real EPSILON = 0.001;
+  localparam real POWER_UP_RESET = 20.0;
   localparam string NAME [CONTROLLERS] = '{"occ_core", "occ_mem"};
 
   // Every event of the bench lies on a 1 ps grid, and every PLL edge 0.25 or
@@ -51,6 +52,7 @@ module occ_tb;
   logic                   scan_clk = 1'b0;
   logic                   scan_en = 1'b0;
   logic                   test_mode = 1'b0;
+  logic                   rst_n = 1'b0;
   logic [CONTROLLERS-1:0] cfg_si = '0;
   wire  [CONTROLLERS-1:0] cfg_so;
   wire  [CONTROLLERS-1:0] clk_out;
@@ -61,17 +63,17 @@ module occ_tb;
 
 `ifdef OCC_NETLIST
   // Final netlist of the block, with every other input held at 0 and the
-  // resets asserted. The control registers are the first flops of chains 0
-  // and 15, and the generated include names them.
+  // resets released after power-up. The control registers are the first
+  // flops of chains 0 and 15, and the generated include names them.
   wire [15:0] scan_in = {cfg_si[1], 14'b0, cfg_si[0]};
 
   kimbolton_qm u_dut (
     .clk_core      (pll_clk[0]),
     .clk_mem       (pll_clk[1]),
     .pclk          (1'b0),
-    .presetn       (1'b0),
-    .rst_core_n    (1'b0),
-    .rst_mem_n     (1'b0),
+    .presetn       (rst_n),
+    .rst_core_n    (rst_n),
+    .rst_mem_n     (rst_n),
     .scan_clk      (scan_clk),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
@@ -117,6 +119,9 @@ module occ_tb;
     .scan_clk  (scan_clk),
     .scan_en   (scan_en),
     .test_mode (test_mode),
+`ifndef OCC_WITHOUT_RESET
+    .rst_n     (rst_n),
+`endif
     .cfg_si    (cfg_si[0]),
     .cfg_so    (cfg_so[0]),
     .clk_out   (clk_out[0])
@@ -127,6 +132,9 @@ module occ_tb;
     .scan_clk  (scan_clk),
     .scan_en   (scan_en),
     .test_mode (test_mode),
+`ifndef OCC_WITHOUT_RESET
+    .rst_n     (rst_n),
+`endif
     .cfg_si    (cfg_si[1]),
     .cfg_so    (cfg_so[1]),
     .clk_out   (clk_out[1])
@@ -212,6 +220,22 @@ module occ_tb;
           pll_clk[c] = 1'b0;
           #(pll_period[c] / 2.0);
         end
+      end
+    end
+  end
+
+  // Power-up check: while the resets are held, clk_out equals the PLL clock
+  // just after each of its edges
+  int power_up_edges [CONTROLLERS] = '{0, 0};
+
+  for (genvar c = 0; c < CONTROLLERS; c++) begin : g_power_up
+    always @(pll_clk[c]) begin
+      if (!rst_n && pll_ready) begin
+        #(SETTLE);
+        if (clk_out[c] !== pll_clk[c]) begin
+          fail($sformatf("%s: clk_out is %b, the PLL clock %b at %.4f ns of power-up", NAME[c], clk_out[c], pll_clk[c], $realtime));
+        end
+        power_up_edges[c]++;
       end
     end
   end
@@ -1048,8 +1072,18 @@ module occ_tb;
     $display("netlist: clk_out and the selects at each u_out_mux/u_cell, the control registers at the first flops of chains 0 and 15");
 `endif
 
-    // The selects of release 1.3 come out of X after three PLL cycles
-    #30.0;
+    // Power-up: with the resets held outside test mode, clk_out follows the
+    // PLL clock from its first edge. The selects of release 1.3 come out of
+    // X after three PLL cycles.
+    #(POWER_UP_RESET);
+    rst_n = 1'b1;
+    for (int c = 0; c < CONTROLLERS; c++) begin
+      if (power_up_edges[c] < 2) begin
+        fail($sformatf("%s: no PLL edge checked at power-up", NAME[c]));
+      end
+      $display("%s: power-up with the resets held: clk_out followed %0d PLL edges from the first", NAME[c], power_up_edges[c]);
+    end
+    #(30.0 - POWER_UP_RESET);
     for (int c = 0; c < CONTROLLERS; c++) begin
       last_a2[c] = select_a2[c];
       last_b2[c] = select_b2[c];
