@@ -1,23 +1,27 @@
 diff -ruN a/rtl/clk_select.sv b/rtl/clk_select.sv
 --- a/rtl/clk_select.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/clk_select.sv	2026-12-25 20:21:04.423172800 +0000
-@@ -0,0 +1,57 @@
++++ b/rtl/clk_select.sv	2026-12-25 21:18:33.499177305 +0000
+@@ -0,0 +1,65 @@
 +// Glitch-free select between a controller's PLL clock and its test clock.
 +// test_mode passes two stages on the PLL clock, and each side's enable
 +// changes at a falling PLL edge, one PLL period after the other side has
 +// closed. The test clock must be low whenever its enable changes, which the
-+// mode-change protocol ensures.
++// mode-change protocol ensures. While the domain's reset is held outside test
++// mode, the PLL path is open whatever the enables hold, so that the domain is
++// clocked from the first PLL edge after power-up.
 +
 +module clk_select (
 +  input  logic pll_clk,
 +  input  logic test_clk,
 +  input  logic test_mode,
++  input  logic rst_n,
 +  output logic test_on,
 +  output logic clk_out
 +);
 +
 +  logic mode_sync;
 +  logic pll_on;
++  logic pll_select;
 +  logic pll_off_next;
 +  logic test_off_next;
 +
@@ -32,8 +36,8 @@ diff -ruN a/rtl/clk_select.sv b/rtl/clk_select.sv
 +  );
 +
 +  // Each enable is kept as its complement in a falling-edge flop, whose
-+  // inverted output drives the select pin directly, so that the select
-+  // changes only while the PLL clock is low.
++  // inverted output drives its select pin, so that the select changes
++  // only while the PLL clock is low.
 +  assign pll_off_next = mode_sync || test_on;
 +  assign test_off_next = !mode_sync || pll_on;
 +
@@ -49,20 +53,43 @@ diff -ruN a/rtl/clk_select.sv b/rtl/clk_select.sv
 +    .QN  (test_on)
 +  );
 +
++  // A reset may be asserted at an exit only once the PLL path is open, as the
++  // protocol asks, so forcing the select open never cuts a PLL pulse.
++  assign pll_select = pll_on || (!rst_n && !test_mode);
++
 +  // Both clocks pass one AO22, as in the static mux
 +  AO22x2_ASAP7_75t_R u_cell (
 +    .A1 (pll_clk),
-+    .A2 (pll_on),
++    .A2 (pll_select),
 +    .B1 (test_clk),
 +    .B2 (test_on),
 +    .Y  (clk_out)
 +  );
 +
 +endmodule
+diff -ruN a/rtl/kimbolton_qm.sv b/rtl/kimbolton_qm.sv
+--- a/rtl/kimbolton_qm.sv	2026-12-25 21:18:06.290450818 +0000
++++ b/rtl/kimbolton_qm.sv	2026-12-25 21:18:10.813067177 +0000
+@@ -54,6 +54,7 @@
+     .scan_clk  (scan_clk),
+     .scan_en   (scan_en),
+     .test_mode (test_mode),
++    .rst_n     (rst_core_n),
+     .cfg_si    (scan_in[0]),
+     .cfg_so    (occ_core_so),
+     .clk_out   (core_clk)
+@@ -64,6 +65,7 @@
+     .scan_clk  (scan_clk),
+     .scan_en   (scan_en),
+     .test_mode (test_mode),
++    .rst_n     (rst_core_n & rst_mem_n),
+     .cfg_si    (scan_in[15]),
+     .cfg_so    (occ_mem_so),
+     .clk_out   (mem_clk)
 diff -ruN a/rtl/occ_core.sv b/rtl/occ_core.sv
---- a/rtl/occ_core.sv	2026-12-25 20:20:53.181116903 +0000
-+++ b/rtl/occ_core.sv	2026-12-25 20:21:04.586898012 +0000
-@@ -1,7 +1,8 @@
+--- a/rtl/occ_core.sv	2026-12-25 21:18:06.290611850 +0000
++++ b/rtl/occ_core.sv	2026-12-25 21:18:10.812624207 +0000
+@@ -1,13 +1,15 @@
  // Clock controller A of the core domain. In functional mode the PLL clock passes
 -// the output mux. In test mode the output is the OR of scan_clk, gated by
 +// the output select. In test mode the output is the OR of scan_clk, gated by
@@ -73,7 +100,14 @@ diff -ruN a/rtl/occ_core.sv b/rtl/occ_core.sv
  
  module occ_core (
    input  logic pll_clk,
-@@ -19,6 +20,7 @@
+   input  logic scan_clk,
+   input  logic scan_en,
+   input  logic test_mode,
++  input  logic rst_n,
+   input  logic cfg_si,
+   output logic cfg_so,
+   output logic clk_out
+@@ -19,6 +21,7 @@
    logic scan_gclk;
    logic pll_gclk;
    logic test_clk;
@@ -81,7 +115,7 @@ diff -ruN a/rtl/occ_core.sv b/rtl/occ_core.sv
  
    // scan_en sampled while scan_clk is low
    clk_latch u_scan_en_latch (
-@@ -40,7 +42,7 @@
+@@ -40,7 +43,7 @@
    occ_pulse_ctrl u_pulse_ctrl (
      .pll_clk         (pll_clk),
      .scan_en_sampled (scan_en_sampled),
@@ -90,7 +124,7 @@ diff -ruN a/rtl/occ_core.sv b/rtl/occ_core.sv
      .two_pulses      (cfg_q),
      .pulse_en        (pulse_en)
    );
-@@ -66,13 +68,12 @@
+@@ -66,13 +69,13 @@
      .y (test_clk)
    );
  
@@ -105,15 +139,16 @@ diff -ruN a/rtl/occ_core.sv b/rtl/occ_core.sv
 +    .pll_clk   (pll_clk),
 +    .test_clk  (test_clk),
 +    .test_mode (test_mode),
++    .rst_n     (rst_n),
 +    .test_on   (test_on),
 +    .clk_out   (clk_out)
    );
  
  endmodule
 diff -ruN a/rtl/occ_mem.sv b/rtl/occ_mem.sv
---- a/rtl/occ_mem.sv	2026-12-25 20:20:53.181237339 +0000
-+++ b/rtl/occ_mem.sv	2026-12-25 20:21:04.587195258 +0000
-@@ -1,7 +1,8 @@
+--- a/rtl/occ_mem.sv	2026-12-25 21:18:06.290644451 +0000
++++ b/rtl/occ_mem.sv	2026-12-25 21:18:10.812907888 +0000
+@@ -1,13 +1,15 @@
  // Clock controller B of the memory domain. In functional mode the PLL clock passes
 -// the output mux. In test mode the output is the OR of scan_clk, gated by
 +// the output select. In test mode the output is the OR of scan_clk, gated by
@@ -124,7 +159,14 @@ diff -ruN a/rtl/occ_mem.sv b/rtl/occ_mem.sv
  
  module occ_mem (
    input  logic pll_clk,
-@@ -19,6 +20,7 @@
+   input  logic scan_clk,
+   input  logic scan_en,
+   input  logic test_mode,
++  input  logic rst_n,
+   input  logic cfg_si,
+   output logic cfg_so,
+   output logic clk_out
+@@ -19,6 +21,7 @@
    logic scan_gclk;
    logic pll_gclk;
    logic test_clk;
@@ -132,7 +174,7 @@ diff -ruN a/rtl/occ_mem.sv b/rtl/occ_mem.sv
  
    // scan_en sampled while scan_clk is low
    clk_latch u_scan_en_latch (
-@@ -40,7 +42,7 @@
+@@ -40,7 +43,7 @@
    occ_pulse_ctrl u_pulse_ctrl (
      .pll_clk         (pll_clk),
      .scan_en_sampled (scan_en_sampled),
@@ -141,7 +183,7 @@ diff -ruN a/rtl/occ_mem.sv b/rtl/occ_mem.sv
      .two_pulses      (cfg_q),
      .pulse_en        (pulse_en)
    );
-@@ -66,13 +68,12 @@
+@@ -66,13 +69,13 @@
      .y (test_clk)
    );
  
@@ -156,14 +198,15 @@ diff -ruN a/rtl/occ_mem.sv b/rtl/occ_mem.sv
 +    .pll_clk   (pll_clk),
 +    .test_clk  (test_clk),
 +    .test_mode (test_mode),
++    .rst_n     (rst_n),
 +    .test_on   (test_on),
 +    .clk_out   (clk_out)
    );
  
  endmodule
 diff -ruN a/rtl/occ_pulse_ctrl.sv b/rtl/occ_pulse_ctrl.sv
---- a/rtl/occ_pulse_ctrl.sv	2026-12-25 20:20:53.181326014 +0000
-+++ b/rtl/occ_pulse_ctrl.sv	2026-12-25 20:21:09.361104001 +0000
+--- a/rtl/occ_pulse_ctrl.sv	2026-12-25 21:18:06.290677433 +0000
++++ b/rtl/occ_pulse_ctrl.sv	2026-12-25 21:18:06.321941640 +0000
 @@ -1,18 +1,18 @@
  // Capture pulse sequencer of an on-chip clock controller. It runs on the raw
 -// PLL clock without a reset: a high scan_en, or functional mode, holds it
