@@ -12,7 +12,8 @@ from the review of the 1 GHz speed grade's plan (*Kimbolton-QM
 specification, Speed grade: 1 GHz core*), worked the same way, R40 from
 the controller simulation at the grade's period, and R41 to R48 from the
 review of the release 1.3 plan (*Kimbolton-QM specification, Release 1.3:
-mode changes with the clocks running*), worked the same way. The fixes
+mode changes with the clocks running*), worked the same way, and R49 from
+sign-off's gate-level simulation of the first release 1.3 layout. The fixes
 are those that *Kimbolton-QM interface* and *Kimbolton-QM microarchitecture*
 now state. Run names in the last column are the testbench's runs.
 
@@ -483,3 +484,18 @@ now state. Run names in the last column are the testbench's runs.
        netlists and hold the exact counts and the phase of the edge that
        each select follows. The layout check holds the select paths' delays.
      - controller simulation; select timing on each final layout
+   * - R49
+     - Found by sign-off's gate-level simulation, not by the review. With
+       the registers' power-up state drawn at random, the new enables start
+       in any state and open the PLL path only after up to four PLL cycles.
+       The domain then sees no clock edge in its first cycles under reset,
+       and the testbench finds ``verdict_valid`` high at 1.112 ns in every
+       test, on the synthesized and the final netlist.
+     - moderate
+     - An OR ahead of ``A2`` holds the PLL path open while the domain's reset
+       is asserted outside test mode, so the domain is clocked from the first
+       PLL edge, as through the static mux. The protocol now keeps the resets
+       released around a fall of ``test_mode``, the only time at which that
+       OR could open the path at an arbitrary phase.
+     - sign-off gatesim; controller simulation: power-up check, and the bad
+       input without the OR

@@ -525,9 +525,34 @@ initializations.
 Test
 ----
 
-``test_mode`` is static. It is set before a test session and cleared after
-it, each time with every clock stopped, and all three resets are asserted
-before functional use follows.
+In releases 1.0 to 1.2 ``test_mode`` is static. It is set before a test
+session and cleared after it, each time with every clock stopped, and all
+three resets are asserted before functional use follows.
+
+Release 1.3 changes mode with the PLL clocks running, at any phase. The
+tester keeps to these rules (*Kimbolton-QM specification, Release 1.3*):
+
+#. Both PLL clocks run from each change of ``test_mode`` until 10 ns after
+   it. If one stops in that time, the 10 ns count again once it runs. Test
+   mode needs both PLL clocks.
+#. From 10 ns before a change until 10 ns after it, ``scan_clk`` is held low
+   or ``scan_en`` is held low.
+#. ``test_mode`` falls only while ``scan_en`` is high, or once it has been low
+   for at least 20 ns, and with the three resets released from 10 ns before
+   the fall until 10 ns after it.
+#. The first shift edge, the first capture and the first functional cycle
+   that counts come at least 10 ns after the change. All three resets are
+   asserted before functional use, as before.
+#. ``scan_clk`` is never stopped high.
+
+While a domain's reset is asserted outside test mode, its controller passes
+the PLL clock whatever state its enables hold, so the domains are clocked
+from the first PLL edge after power-up. An entry closes the PLL path within
+3.5 PLL periods and opens the test path one period later. An exit opens the PLL path within 5 periods, so the first
+functional clock edge comes at most 6.25 ns after ``test_mode`` falls. The
+APB clock mux still switches on ``test_mode`` alone, so the APB domain can
+see a short phase at a change unless ``pclk`` and ``scan_clk`` are both low.
+The shift after an entry and the reset after an exit make that harmless.
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each
 within one clock domain. The table gives their lengths and inversions on
@@ -607,8 +632,11 @@ cycles, 6.8 us at 100 MHz. A test pattern runs as follows.
 
 The tester holds the functional inputs steady from the fall of ``scan_en``
 to its rise, since the capture pulses come from the PLLs and are not timed
-against the tester. The PLLs must run during capture. The controller
-simulation and the scan shift simulation cover this sequence.
+against the tester. The PLLs must run during capture. In release 1.3 each
+capture pulse rises on the seventh PLL rising edge after the ``scan_en``
+latch takes its low value, and the second, if asked for, on the eighth. In
+silicon the synchronizer can add one edge. The controller simulation and the
+scan shift simulation cover this sequence.
 
 Estimates
 ---------
