@@ -436,6 +436,9 @@ views_compare = VIEWS_RESULTS=$(1) VIEWS_MODES='$(2)' VIEWS_CORNERS='$(3)' VIEWS
 VIEWS_FLAT_INPUTS := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_max.spef $(VIEWS_DIR)/$(TOP)_min.spef \
 	scripts/views_check_timing.tcl $(CONSTRAINTS) $(LAYOUT_SETTINGS)
 VIEWS_TOP := tests/cases/views_top.v
+# A grade's views top reads constraints of its own period
+VIEWS_TOP_DIR_1ghz := tests/cases/1ghz
+VIEWS_TOP_DIR_1ghz_occ := tests/cases/1ghz
 
 define views_timing_rules
 $(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_flat.txt: $(VIEWS_FLAT_INPUTS)
@@ -443,7 +446,7 @@ $(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_flat.txt: $(VIEWS_FLAT_INPUTS)
 
 $(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_view.txt: $(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_flat.txt \
 		$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_$(1)_$(VIEWS_TAG_$(2)).lib $(VIEWS_TOP) tests/cases/views_top_$(1).sdc \
-		$(if $(GRADE),tests/cases/$(GRADE)/views_top_$(1).sdc)
+		$(if $(VIEWS_TOP_DIR_$(GRADE)),$(VIEWS_TOP_DIR_$(GRADE))/views_top_$(1).sdc)
 	$$(call views_session,$(1),$(2),view,$(VIEWS_DIR),$(VIEWS_CHECK_DIR))
 
 $(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_sdc.txt: $(VIEWS_CHECK_DIR)/$(1)_$(VIEWS_TAG_$(2))_flat.txt \
@@ -616,7 +619,8 @@ $(ECO_DIR)/slvt_share.txt: $(ECO_DIR)/final.odb scripts/slvt_share.tcl $(FLOW_SE
 
 eco_sim_checks: $(ECO_DIR)/final.v $(ECO_SRC)/patched
 	$(MAKE) --no-print-directory sim_checks sim_checks_fail SIM_RTL='$(ECO_RTL)' SIM_TB=$(ECO_SRC)/tb \
-		SIM_DIR=$(ECO_DIR)/sim SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_CHAIN_LIST=$(ECO_DIR)/chains.txt
+		SIM_DIR=$(ECO_DIR)/sim SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_CHAIN_LIST=$(ECO_DIR)/chains.txt \
+		OCC_BENCH_PLUSARGS=$(OCC_STATIC)
 
 eco_checks: eco_equivalence eco_frozen $(ECO_DIR)/clock_report.txt $(ECO_DIR)/slvt_share.txt eco_sim_checks
 	$(MAKE) --no-print-directory worst_paths PATHS_DIR=$(ECO_DIR)
@@ -741,10 +745,11 @@ mutant_proofs:
 	$(call formal_task,core_config,neighbour,fail)
 
 # What CI runs on every landing
-bench_signoff: eco_src
+bench_signoff: eco_src occ_src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage
 	$(foreach grade,$(GRADES),signoff run signoff/$(TOP)_$(grade).toml --only lock,design,bench &&) true
+	$(foreach layout,$(OCC_LAYOUTS),signoff run signoff/$(TOP)_$(layout).toml --only lock,design,bench &&) true
 
 # Feed points of the static drop check, from the final layout's M7 pins.
 # The file is committed, and make signoff fails when it is out of date.
@@ -762,13 +767,14 @@ ECO_CONFIG := signoff/$(TOP)_eco.toml
 
 signoff: layout equivalence_final power_sources clock_report slvt_share $(VIEW_SRAMS)
 	@test -z "$(GRADE)" || { echo "signoff builds every release; a grade alone is make GRADE=$(GRADE) grade_signoff"; exit 1; }
-	$(MAKE) --no-print-directory sim_checks sim_checks_fail SCAN_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) --no-print-directory sim_checks sim_checks_fail SCAN_NETLIST=$(FLOW_DIR)/final.v OCC_BENCH_PLUSARGS=$(OCC_STATIC)
 	$(MAKE) --no-print-directory worst_paths pin_table pin_table_fails clock_arrival mutant_proofs
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory eco eco_checks views
 	signoff run $(ECO_CONFIG)
 	$(MAKE) --no-print-directory views_check views_check_fails
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) grade_signoff &&) true
+	$(MAKE) --no-print-directory modes_signoff
 
 # Speed grades, each with its core period for the controller simulation
 GRADES := 1ghz
@@ -778,13 +784,13 @@ GRADE_PERIOD_NS_1ghz := 1.0
 # layout from synthesis to GDS, its own checks, its sign-off run, and its
 # hand-off views with their check and the comparison of its abstract with
 # release 1.1's
-.PHONY: grade_signoff grade_early lef_compare lef_compare_fails path_classes occ_mode_change_miss
+.PHONY: grade_signoff grade_early lef_compare lef_compare_fails path_classes
 
 grade_signoff: layout equivalence_final power_sources pin_table $(VIEW_SRAMS)
 	@test -n "$(GRADE)" || { echo "grade_signoff needs GRADE, one of $(GRADES)"; exit 1; }
 	$(MAKE) --no-print-directory sim_checks sim_checks_fail SIM_RTL='$(FLOW_RTL)' SIM_TB=$(ECO_SRC)/tb \
 		SIM_DIR=$(FLOW_DIR)/sim SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_CHAIN_LIST=$(FLOW_DIR)/chains.txt \
-		OCC_CORE_PERIOD_NS=$(GRADE_PERIOD_NS_$(GRADE))
+		OCC_CORE_PERIOD_NS=$(GRADE_PERIOD_NS_$(GRADE)) OCC_BENCH_PLUSARGS=$(OCC_STATIC)
 	$(MAKE) --no-print-directory worst_paths clock_arrival path_classes
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory views views_check views_check_fails lef_compare lef_compare_fails
@@ -828,22 +834,14 @@ sim_checks_fail: $(FLOW_DIR)/stitched.odb
 			echo "$$bad passed a bad input"; exit 1; fi; \
 		echo "$$bad fails as it must"; done
 
-# Listed miss of review row R40: with these draws the controller bench drops
-# test_mode while clk_mem runs, and clk_mem shows a short low phase. The
-# target shows that each draw still fails for that reason, and fails itself
-# once a draw passes, so that the row is looked at again.
-OCC_MISS_DRAWS := 2:1.111 9:1.0 11:1.0
+# Releases 1.0 to 1.2 change test_mode only with both PLL clocks stopped, and
+# their controllers are checked under that rule. The controller bench without
+# it is release 1.3's, on which their controllers are a bad input.
+OCC_STATIC := '+static_mode +define+OCC_WITHOUT_RESET'
 
-occ_mode_change_miss:
-	@for draw in $(OCC_MISS_DRAWS); do seed=$${draw%%:*}; period=$${draw##*:}; \
-		if $(MAKE) --no-print-directory occ-sim SIM_SEED=$$seed OCC_CORE_PERIOD_NS=$$period \
-			SIM_DIR=$(BUILD)/sim_miss/$$seed > $(BUILD)/sim_miss_$$seed.log 2>&1; then \
-			echo "occ-sim seed $$seed at $$period ns passes: review row R40 no longer shows"; exit 1; fi; \
-		grep -m1 'occ_mem: low phase' $(BUILD)/sim_miss_$$seed.log || \
-			{ echo "occ-sim seed $$seed fails for another reason"; tail -5 $(BUILD)/sim_miss_$$seed.log; exit 1; }; \
-	done
-
-ci: bench_signoff timing equivalence early check_floorplan check_floorplan_fails sim_checks sim_checks_fail grade_early
+ci: bench_signoff timing equivalence early check_floorplan check_floorplan_fails grade_early
+	$(MAKE) --no-print-directory sim_checks sim_checks_fail OCC_BENCH_PLUSARGS=$(OCC_STATIC)
+	$(MAKE) --no-print-directory occ_draws OCC_SEEDS_RUN='$(OCC_CI_SEEDS)'
 
 # The speed grade's early check, on its placed and stitched design: its
 # synthesis, placement and timing in every mode, and sign-off's early checks.
@@ -869,3 +867,207 @@ versions:
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# Release 1.3: both controllers change mode with their PLL clocks running.
+# Its patch applies after release 1.1's to a copy of the frozen sources, and
+# the ECO runs on two bases: release 1.1's layout (occ, 900 MHz) and release
+# 1.2's (1ghz_occ, 1 GHz). Each layout has settings of its own, as a grade
+# has (flow/grade_occ.tcl, flow/grade_1ghz_occ.tcl), with constraints that
+# hold the controllers' selects in each mode.
+OCC_PATCH := eco/modes.patch
+OCC_SRC := $(BUILD)/occ_src
+OCC_RTL := $(OCC_SRC)/rtl/kqm_pkg.sv $(sort $(filter-out $(OCC_SRC)/rtl/kqm_pkg.sv,\
+	$(patsubst rtl/%,$(OCC_SRC)/rtl/%,$(RTL)) $(OCC_SRC)/rtl/clk_select.sv))
+OCC_LAYOUTS := occ 1ghz_occ
+
+OCC_BASE_occ := $(ECO_DIR)
+OCC_BASE_SYNTH_occ := $(ECO_DIR)/synth/synth.v
+OCC_GRADE_occ := occ
+OCC_PERIOD_occ := 1.111
+OCC_BASE_LEF_occ := $(BUILD)/views/$(TOP).lef
+OCC_BASE_SDC_occ := constraints
+
+OCC_BASE_1ghz_occ := $(BUILD)/flow_1ghz
+OCC_BASE_SYNTH_1ghz_occ := $(BUILD)/flow_1ghz/synth.v
+OCC_GRADE_1ghz_occ := 1ghz_occ
+OCC_PERIOD_1ghz_occ := 1.0
+OCC_BASE_LEF_1ghz_occ := $(BUILD)/views_1ghz/$(TOP).lef
+OCC_BASE_SDC_1ghz_occ := constraints/1ghz
+
+# The controller simulation's draws, at each core period
+OCC_DRAW_SEEDS := $(shell seq 1 50)
+OCC_CI_SEEDS := 1 2 3 4 5
+OCC_LAYOUT_SEEDS := $(shell seq 1 50)
+OCC_PERIODS := 1.111 1.0
+
+.PHONY: occ_src modes_signoff occ_draws
+
+occ_src: $(OCC_SRC)/patched
+
+$(OCC_SRC)/src.hash: $(ECO_PATCH) $(OCC_PATCH) $(ECO_SOURCES) FORCE
+	@mkdir -p $(OCC_SRC)
+	$(call input_hash)
+
+$(OCC_SRC)/patched: $(OCC_SRC)/src.hash
+	@rm -rf $(OCC_SRC)/rtl $(OCC_SRC)/model $(OCC_SRC)/tb
+	@cp -r rtl model tb $(OCC_SRC)/
+	@for patch in $(ECO_PATCH) $(OCC_PATCH); do \
+		patch -p1 -d $(OCC_SRC) --fuzz=0 --no-backup-if-mismatch < $$patch > $(OCC_SRC)/patch.log 2>&1 || \
+			{ cat $(OCC_SRC)/patch.log; exit 1; }; \
+		if grep -q 'offset\|fuzz\|FAILED' $(OCC_SRC)/patch.log; then cat $(OCC_SRC)/patch.log; \
+			echo "occ_src: $$patch does not apply exactly"; exit 1; fi; \
+		cat $(OCC_SRC)/patch.log; done
+	@touch $@
+
+$(OCC_RTL): $(OCC_SRC)/patched ;
+
+# Release 1.3's whole sign-off: the controller simulation of the patched RTL
+# and each layout's sign-off
+modes_signoff: occ_draws
+	$(foreach layout,$(OCC_LAYOUTS),$(MAKE) --no-print-directory $(layout)_signoff &&) true
+
+# Controller simulation of the patched RTL at both core periods, and its bad
+# inputs, which must fail
+OCC_SEEDS_RUN ?= $(OCC_DRAW_SEEDS)
+
+occ_draws: $(OCC_SRC)/patched eco_src
+	$(foreach period,$(OCC_PERIODS),$(MAKE) --no-print-directory occ-draw SIM_RTL='$(OCC_RTL)' SIM_TB=$(OCC_SRC)/tb \
+		SIM_DIR=$(OCC_SRC)/sim OCC_SEEDS='$(OCC_SEEDS_RUN)' OCC_CORE_PERIOD_NS=$(period) &&) true
+	$(MAKE) --no-print-directory occ-bad-inputs SIM_RTL='$(OCC_RTL)' SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(OCC_SRC)/sim \
+		OCC_OLD_RTL_DIR=$(ECO_SRC)/rtl
+	$(MAKE) --no-print-directory xprop-sim SIM_RTL='$(OCC_RTL)' SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(OCC_SRC)/sim
+	@if $(MAKE) --no-print-directory xprop-sim-bad SIM_RTL='$(OCC_RTL)' SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(OCC_SRC)/sim \
+		> $(OCC_SRC)/sim/xprop_bad.out 2>&1; then echo "xprop-sim-bad passed a bad input"; exit 1; fi
+	@echo "xprop-sim-bad fails as it must"
+
+# $(call occ_timed,layout,name,command): a stage of a release 1.3 layout,
+# logged in its folder, with its base's grade and constraints
+occ_env = GRADE=$(OCC_GRADE_$(1)) FLOW_DIR=$(BUILD)/$(1)
+occ_timed = @echo "$(1): $(2)"; mkdir -p $(BUILD)/$(1); start=$$(date +%s); \
+	$(call occ_env,$(1)) $(3) > $(BUILD)/$(1)/$(2).log 2>&1; status=$$?; \
+	echo "$(2): wall time $$(($$(date +%s) - start)) s" >> $(BUILD)/$(1)/$(2).log; \
+	if [ $$status -ne 0 ]; then tail -40 $(BUILD)/$(1)/$(2).log; exit 1; fi
+
+define occ_rules
+OCC_DIR_$(1) := $(BUILD)/$(1)
+OCC_SETTINGS_$(1) := $(RELEASE_SETTINGS) flow/grade_$(OCC_GRADE_$(1)).tcl $(wildcard constraints/$(1)/*.sdc)
+
+$(BUILD)/$(1)/synth.hash: $(OCC_SRC)/patched $(CONSTRAINTS) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl \
+		$$(OCC_SETTINGS_$(1)) FORCE
+	$$(call input_hash,$$(shell cat $(OCC_SRC)/src.hash 2>/dev/null))
+
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth.hash
+	$$(call occ_timed,$(1),synth,mkdir -p $(BUILD)/$(1)/synth && FLOW_DIR=$(BUILD)/$(1)/synth RTL_FILES='$(OCC_RTL)' $(SYNTHESIZE))
+	@cat $(BUILD)/$(1)/synth/cells_by_unit.txt
+
+$(BUILD)/$(1)/eco_cones.tcl: $(BUILD)/$(1)/synth/synth.v $(OCC_BASE_SYNTH_$(1)) eco/modes_registers.txt eco/modes_pins.txt \
+		scripts/eco_cones.py
+	python3 scripts/eco_cones.py --pins eco/modes_pins.txt $(BUILD)/$(1)/synth/synth.v $(OCC_BASE_SYNTH_$(1)) \
+		eco/modes_registers.txt $$@ $(ECO_LIBS)
+
+$(BUILD)/$(1)/eco.hash: $(OCC_BASE_$(1))/final.odb $(BUILD)/$(1)/eco_cones.tcl flow/eco.tcl flow/scenes.tcl \
+		$(CONSTRAINTS) $$(OCC_SETTINGS_$(1)) FORCE
+	$$(call input_hash)
+
+$(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/eco.hash
+	$$(call occ_timed,$(1),eco,ECO_START=$(OCC_BASE_$(1))/final.odb ECO_CONES=$(BUILD)/$(1)/eco_cones.tcl \
+		ECO_CHAINS=$(OCC_BASE_$(1))/chains.txt ECO_PREFIX=occ $$(call ROUTER_STAGE,eco,$(CHECKS_eco)))
+	@grep '^eco:' $(BUILD)/$(1)/eco.log | grep -v 'chain'
+
+$(BUILD)/$(1)/fill.hash: $(BUILD)/$(1)/routed.odb flow/fill.tcl $$(OCC_SETTINGS_$(1)) FORCE
+	$$(call input_hash)
+
+$(BUILD)/$(1)/filled.odb: $(BUILD)/$(1)/fill.hash
+	$$(call occ_timed,$(1),fill,$$(call ROUTER_STAGE,fill,$(CHECKS_fill)))
+
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/filled.odb flow/final.tcl scripts/stream_gds.py flow/scenes.tcl \
+		$(CONSTRAINTS) $$(OCC_SETTINGS_$(1)) FORCE
+	$$(call input_hash)
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.hash
+	$$(call occ_timed,$(1),final,$$(call ROUTER_STAGE,final,$(CHECKS_final)))
+	@grep '^final:\|^stream_gds:' $(BUILD)/$(1)/final.log
+	@cat $(BUILD)/$(1)/final.timing.txt
+
+$(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
+
+.PHONY: $(1)_layout $(1)_frozen $(1)_checks $(1)_equivalence $(1)_signoff
+
+$(1)_layout: $(BUILD)/$(1)/final.gds
+
+# The [frozen] table of the layout's sign-off, committed beside it
+$(1)_frozen: $(BUILD)/$(1)/final.odb scripts/eco_frozen.py
+	@python3 scripts/eco_frozen.py $(BUILD)/$(1)/eco_removed.txt $(BUILD)/$(1)/$(TOP)_$(1).frozen.toml \
+		$(OCC_BASE_$(1))/final.def "the cells of the controllers' old select and sequencer cones, which drive nothing once the new cones are in"
+	@cmp -s $(BUILD)/$(1)/$(TOP)_$(1).frozen.toml signoff/$(TOP)_$(1).frozen.toml || \
+		{ echo "signoff/$(TOP)_$(1).frozen.toml differs from the ECO's; copy $(BUILD)/$(1)/$(TOP)_$(1).frozen.toml"; exit 1; }
+
+# Equivalence of the final netlist with the patched RTL
+$(1)_equivalence: $(BUILD)/$(1)/eq_final.ok
+
+$(BUILD)/$(1)/eq_final.hash: $(BUILD)/$(1)/final.odb $(OCC_SRC)/patched $(MACRO_LIBS) FORCE
+	$$(call input_hash,$(EQ_WALL_S) $$(shell cat $(OCC_SRC)/src.hash 2>/dev/null))
+
+$(BUILD)/$(1)/eq_final.ok: $(BUILD)/$(1)/eq_final.hash
+	@echo "$(1): equivalence of the final netlist"
+	$$(call EQUIVALENCE,$(1)_final,$(BUILD)/$(1)/final.v,scan_out,$(OCC_RTL),$(BUILD)/$(1)/synth/synth_stages)
+	@touch $$@
+
+# Every cell outside the ECO against the base release's netlist, also seen
+# to fail on a copy in which one kept gate changes its master
+$(1)_netlist_compare: $(BUILD)/$(1)/final.v scripts/netlist_compare.py
+	python3 scripts/netlist_compare.py $(OCC_BASE_$(1))/final.v $(BUILD)/$(1)/final.v $(BUILD)/$(1)/eco_cones.tcl \
+		$(BUILD)/$(1)/eco_removed.txt $(BUILD)/$(1)/netlist_compare.txt
+	@sed -E '0,/^ (AND2x2_ASAP7_75t_R) /s// OR2x2_ASAP7_75t_R /' $(BUILD)/$(1)/final.v > $(BUILD)/$(1)/final_changed.v
+	@if python3 scripts/netlist_compare.py $(OCC_BASE_$(1))/final.v $(BUILD)/$(1)/final_changed.v $(BUILD)/$(1)/eco_cones.tcl \
+		$(BUILD)/$(1)/eco_removed.txt $(BUILD)/$(1)/netlist_compare_bad.txt > $(BUILD)/$(1)/netlist_compare_bad.log 2>&1; then \
+		echo "netlist_compare passed a netlist with a changed gate"; exit 1; fi
+	@grep -m1 'master AND2x2_ASAP7_75t_R became OR2x2_ASAP7_75t_R' $(BUILD)/$(1)/netlist_compare_bad.log
+
+# Clock selects against their clocks, timed with the base release's
+# constraints at each corner, and seen to fail under a 1 ns margin
+$(1)_select_timing: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef scripts/select_timing.tcl
+	@for corner in slow fast; do \
+		$(call occ_env,$(1)) SELECT_SDC_DIR=$(OCC_BASE_SDC_$(1)) CHECK_DB=$(BUILD)/$(1)/final.odb CHECK_SPEF=$(BUILD)/$(1)/final.spef \
+		CHECK_CORNER=$$$$corner CHECK_REPORT=$(BUILD)/$(1)/select_timing_$$$$corner.txt \
+		$(call ROUTER_CHECK,scripts/select_timing.tcl) > $(BUILD)/$(1)/select_timing_$$$$corner.log 2>&1 || \
+		{ tail -20 $(BUILD)/$(1)/select_timing_$$$$corner.log; exit 1; }; \
+		cat $(BUILD)/$(1)/select_timing_$$$$corner.txt; done
+	@if $(call occ_env,$(1)) SELECT_SDC_DIR=$(OCC_BASE_SDC_$(1)) CHECK_DB=$(BUILD)/$(1)/final.odb CHECK_SPEF=$(BUILD)/$(1)/final.spef \
+		CHECK_CORNER=slow CHECK_REPORT=$(BUILD)/$(1)/select_timing_tight.txt SELECT_MARGIN=1000 \
+		$(call ROUTER_CHECK,scripts/select_timing.tcl) > $(BUILD)/$(1)/select_timing_fails.log 2>&1; then \
+		echo "select_timing passed a margin of 1000 ps"; exit 1; fi
+	@grep 'selects change within 1000' $(BUILD)/$(1)/select_timing_fails.log
+
+# The project's own checks of the layout, each seen to fail once
+$(1)_checks: $(1)_equivalence $(1)_frozen $(1)_netlist_compare $(1)_select_timing
+	$(call occ_timed,$(1),clock_report,CHECK_DB=$(BUILD)/$(1)/final.odb CHECK_REPORT=$(BUILD)/$(1)/clock_report.txt \
+		$(call ROUTER_CHECK,scripts/clock_report.tcl))
+	@cat $(BUILD)/$(1)/clock_report.txt
+	$(call occ_timed,$(1),slvt_share,CHECK_DB=$(BUILD)/$(1)/final.odb CHECK_REPORT=$(BUILD)/$(1)/slvt_share.txt \
+		$(call ROUTER_CHECK,scripts/slvt_share.tcl))
+	@cat $(BUILD)/$(1)/slvt_share.txt
+	$(foreach period,$(OCC_PERIODS),$(MAKE) --no-print-directory occ-netlist-draw OCC_NETLIST=$(BUILD)/$(1)/final.v \
+		SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(BUILD)/$(1)/sim OCC_SEEDS='$(OCC_LAYOUT_SEEDS)' OCC_CORE_PERIOD_NS=$(period) &&) true
+	$(MAKE) --no-print-directory scan-sim SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(BUILD)/$(1)/sim \
+		SCAN_NETLIST=$(BUILD)/$(1)/final.v SCAN_CHAIN_LIST=$(BUILD)/$(1)/chains.txt
+	@if $(MAKE) --no-print-directory scan-sim-bad SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(BUILD)/$(1)/sim \
+		SCAN_NETLIST=$(BUILD)/$(1)/final.v SCAN_CHAIN_LIST=$(BUILD)/$(1)/chains.txt > $(BUILD)/$(1)/scan_bad.log 2>&1; then \
+		echo "scan-sim-bad passed a bad input"; exit 1; fi
+	@echo "scan-sim-bad fails as it must"
+	$(call occ_env,$(1)) $(MAKE) --no-print-directory worst_paths PATHS_DIR=$(BUILD)/$(1)
+	$(call occ_env,$(1)) $(MAKE) --no-print-directory pin_table PIN_DEF=$(BUILD)/$(1)/final.def
+	$(call occ_env,$(1)) $(MAKE) --no-print-directory clock_arrival ARRIVAL_DB=$(BUILD)/$(1)/final.odb ARRIVAL_DIR=$(BUILD)/$(1)
+	$(MAKE) --no-print-directory power_sources SOURCES_DEF=$(BUILD)/$(1)/final.def
+
+# The layout's whole sign-off: the layout, its own checks, the sign-off run,
+# and its hand-off views with their check and the comparison of its abstract
+# with the base release's
+$(1)_signoff: $(1)_layout
+	$(MAKE) --no-print-directory $(1)_checks
+	signoff run signoff/$(TOP)_$(1).toml
+	$(MAKE) --no-print-directory GRADE=$(OCC_GRADE_$(1)) views views_check views_check_fails \
+		VIEW_SOURCE=$(BUILD)/$(1) VIEWS_DIR=$(BUILD)/views_$(1) VIEWS_CHECK_DIR=$(BUILD)/views_check_$(1)
+	python3 scripts/lef_compare.py $(OCC_BASE_LEF_$(1)) $(BUILD)/views_$(1)/$(TOP).lef
+endef
+$(foreach layout,$(OCC_LAYOUTS),$(eval $(call occ_rules,$(layout))))

@@ -84,6 +84,14 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 remove_fillers
 global_route -start_incremental
 
+# New cells and nets take a prefix of their own, which a later ECO on this
+# layout must change so that its names stay apart
+if {[info exists ::env(ECO_PREFIX)]} {
+    set eco_prefix $::env(ECO_PREFIX)
+} else {
+    set eco_prefix eco
+}
+
 # Input ports read for the first time take a buffer, as every port has
 set eco_buffer BUFx2_ASAP7_75t_R
 set port_nets {}
@@ -102,12 +110,15 @@ proc port_net {port} {
             set buffered [[[$iterm getInst] findITerm Y] getNet]
         }
     }
+    if {$buffered eq "" && [loads $net] > 0} {
+        # A port under case analysis in every mode, such as test_mode, has
+        # no buffer, and the new loads join its net
+        puts "eco: port $port has no input buffer, and its net takes the new loads"
+        set buffered $net
+    }
     if {$buffered eq ""} {
-        if {[loads $net] > 0} {
-            error "eco: port $port has loads but no input buffer"
-        }
-        set buffer [odb::dbInst_create $::block [$::db findMaster $::eco_buffer] [db_name "eco_input_$port"]]
-        set buffered [odb::dbNet_create $::block [db_name "eco_net_input_$port"]]
+        set buffer [odb::dbInst_create $::block [$::db findMaster $::eco_buffer] [db_name "${::eco_prefix}_input_$port"]]
+        set buffered [odb::dbNet_create $::block [db_name "${::eco_prefix}_net_input_$port"]]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $buffered
         lappend ::new_insts $buffer
@@ -117,11 +128,28 @@ proc port_net {port} {
     return $buffered
 }
 
-# New registers, as scan flops from the start
+# New registers, as scan flops from the start, except those that the flow
+# keeps off the chains
+proc stays_plain {name} {
+    foreach pattern $::scan_plain_cells {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set new_insts {}
 set new_registers {}
+set plain_registers {}
 foreach entry $eco_new_registers {
     lassign $entry name master data output_pin output_net clock
+    if {[stays_plain $name]} {
+        set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
+        lappend new_insts $inst
+        dict set plain_registers $name [list $inst $data $output_pin $output_net $clock]
+        continue
+    }
     set twin ""
     foreach {plain scan} $scan_twins {
         if {[regexp "^${plain}x(\[0-9\]+)_ASAP7_75t_(\[A-Z\]+)\$" $master -> size vt]} {
@@ -146,7 +174,7 @@ proc cone_net {net} {
     set kind [lindex $source 0]
     switch $kind {
         cell - new_register {
-            set found [odb::dbNet_create $::block [db_name "eco_net_[incr ::eco_net_count]"]]
+            set found [odb::dbNet_create $::block [db_name "${::eco_prefix}_net_[incr ::eco_net_count]"]]
         }
         port {
             set found [port_net [lindex $source 1]]
@@ -172,7 +200,7 @@ foreach entry $eco_cells {
     lassign $entry name master connections
     set path [file dirname $name]
     set leaf [file tail $name]
-    set new_name [expr {$path eq "." ? "eco_$leaf" : "$path/eco_$leaf"}]
+    set new_name [expr {$path eq "." ? "${eco_prefix}_$leaf" : "$path/${eco_prefix}_$leaf"}]
     set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $new_name]]
     if {$inst eq "NULL"} {
         error "eco: cannot create $new_name of $master"
@@ -195,6 +223,18 @@ foreach {name data} $eco_changed_registers {
     incr changed_count
 }
 
+# Pins of placed cells that take a new driver
+if {![info exists eco_changed_pins]} {
+    set eco_changed_pins {}
+}
+foreach {name pin net} $eco_changed_pins {
+    set iterm [[find_inst $name] findITerm $pin]
+    lappend old_data_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [cone_net $net]
+    incr changed_count
+}
+
 # New registers: data, output, and the clock leaf and scan enable of the
 # nearest register of the same clock, once the cells have places
 dict for {name fields} $new_registers {
@@ -203,8 +243,32 @@ dict for {name fields} $new_registers {
     if {$output_net ne "" && [dict exists $eco_nets $output_net]} {
         [$inst findITerm QN] connect [cone_net $output_net]
     } else {
-        [$inst findITerm QN] connect [odb::dbNet_create $block [db_name "eco_net_[incr eco_net_count]"]]
+        [$inst findITerm QN] connect [odb::dbNet_create $block [db_name "${eco_prefix}_net_[incr eco_net_count]"]]
     }
+}
+
+# Plain registers take the clock net of a cell that the cone file names for
+# their clock, or else that of a plain register of the same clock
+dict for {name fields} $plain_registers {
+    lassign $fields inst data output_pin output_net clock
+    [$inst findITerm D] connect [cone_net $data]
+    [$inst findITerm $output_pin] connect [cone_net $output_net]
+    set clock_net ""
+    if {[info exists eco_clock_sources] && [dict exists $eco_clock_sources $clock]} {
+        lassign [dict get $eco_clock_sources $clock] source_name source_pin
+        set clock_net [pin_net [find_inst $source_name] $source_pin]
+    }
+    foreach sibling [expr {$clock_net eq "" ? [dict get $eco_clock_groups $clock] : {}}] {
+        set other [$block findInst $sibling]
+        if {$other ne "NULL" && [$other findITerm SI] eq "NULL"} {
+            set clock_net [pin_net $other CLK]
+            break
+        }
+    }
+    if {$clock_net eq "" || $clock_net eq "NULL"} {
+        error "eco: no plain register shares the clock of $name"
+    }
+    [$inst findITerm CLK] connect $clock_net
 }
 
 # Dead gates: every logic cell whose outputs no longer drive anything, from
@@ -366,7 +430,11 @@ if {[llength $unplaced]} {
 # gained the fewest sinks so far, so that no leaf buffer takes them all.
 set leaf_candidates 12
 set scan_flops_of {}
+set scan_clocks [lsort -unique [lmap fields [dict values $new_registers] {lindex $fields 4}]]
 dict for {clock names} $eco_clock_groups {
+    if {$clock ni $scan_clocks} {
+        continue
+    }
     set flops {}
     foreach name $names {
         set other [$block findInst $name]
@@ -425,8 +493,8 @@ dict for {leaf insts} $leaf_of {
     set source [driver $leaf]
     set master [expr {$source eq "" ? "" : [[[$source getInst] getMaster] getName]}]
     if {[llength $insts] > $leaf_cap && [string match BUF* $master]} {
-        set buffer [odb::dbInst_create $block [$db findMaster $master] [db_name "eco_clkbuf_[incr clock_buffers]"]]
-        set new_leaf [odb::dbNet_create $block [db_name "eco_clknet_$clock_buffers"]]
+        set buffer [odb::dbInst_create $block [$db findMaster $master] [db_name "${eco_prefix}_clkbuf_[incr clock_buffers]"]]
+        set new_leaf [odb::dbNet_create $block [db_name "${eco_prefix}_clknet_$clock_buffers"]]
         $new_leaf setSigType CLOCK
         set upper [[[$source getInst] findITerm A] getNet]
         [$buffer findITerm A] connect $upper
@@ -445,7 +513,12 @@ dict for {leaf insts} $leaf_of {
     }
     lappend clock_nets $leaf
 }
-puts "eco: new registers on [dict size $leaf_added] clock leaves, at most [tcl::mathfunc::max {*}[dict values $leaf_added]] on one, $clock_buffers leaf buffers added"
+if {[dict size $leaf_added]} {
+    puts "eco: new registers on [dict size $leaf_added] clock leaves, at most [tcl::mathfunc::max {*}[dict values $leaf_added]] on one, $clock_buffers leaf buffers added"
+}
+if {[dict size $plain_registers]} {
+    puts "eco: [dict size $plain_registers] plain registers added"
+}
 puts "eco: $changed_count registers changed, [dict size $new_registers] added, [llength $removed_registers] removed, [llength $eco_cells] cone cells, [llength $removed] cells removed"
 
 # Only new cells move: the rest is locked while the placer legalizes

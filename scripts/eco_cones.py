@@ -7,7 +7,11 @@ changed register's cone, each net they use and where the layout finds it,
 the new registers with registers of the same clock, and the changed
 registers whose data input takes the new cone.
 
-usage: eco_cones.py NEW.v OLD.v REGISTERS.txt OUT.tcl LIBERTY...
+usage: eco_cones.py [--pins PINS.txt] NEW.v OLD.v REGISTERS.txt OUT.tcl LIBERTY...
+
+PINS.txt lists pins of cells that the RTL places, as INSTANCE/PIN, whose
+driver the patch changes. Each takes its new cone as a register's data pin
+does.
 """
 
 import gzip
@@ -167,8 +171,13 @@ def pin_bits(pin, bits):
 
 
 def main():
-    new_path, old_path, registers_path, out_path = sys.argv[1:5]
-    directions = read_directions(sys.argv[5:])
+    arguments = sys.argv[1:]
+    pins_path = None
+    if arguments[:1] == ['--pins']:
+        pins_path = arguments[1]
+        arguments = arguments[2:]
+    new_path, old_path, registers_path, out_path = arguments[:4]
+    directions = read_directions(arguments[4:])
     new = Netlist(new_path)
     old = Netlist(old_path)
 
@@ -233,9 +242,12 @@ def main():
     def cone(register):
         # Combinational cells behind the data pin, and the nets where the cone ends
         master, pins = new.cells[register]
+        return pin_cone(*pins.get('D', []), owner=register)
+
+    def pin_cone(*nets, owner=None):
         cells = []
         leaves = set()
-        stack = [resolve(net) for net in pins.get('D', [])]
+        stack = [resolve(net) for net in nets]
         seen = set()
         while stack:
             net = stack.pop()
@@ -244,7 +256,7 @@ def main():
             seen.add(net)
             source = driver.get(net)
             if source is None:
-                raise SystemExit(f'eco_cones: net {net} in the cone of {register} has no driver')
+                raise SystemExit(f'eco_cones: net {net} in the cone of {owner or nets[0]} has no driver')
             name, pin = source
             if name == 'port' or not is_logic(new.cells[name][0]) or not SYNTHESIZED.search(name):
                 leaves.add(net)
@@ -276,10 +288,42 @@ def main():
         if register in new_registers or reads_new or listed:
             changed.append(register)
 
+    # Pins of placed cells whose driver changes, each with its cone
+    changed_pins = []
+    if pins_path:
+        old_driver = {}
+        for name, (master, pins) in old.cells.items():
+            for pin, bits in pins.items():
+                for bit_pin, net in pin_bits(pin, bits):
+                    if is_output(master, bit_pin):
+                        old_driver[net] = (base_name(name), bit_pin)
+        old_alias = dict(old.assigns)
+        for line in read_text(pins_path).splitlines():
+            line = line.split('#')[0].strip()
+            if not line:
+                continue
+            instance, pin = line.rsplit('/', 1)
+            if instance not in new.cells or instance not in old.cells:
+                raise SystemExit(f'eco_cones: {instance} is not in both netlists')
+            net = resolve(new.cells[instance][1][pin][0])
+            old_net = old.cells[instance][1][pin][0]
+            while old_net in old_alias:
+                old_net = old_alias[old_net]
+            name, driver_pin = driver[net]
+            was = old_driver.get(old_net, ('port', old_net))
+            if (base_name(name), driver_pin) == was:
+                raise SystemExit(f'eco_cones: the driver of {line} does not change')
+            cells_of_pin, _ = pin_cone(net)
+            changed_pins.append((instance, pin, net, cells_of_pin))
+
     # Cells and nets to build
     cells = []
     for register in changed:
         for name in cones[register][0]:
+            if name not in cells:
+                cells.append(name)
+    for _, _, _, cells_of_pin in changed_pins:
+        for name in cells_of_pin:
             if name not in cells:
                 cells.append(name)
     cell_set = set(cells)
@@ -302,6 +346,8 @@ def main():
     for register in changed:
         data = resolve(new.cells[register][1]['D'][0])
         nets[data] = net_source(data)
+    for _, _, net, _ in changed_pins:
+        nets[net] = net_source(net)
     out = []
     for name in cells:
         master, pins = new.cells[name]
@@ -369,10 +415,35 @@ def main():
     lines.append('}')
     lines.append('')
 
+    # A new register on the clock of a listed cell takes that cell's clock
+    # net in the layout, so that it clocks with the cell and not at a leaf
+    if pins_path:
+        sources = {}
+        for instance, _, _, _ in changed_pins:
+            master, pins = new.cells[instance]
+            for pin, bits in pins.items():
+                for bit_pin, net in pin_bits(pin, bits):
+                    net = resolve(net)
+                    if not is_output(master, bit_pin):
+                        sources.setdefault(net, (instance, bit_pin))
+        lines.append('set eco_clock_sources {')
+        for clock in sorted({clock_of[name] for name in new_registers}):
+            if clock in sources:
+                lines.append(f'    {{{clock}}} {{{{{sources[clock][0]}}} {sources[clock][1]}}}')
+        lines.append('}')
+        lines.append('')
+
+    if pins_path:
+        lines.append('set eco_changed_pins {')
+        for instance, pin, net, _ in changed_pins:
+            lines.append(f'    {{{instance}}} {pin} {{{net}}}')
+        lines.append('}')
+        lines.append('')
+
     with open(out_path, 'w') as handle:
         handle.write('\n'.join(lines))
     print(f'eco_cones: {len(changed)} changed registers, {len(new_registers)} of them new, '
-          f'{len(removed_registers)} removed, '
+          f'{len(removed_registers)} removed, {len(changed_pins)} changed pins, '
           f'{len(cells)} cells in their cones, {len(nets)} nets')
 
 
