@@ -38,7 +38,8 @@ FLOW_RTL := $(ECO_RTL)
 SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE).toml
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 PIN_SOURCE := $(ECO_DIR)/final.def
-VIEW_SOURCE := $(FLOW_DIR)
+# Release 1.3's layouts are ECOs, whose databases stand in build/<layout>
+VIEW_SOURCE := $(if $(filter occ 1ghz_occ,$(GRADE)),$(BUILD)/$(GRADE),$(FLOW_DIR))
 VIEWS_DIR := $(BUILD)/views_$(GRADE)
 VIEWS_CHECK_DIR := $(BUILD)/views_check_$(GRADE)
 endif

@@ -820,6 +820,29 @@ the grade's own: the test program takes their lengths and inversions from
 the grade's chain list (``build/flow_1ghz/chains.txt``), which the scan
 shift simulation measured on all 16 chains of the grade's netlist.
 
+Release 1.3: mode changes with the clocks running
+-------------------------------------------------
+
+Release 1.3 changes both clock controllers so that ``test_mode`` may change
+with the PLL clocks running (*Test*). It is a functional ECO on the routed
+layouts of releases 1.1 and 1.2, in ``build/occ`` (900 MHz) and
+``build/1ghz_occ`` (1 GHz), and each keeps its base release's outline, pins,
+pin order and abstract: ``make GRADE=occ views`` and ``make GRADE=1ghz_occ
+views`` write the views beside those of the base releases, and the LEF
+comparison finds the same outline, pins, pin order, directions and shapes.
+
+What the top level changes from 1.1 and 1.2:
+
+- The mode-change rules of *Test*, in place of stopping every clock. The
+  first functional clock edge after ``test_mode`` falls comes at most
+  6.25 ns later, and the test path is open at most 5.6 ns after it rises.
+- The resets stay released around a fall of ``test_mode``.
+- Nothing else. The block has no new port, timing arc or constraint that the
+  top level sees. Inside, each mode holds the controllers' new selects by
+  case analysis on the select pins of their output cells, in the
+  constraints that come with the views. Clock insertion moved by at most
+  0.4 ps, and the port budgets keep their reference arrivals.
+
 Open items
 ----------
 

@@ -35,6 +35,24 @@ kimbolton_qm_1ghz,setup_slack_ns,0.036773
 kimbolton_qm_1ghz,synth_cells,48699
 kimbolton_qm_1ghz,timed_endpoints,74268
 kimbolton_qm_1ghz,wire_length_um,416369
+kimbolton_qm_1ghz_occ,bench_linerate_incast_pct,106.68
+kimbolton_qm_1ghz_occ,bench_linerate_pct,104.24
+kimbolton_qm_1ghz_occ,bench_linerate_uniform_pct,104.24
+kimbolton_qm_1ghz_occ,bench_throughput_pct,100
+kimbolton_qm_1ghz_occ,bench_verdict_latency_cycles,8
+kimbolton_qm_1ghz_occ,cell_area_um2,8513.03
+kimbolton_qm_1ghz_occ,core_area_um2,30211.4
+kimbolton_qm_1ghz_occ,die_area_um2,30970.1
+kimbolton_qm_1ghz_occ,excepted_endpoints,25842
+kimbolton_qm_1ghz_occ,exceptions,33
+kimbolton_qm_1ghz_occ,hold_slack_ns,0.018045
+kimbolton_qm_1ghz_occ,max_delays_ns,12.25
+kimbolton_qm_1ghz_occ,period_ns,1
+kimbolton_qm_1ghz_occ,power_mw,48.3735
+kimbolton_qm_1ghz_occ,setup_slack_ns,0.036773
+kimbolton_qm_1ghz_occ,synth_cells,50067
+kimbolton_qm_1ghz_occ,timed_endpoints,74302
+kimbolton_qm_1ghz_occ,wire_length_um,416955
 kimbolton_qm_eco,bench_linerate_incast_pct,106.68
 kimbolton_qm_eco,bench_linerate_pct,104.32
 kimbolton_qm_eco,bench_linerate_uniform_pct,104.32
@@ -53,3 +71,21 @@ kimbolton_qm_eco,setup_slack_ns,0.044342
 kimbolton_qm_eco,synth_cells,48507
 kimbolton_qm_eco,timed_endpoints,74268
 kimbolton_qm_eco,wire_length_um,449120
+kimbolton_qm_occ,bench_linerate_incast_pct,106.68
+kimbolton_qm_occ,bench_linerate_pct,104.32
+kimbolton_qm_occ,bench_linerate_uniform_pct,104.32
+kimbolton_qm_occ,bench_throughput_pct,100
+kimbolton_qm_occ,bench_verdict_latency_cycles,8
+kimbolton_qm_occ,cell_area_um2,8430.4
+kimbolton_qm_occ,core_area_um2,30211.4
+kimbolton_qm_occ,die_area_um2,30970.1
+kimbolton_qm_occ,excepted_endpoints,25842
+kimbolton_qm_occ,exceptions,33
+kimbolton_qm_occ,hold_slack_ns,0.01875
+kimbolton_qm_occ,max_delays_ns,12.361
+kimbolton_qm_occ,period_ns,1.111
+kimbolton_qm_occ,power_mw,48.083
+kimbolton_qm_occ,setup_slack_ns,0.044388
+kimbolton_qm_occ,synth_cells,50067
+kimbolton_qm_occ,timed_endpoints,74302
+kimbolton_qm_occ,wire_length_um,449650
