@@ -249,3 +249,43 @@ cells without tap cells. The record of each run is beside this page.
      - 0 judged
      - 58,737
      - 55.7%
+   * - r24
+     - 2b0c80b layouts
+     - reading of the memory domain's worst paths of 1.1 and 1.2
+     - mem +62.1 (1.1) / +37.2 (1.2)
+     - 0
+     - not read
+     - 0
+     - not run
+     - 58,037 / 58,737
+     - 55.4% / 55.7%
+   * - r25
+     - 0344dc6
+     - controller bench on the 1.3 RTL, 50 seeds at each core period, and its bad inputs
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+   * - r26
+     - ec98f75
+     - both 1.3 ECOs to GDS, whole sign-off with --record, SIGNOFF PASS each
+     - +44.4 (900 MHz) / +36.8 (1 GHz)
+     - 0
+     - +18.8 / +18.0 (FF)
+     - 0
+     - 0 judged
+     - 58,059 / 58,765
+     - 55.4% / 55.7%
+   * - r28
+     - 0344dc6
+     - release runs of both 1.3 layouts, SIGNOFF PASS each with --release
+     - +44.4 (900 MHz) / +36.8 (1 GHz), the r26 layouts
+     - 0
+     - +18.8 / +18.0 (FF)
+     - 0
+     - 0 judged
+     - 58,059 / 58,765
+     - 55.4% / 55.7%
