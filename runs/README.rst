@@ -289,3 +289,13 @@ cells without tap cells. The record of each run is beside this page.
      - 0 judged
      - 58,059 / 58,765
      - 55.4% / 55.7%
+   * - r27
+     - 0344dc6, the r26 layouts
+     - DRC over 12 and 8 draws: 40 of 47 and 51 of 65 touched windows, all clean
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 judged
+     - 58,059 / 58,765
+     - 55.4% / 55.7%

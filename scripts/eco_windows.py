@@ -78,11 +78,14 @@ def main():
     height = (die[3] - die[1]) / rows
 
     windows = Counter()
+    cell_windows = Counter()
 
-    def mark(x, y):
+    def mark(x, y, counter=None):
         column = min(columns - 1, max(0, int((x - die[0]) // width)))
         row = min(rows - 1, max(0, int((y - die[1]) // height)))
         windows[(column, row)] += 1
+        if counter is not None:
+            counter[(column, row)] += 1
 
     # Fill is placed again under new names, so it is compared by place
     def is_fill(master):
@@ -100,7 +103,7 @@ def main():
             changed_cells += 1
             for place in (old, new):
                 if place:
-                    mark(place[1], place[2])
+                    mark(place[1], place[2], cell_windows)
     old_fill = {place for place in old_cells.values() if is_fill(place[0])}
     new_fill = {place for place in new_cells.values() if is_fill(place[0])}
     changed_fill = old_fill ^ new_fill
@@ -119,12 +122,12 @@ def main():
     with open(out_path, 'w') as handle:
         handle.write(f'# windows that an ECO touched: {changed_cells} cells, {len(changed_fill)} fill cells and '
                      f'{changed_nets} nets changed\n')
-        handle.write('# column row changes\n')
+        handle.write('# column row changes, of which cells added, removed or moved\n')
         for (column, row), count in sorted(windows.items()):
-            handle.write(f'{column} {row} {count}\n')
+            handle.write(f'{column} {row} {count} {cell_windows[(column, row)]}\n')
     print(f'eco_windows: {changed_cells} cells, {len(changed_fill)} fill cells and {changed_nets} nets changed, '
           f'in {len(windows)} of '
-          f'{columns * rows} windows')
+          f'{columns * rows} windows, {len(cell_windows)} of them with a changed cell')
 
 
 if __name__ == '__main__':
