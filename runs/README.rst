@@ -299,3 +299,13 @@ cells without tap cells. The record of each run is beside this page.
      - 0 judged
      - 58,059 / 58,765
      - 55.4% / 55.7%
+   * - r29
+     - 0344dc6
+     - make signoff from a clean checkout, 1.0, 1.1, 1.2 and both 1.3 layouts, all SIGNOFF PASS, every DEF to the byte
+     - +44.3 / +44.3 / +36.8 / +44.4 / +36.8
+     - 0
+     - +13.9 / +18.8 / +18.0 / +18.8 / +18.0 (FF)
+     - 0
+     - 0 judged
+     - the release layouts
+     - the release layouts

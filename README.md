@@ -8,7 +8,8 @@ fill crosses a threshold, evicts the queues with the oldest heads to HBM in
 2 KB bursts on the memory clock. It is hardened as one flat ASAP7 block,
 `kimbolton_qm`, with 14 SRAM macros and three modes (func, shift,
 capture), at a 900 MHz core clock in releases 1.0 and 1.1 and at 1 GHz in
-release 1.2.
+release 1.2. Release 1.3 lets both clock controllers change mode with their
+PLL clocks running, as an ECO on 1.1 and on 1.2.
 
 ## Releases
 
@@ -17,56 +18,72 @@ release 1.2.
 | 1.0 | the block, laid out from RTL | 900 MHz | r10, `SIGNOFF PASS` | 8942a5d |
 | 1.1 | a functional ECO on the routed 1.0 layout: five-bit epochs across resets | 900 MHz | r16, `SIGNOFF PASS` | 32f7387 |
 | 1.2 | speed grade: 1.1's function laid out again at a 1 GHz core clock, with 1.1's outline, pins and abstract | 1 GHz | r23, `SIGNOFF PASS` | 01a900d |
+| 1.3 at 900 MHz | ECO on the routed 1.1 layout: glitch-free controller selects, mode changes with the PLL clocks running | 900 MHz | r28, `SIGNOFF PASS` | 0344dc6 |
+| 1.3 at 1 GHz | the same ECO on the routed 1.2 layout | 1 GHz | r28, `SIGNOFF PASS` | 0344dc6 |
 
-All three stay buildable. `make layout` rebuilds the 1.0 database and the
+All of them stay buildable. `make layout` rebuilds the 1.0 database and the
 ECO (`eco/epochs.patch` on a copy of the RTL, model and bench, and
 `flow/eco.tcl` on the routed 1.0 database) rebuilds 1.1, each to the byte
-(final DEF digests in `runs/r22_clean_checkout.rst`). `make GRADE=1ghz layout`
+(final DEF digests in `runs/r29_clean_checkout.rst`). `make GRADE=1ghz layout`
 builds the speed grade in `build/flow_1ghz` with the constraints of
 `constraints/1ghz` (the release's, with the core period at 1,000 ps), the
 settings of `flow/grade_1ghz.tcl` and the pins of 1.1's final layout. The
 grade's plan is the specification's section *Speed grade: 1 GHz core*.
-`make signoff` from a clean checkout of 65f6ac4 (run r22, 1 hour 44 minutes)
-built and signed off all three, each ending `SIGNOFF PASS` with every own
-check passing, and rebuilt each final DEF to the byte of the release runs'.
+Release 1.3 is `eco/modes.patch`, applied after `eco/epochs.patch`, and the
+same ECO stage on the routed databases of 1.1 and 1.2, into `build/occ` and
+`build/1ghz_occ` (`make occ_layout`, `make 1ghz_occ_layout`), with the
+constraints of `constraints/occ` and `constraints/1ghz_occ` and the settings
+of `flow/grade_occ.tcl` and `flow/grade_1ghz_occ.tcl`. Its plan is the
+specification's section *Release 1.3: mode changes with the clocks running*.
+`make signoff` from a clean checkout of 0344dc6 (run r29, 3 hours 5 minutes
+on a busy machine) built and signed off all five layouts, each ending
+`SIGNOFF PASS` with every own check passing, and rebuilt each final DEF to
+the byte of the release runs' (digests in `runs/r29_clean_checkout.rst`).
 
 ![Routed layout, release 1.1](doc/layout.png)
 ![Routed layout, release 1.2 at 1 GHz](doc/layout_1ghz.png)
 
+The two release 1.3 layouts differ from these by 46 and 52 cells beside the
+two controllers, and look the same at this scale.
+
 ## Targets and results
 
-Figures of release 1.1 are from its release run r16 (commit 32f7387), and
-those of release 1.2 from the grade's whole sign-off run r19 (the r18
-layout, commit ddc1ece), which its release run r23 (commit 01a900d)
-repeated to the digit. The project's own checks ran on the same layouts. Slack is extracted, with 5% derates and the
-specification's uncertainties. The limits are the same for both, but for
-the core period.
+Figures of release 1.1 are from its release run r16 (commit 32f7387), those
+of release 1.2 from the grade's whole sign-off run r19 (the r18 layout,
+commit ddc1ece), which its release run r23 (commit 01a900d) repeated to the
+digit, and those of release 1.3 from its whole sign-off runs r26 (commit
+0344dc6 and the layouts of ec98f75), which its release runs r28 repeated.
+The project's own checks ran on the same layouts. Slack is extracted, with
+5% derates and the specification's uncertainties. The limits are the same
+for all, but for the core period.
 
-| Target | Limit | 1.1 at 900 MHz | 1.2 at 1 GHz | Where |
-|---|---|---|---|---|
-| Core clock period | 1.111 / 1.000 ns | 1.111 ns | 1.000 ns | constraints |
-| Setup, SS 0.63 V 100 C, func / shift / capture | >= 0 | +44.3 / +95.6 / +44.3 ps | +36.8 / +58.5 / +36.8 ps | sign-off slack |
-| Hold, SS, every mode | >= 0 | +46.2 ps | +43.0 ps | sign-off slack |
-| Hold, FF, every mode | >= 0 | +18.8 ps | +18.0 ps | sign-off slack (estimate: RAM views typical only) |
-| Skew, clk_core / clk_mem, every mode | <= 80 ps | 20.0 / 25.1 ps | 18.3 / 6.5 ps | `make eco_checks`, `make GRADE=1ghz layout` (worst corner) |
-| Insertion delay from the port, clk_core / clk_mem | <= 350 ps | 299.9 / 279.3 ps | 320.7 / 291.2 ps | same (shift, SS) |
-| SLVT share | <= 32% of cells | 5.2% (3,006 of 58,037) | 5.3% (3,099 of 58,737) | same |
-| Static IR drop per rail, VSS / VDD | <= 3% | 1.76% / 1.40% | 1.77% / 1.33% | sign-off ir (estimate, RAM power as stated) |
-| Power at TT, workload | | 48.1 mW | 48.4 mW | sign-off power |
-| Verdict latency | <= 10 cycles | 8 cycles | 8 cycles | bench, workload |
-| Throughput, arrival and dequeue every cycle | >= 100% | 100.0% | 100.0% | bench, workload |
-| Line rate, 160-byte packets, uniform / incast | >= 100% | 104.3% / 106.7% | 104.2% / 106.7% | bench, linerate (25 of 27 cycles at either clock) |
-| Controller simulation | exact pulses, no short phase | passes at 1.111 ns | passes at 1.0 ns | `make eco_sim_checks`, `grade_signoff` (one seed: see the open points) |
-| Scan shift through all 16 chains | every chain | passes, 9,915 elements | passes, 9,915 elements | same |
-| Placed cells | about 50,000 | 58,037 routed | 58,737 routed | sign-off placement |
-| Utilization | 52% at the floorplan | 51.9% at the floorplan, 55.4% routed | 52.2% at the floorplan, 55.7% routed | sign-off placement |
-| Die, pins, abstract | 1.2:1, at most 30,971 um2 | 192.78 x 160.65 um | the same outline, pins and pin order ([frozen], 0 changes; `make GRADE=1ghz lef_compare`) | sign-off goals, frozen |
-| DRC, LVS, routing | clean | 0 judged markers in 245 of 340 windows over 25 draws (r14), LVS clean, 0 router violations | 0 judged markers in 245 of 340 windows over 25 draws (r20), LVS clean, 0 router violations | sign-off decks, routing |
-| Coverage, lines / branches | >= 90% | 98.5% / 96.7% | 98.5% / 96.7% | sign-off coverage |
-| Mutants, all / control | >= 85% / 70% | 93.3% / 85% (1.0's draw, r11) | 90% / 80% (the grade's draw) | sign-off mutants |
-| ECO size: cells added / removed / moved, nets routed again | at most 2,600 / 1,000 / 0 / 7,000 (the plan's) | 2,258 / 891 / 0 / 5,949 | not an ECO | sign-off frozen, goals |
-| Equivalence of the final netlist with release 1.1's RTL | proved | proved | proved | `make eco_equivalence`, `make GRADE=1ghz equivalence_final` |
-| Hand-off views against flat timing | within 5 ps | within 4.57 ps | within 4.89 ps | `make views_check`, `make GRADE=1ghz views_check` |
+| Target | Limit | 1.1 at 900 MHz | 1.3 at 900 MHz | 1.2 at 1 GHz | 1.3 at 1 GHz | Where |
+|---|---|---|---|---|---|---|
+| Core clock period | 1.111 / 1.000 ns | 1.111 ns | 1.111 ns | 1.000 ns | 1.000 ns | constraints |
+| Setup, SS 0.63 V 100 C, func / shift / capture | >= 0 | +44.3 / +95.6 / +44.3 ps | +44.4 / +95.5 / +44.4 ps | +36.8 / +58.5 / +36.8 ps | +36.8 / +58.2 / +36.8 ps | sign-off slack |
+| Hold, SS, every mode | >= 0 | +46.2 ps | +46.2 ps | +43.0 ps | +43.0 ps | sign-off slack |
+| Hold, FF, every mode | >= 0 | +18.8 ps | +18.8 ps | +18.0 ps | +18.0 ps | sign-off slack (estimate: RAM views typical only) |
+| Skew, clk_core / clk_mem, every mode | <= 80 ps | 20.0 / 25.1 ps | 20.0 / 25.1 ps | 18.3 / 6.5 ps | 18.3 / 6.6 ps | `make eco_checks`, `GRADE=1ghz layout`, `occ_checks`, `1ghz_occ_checks` (worst corner) |
+| Insertion delay from the port, clk_core / clk_mem | <= 350 ps | 299.9 / 279.3 ps | 300.3 / 279.6 ps | 320.7 / 291.2 ps | 320.7 / 291.2 ps | same (shift, SS) |
+| Controller selects against their clocks (A2 after the fall / before the next rise) | >= 50 ps each | static mux | 76.6 / 289.2 ps | static mux | 78.6 / 240.2 ps | `make occ_select_timing`, `1ghz_occ_select_timing` (worst corner) |
+| SLVT share | <= 32% of cells | 5.2% (3,006 of 58,037) | 5.2% (3,006 of 58,059) | 5.3% (3,099 of 58,737) | 5.3% (3,099 of 58,765) | own checks |
+| Static IR drop per rail, VSS / VDD | <= 3% | 1.76% / 1.40% | 1.76% / 1.40% | 1.77% / 1.33% | 1.77% / 1.33% | sign-off ir (estimate, RAM power as stated) |
+| Power at TT, workload | | 48.1 mW | 48.1 mW | 48.4 mW | 48.4 mW | sign-off power |
+| Verdict latency | <= 10 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | bench, workload |
+| Throughput, arrival and dequeue every cycle | >= 100% | 100.0% | 100.0% | 100.0% | 100.0% | bench, workload |
+| Line rate, 160-byte packets, uniform / incast | >= 100% | 104.3% / 106.7% | 104.3% / 106.7% | 104.2% / 106.7% | 104.2% / 106.7% | bench, linerate (25 of 27 cycles at either clock) |
+| Controller simulation | exact pulses, no short phase at any mode change | passes under the rule of 1.0 to 1.2 (`+static_mode`); fails with the clocks running | passes, 50 seeds at each core period on the RTL and on the final netlist | as 1.1 | passes, as at 900 MHz | `make occ_draws`, `occ_checks`, `1ghz_occ_checks` (r25, r26) |
+| Scan shift through all 16 chains | every chain | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | own checks |
+| Placed cells | about 50,000 | 58,037 routed | 58,059 routed | 58,737 routed | 58,765 routed | sign-off placement |
+| Utilization | 52% at the floorplan | 55.4% routed | 55.4% routed | 55.7% routed | 55.7% routed | sign-off placement |
+| Die, pins, abstract | 1.2:1, at most 30,971 um2 | 192.78 x 160.65 um | 1.1's ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | 1.2's ([frozen], 0 changes) | sign-off frozen, `lef_compare` |
+| DRC, LVS, routing | clean | 0 judged markers in 245 of 340 windows over 25 draws (r14), LVS clean, 0 router violations | 0 judged markers in 219 of 340 windows over 12 draws, 12 of the 13 with a changed cell (r27); LVS clean, 0 router violations | 0 judged markers in 245 of 340 windows over 25 draws (r20), LVS clean, 0 router violations | 0 judged markers in 200 of 340 windows over 8 draws, 15 of the 20 with a changed cell (r27); LVS clean, 0 router violations | sign-off decks, routing, r27 |
+| Coverage, lines / branches | >= 90% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | sign-off coverage |
+| Mutants, all / control | >= 85% / 70% | 93.3% / 85% (1.0's draw, r11) | 93.3% / 85% | 90% / 80% (the grade's draw) | 90% / 80% | sign-off mutants |
+| ECO size: cells added / removed / moved, nets routed again | the plan's: 2,600 / 1,000 / 0 / 7,000 for 1.1, 60 / 40 / 0 / 150 for 1.3 | 2,258 / 891 / 0 / 5,949 | 46 / 24 / 0 / 103 | not an ECO | 52 / 24 / 0 / 103 | sign-off frozen, goals |
+| Equivalence of the final netlist with its RTL | proved | proved (1.1's RTL) | proved (1.3's RTL) | proved (1.1's RTL) | proved (1.3's RTL) | own equivalence targets |
+| Cells outside the ECO against the base netlist | same master, same nets | not checked | 58,027 kept, 1 pin behind an added buffer | not an ECO | 58,727 kept, 7 pins behind added buffers | `make occ_netlist_compare`, `1ghz_occ_netlist_compare` |
+| Hand-off views against flat timing | within 5 ps | within 4.57 ps | within 4.57 ps | within 4.89 ps | within 4.38 ps | `make views_check`, `GRADE=... views_check` |
 
 ## Hand-off
 
@@ -80,7 +97,10 @@ per mode at SS, FF and TT, each written in a session with one corner
 loaded. `make views VIEW_SOURCE=build/flow VIEWS_DIR=build/views_1v0`
 writes those of release 1.0, and `make GRADE=1ghz views` those of the
 1 GHz grade into `build/views_1ghz`, whose LEF `make GRADE=1ghz
-lef_compare` holds to 1.1's. `make views_check` holds the models and
+lef_compare` holds to 1.1's. `make GRADE=occ views` and `make GRADE=1ghz_occ
+views` write those of the two release 1.3 layouts into `build/views_occ` and
+`build/views_1ghz_occ`, and `make occ_signoff` and `make 1ghz_occ_signoff`
+hold their LEFs to those of 1.1 and 1.2. `make views_check` holds the models and
 constraints to the block's flat timing and the LEF to the floorplan. What
 the top level must do with them, and what changed from 1.0, is in
 `doc/integration.rst`.
@@ -93,7 +113,13 @@ reference model; RTL (1.0 frozen at commit c693f8f, 1.1 as the patch in
 simulations; constraints for the three modes; the flow to GDS and the ECO
 stage; the hand-off views and their check; sign-off and the release runs
 of 1.0 and 1.1; the 1 GHz grade's plan and its review, its flow, layout,
-sign-off, own checks and views (records r17 to r23).
+sign-off, own checks and views (records r17 to r23); release 1.3's plan and
+its review (rows R41 to R49), the controller bench and its bad inputs, the
+RTL patch, both ECO layouts with their sign-off and release runs, own checks
+and views (records r24 to r29). The controller simulation's listed miss of
+release 1.2 (review row R40) is retired: release 1.3 changes mode with the
+PLL clocks running, and releases 1.0 to 1.2 keep the rule that stops every
+clock at a change, under which their controllers pass.
 
 Open and weak points, with their records in `runs/`:
 
@@ -144,13 +170,24 @@ Open and weak points, with their records in `runs/`:
   `select_lane`), besides the five of the 1.0 draw that are proved
   equivalent. The bench is locked for this release, so they stay listed with
   the test that would catch them (`runs/r19_grade_signoff.rst`).
-- The controller bench times the change of `test_mode` against the core PLL
-  clock only. With three other seeds than its own it sees `clk_mem` low for
-  0.28 to 0.39 ns as `test_mode` falls, at either core period; the rule that
-  `test_mode` changes only with every clock stopped is the top level's
-  (review row R40, listed miss `make occ_mode_change_miss`). The same bench
-  accepts a first capture pulse 4 PLL cycles after sampling, where the RTL
-  gives 6, and does not check that two pulses are back to back.
+- Release 1.3's protocol asks the tester to keep `scan_clk` or `scan_en` low
+  from 10 ns before a change of `test_mode` until 10 ns after it, and the
+  resets released around a fall; the bench holds to it and does not show
+  what happens when it is broken beyond the case of review row R41. The
+  APB clock mux still switches on `test_mode` alone (row R46), so the APB
+  domain can see a short phase at a change unless `pclk` and `scan_clk` are
+  low; the integration notes say when that is harmless. The simulations run
+  without delays, so the synchronizers' metastability is not simulated, and
+  the selects' delays rest on `make occ_select_timing`. The mutants of the
+  select run on one seed each.
+- DRC of the release 1.3 layouts ran over 12 and 8 draws, every one clean,
+  and never reached one window with a changed cell at 900 MHz and five at
+  1 GHz, among them the window of controller B's new cells at 1 GHz
+  (`runs/r27_release_1v3_drc_windows.rst`). The router reported no
+  violation there.
+- Release 1.3's memory domain at 1 GHz keeps release 1.2's +37.2 ps: the
+  cause is the grade's timing repair after the clock tree, not a flow fault,
+  so the ECO does not swap Vt there (`runs/r24_memory_domain_at_1ghz.rst`).
 - The ECO copies whole cones, so the register block's read multiplexer was
   built again (2,078 cells in the copied cones), and the wire length grew
   by 8% over 1.0 (`runs/r12_eco_trials.rst`).
@@ -170,7 +207,10 @@ sign-off's early checks on the stitched design; the floorplan and scan
 check, also on a bad input (a turned bank, a grown die and a strap beside a
 reserved track) that must fail; and for the 1 GHz grade the bench at its
 period and its early check on its placed and stitched design (synthesis,
-placement, timing in all three modes and sign-off's early checks).
+placement, timing in all three modes and sign-off's early checks); for
+release 1.3 the bench on the patched sources under both configurations, and
+the controller bench on five seeds at each core period with every bad input
+and the four-state simulation on the patched RTL.
 
 `make signoff` rebuilds release 1.0 to GDS and runs its whole sign-off and
 the project's own checks on it, then builds the 1.1 ECO on that layout and
@@ -180,7 +220,12 @@ report, the pin tables of the integration notes, the hand-off views of 1.1
 and their check. It ends with `make GRADE=1ghz grade_signoff`, which builds
 the 1 GHz grade from synthesis to GDS on release 1.1's pins and runs the same
 for it, with its views, their check and the comparison of its abstract with
-1.1's. Other targets: `make synth`, `make place`, `make layout`, `make eco`,
+1.1's, and with `make modes_signoff`, which runs the controller bench on 50
+seeds at each core period with its bad inputs, builds both release 1.3 ECOs
+and runs for each its own checks (equivalence, the cell-by-cell comparison
+with its base, select timing, skew and insertion, the controller bench on
+its final netlist at both periods, scan shift), its sign-off, its views and
+their check, and the comparison of its LEF with its base's. Other targets: `make synth`, `make place`, `make layout`, `make eco`,
 `make views`, `make worst_paths`, `make path_classes`, `make picture`, each
 also with `GRADE=1ghz`. Results go to `build/`.
 
@@ -202,12 +247,12 @@ their versions and the steps they run.
 | `model/` | reference model |
 | `tb/` | top-level bench, controller simulation, four-state simulation, scan shift simulation |
 | `views/` | generated RAM views and the project's RAM models |
-| `constraints/` | SDC by mode; `1ghz/` sets the grade's core period and reads them |
+| `constraints/` | SDC by mode; `1ghz/` sets the grade's core period and reads them; `occ/` and `1ghz_occ/` add release 1.3's select case analysis |
 | `flow/` | one script per stage of the layout flow and of the ECO, the hand-off views, settings by stage, the grade's settings |
 | `tools/` | everything that names the team's tools |
 | `scripts/` | view generator, own checks and reports |
 | `tests/cases/` | bad inputs of the own checks, the views check's top and its constraints (`1ghz/` for the grade) |
-| `eco/` | the release 1.1 patch, its list of changed registers and its design description for sign-off |
-| `signoff/` | sign-off configurations of 1.0, 1.1 and the 1 GHz grade, and the locked limits |
+| `eco/` | the release 1.1 and 1.3 patches, their lists of changed registers and pins, and their design descriptions for sign-off |
+| `signoff/` | sign-off configurations of 1.0, 1.1, the 1 GHz grade and both 1.3 layouts, and the locked limits |
 | `runs/` | table of runs and their records |
 | `design_1ghz.json` | design description of the 1 GHz grade for sign-off: release 1.1's sources, the bench at `+period_ns=1.0` |
