@@ -26,6 +26,13 @@ OCC_SRC := $(BUILD)/occ_src
 OCC_RTL := $(OCC_SRC)/rtl/kqm_pkg.sv $(sort $(filter-out $(OCC_SRC)/rtl/kqm_pkg.sv,\
 	$(patsubst rtl/%,$(OCC_SRC)/rtl/%,$(RTL)) $(OCC_SRC)/rtl/clk_select.sv))
 
+# Release 1.5's sources: its patch applied after release 1.3's. The static
+# clock mux then has no instance left and stays out of the list.
+V15_PATCH := eco/apb_select.patch
+V15_SRC := $(BUILD)/v15_src
+V15_RTL := $(V15_SRC)/rtl/kqm_pkg.sv $(sort $(filter-out $(V15_SRC)/rtl/kqm_pkg.sv $(V15_SRC)/rtl/clk_mux.sv,\
+	$(patsubst rtl/%,$(V15_SRC)/rtl/%,$(RTL)) $(V15_SRC)/rtl/clk_select.sv $(V15_SRC)/rtl/apb_clk_select.sv))
+
 # Speed grade. Left empty, the flow builds release 1.0 in build/flow, on
 # which the ECO builds release 1.1. GRADE=1ghz lays out release 1.1's
 # function again with the core clock at 1 GHz, in build/flow_1ghz, with the
@@ -937,6 +944,27 @@ $(OCC_SRC)/patched: $(OCC_SRC)/src.hash
 	@touch $@
 
 $(OCC_RTL): $(OCC_SRC)/patched ;
+
+.PHONY: v15_src
+
+v15_src: $(V15_SRC)/patched
+
+$(V15_SRC)/src.hash: $(ECO_PATCH) $(OCC_PATCH) $(V15_PATCH) $(ECO_SOURCES) FORCE
+	@mkdir -p $(V15_SRC)
+	$(call input_hash)
+
+$(V15_SRC)/patched: $(V15_SRC)/src.hash
+	@rm -rf $(V15_SRC)/rtl $(V15_SRC)/model $(V15_SRC)/tb
+	@cp -r rtl model tb $(V15_SRC)/
+	@for patch in $(ECO_PATCH) $(OCC_PATCH) $(V15_PATCH); do \
+		patch -p1 -d $(V15_SRC) --fuzz=0 --no-backup-if-mismatch < $$patch > $(V15_SRC)/patch.log 2>&1 || \
+			{ cat $(V15_SRC)/patch.log; exit 1; }; \
+		if grep -q 'offset\|fuzz\|FAILED' $(V15_SRC)/patch.log; then cat $(V15_SRC)/patch.log; \
+			echo "v15_src: $$patch does not apply exactly"; exit 1; fi; \
+		cat $(V15_SRC)/patch.log; done
+	@touch $@
+
+$(V15_RTL): $(V15_SRC)/patched ;
 
 # Release 1.3's whole sign-off: the controller simulation of the patched RTL
 # and each layout's sign-off
