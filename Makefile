@@ -565,8 +565,10 @@ $(ECO_RTL): $(ECO_SRC)/patched ;
 
 eco_synth: $(ECO_DIR)/synth/synth.v
 
-$(ECO_DIR)/synth.hash: $(ECO_SRC)/patched $(CONSTRAINTS) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(RELEASE_SETTINGS) FORCE
-	$(call input_hash,$(shell cat $(ECO_DIR)/src.hash 2>/dev/null))
+# Synthesis and equivalence hash the patched RTL alone, so that a change of
+# the benches or the model rebuilds no layout.
+$(ECO_DIR)/synth.hash: $(ECO_RTL) $(CONSTRAINTS) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl $(RELEASE_SETTINGS) FORCE
+	$(call input_hash,rtl)
 
 $(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.hash
 	$(call eco_timed,eco_synth,mkdir -p $(ECO_DIR)/synth && FLOW_DIR=$(ECO_DIR)/synth RTL_FILES='$(ECO_RTL)' $(SYNTHESIZE))
@@ -650,8 +652,8 @@ eco_checks: eco_equivalence eco_frozen $(ECO_DIR)/clock_report.txt $(ECO_DIR)/sl
 
 eco_equivalence: $(ECO_DIR)/eq_final.ok
 
-$(ECO_DIR)/eq_final.hash: $(ECO_DIR)/final.odb $(ECO_SRC)/patched $(MACRO_LIBS) FORCE
-	$(call input_hash,$(EQ_WALL_S) $(shell cat $(ECO_DIR)/src.hash 2>/dev/null))
+$(ECO_DIR)/eq_final.hash: $(ECO_DIR)/final.odb $(ECO_RTL) $(MACRO_LIBS) FORCE
+	$(call input_hash,$(EQ_WALL_S))
 
 $(ECO_DIR)/eq_final.ok: $(ECO_DIR)/eq_final.hash
 	@echo "equivalence of the ECO's final netlist"
@@ -997,9 +999,9 @@ define occ_rules
 OCC_DIR_$(1) := $(BUILD)/$(1)
 OCC_SETTINGS_$(1) := $(RELEASE_SETTINGS) flow/grade_$(OCC_GRADE_$(1)).tcl $(wildcard constraints/$(1)/*.sdc)
 
-$(BUILD)/$(1)/synth.hash: $(OCC_SRC)/patched $(CONSTRAINTS) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl \
+$(BUILD)/$(1)/synth.hash: $(OCC_RTL) $(CONSTRAINTS) $(MACRO_LIBS) $(MACRO_LEFS) tools/synth.tcl \
 		$$(OCC_SETTINGS_$(1)) FORCE
-	$$(call input_hash,$$(shell cat $(OCC_SRC)/src.hash 2>/dev/null))
+	$$(call input_hash,rtl)
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth.hash
 	$$(call occ_timed,$(1),synth,mkdir -p $(BUILD)/$(1)/synth && FLOW_DIR=$(BUILD)/$(1)/synth RTL_FILES='$(OCC_RTL)' $(SYNTHESIZE))
@@ -1050,8 +1052,8 @@ $(1)_frozen: $(BUILD)/$(1)/final.odb scripts/eco_frozen.py
 # Equivalence of the final netlist with the patched RTL
 $(1)_equivalence: $(BUILD)/$(1)/eq_final.ok
 
-$(BUILD)/$(1)/eq_final.hash: $(BUILD)/$(1)/final.odb $(OCC_SRC)/patched $(MACRO_LIBS) FORCE
-	$$(call input_hash,$(EQ_WALL_S) $$(shell cat $(OCC_SRC)/src.hash 2>/dev/null))
+$(BUILD)/$(1)/eq_final.hash: $(BUILD)/$(1)/final.odb $(OCC_RTL) $(MACRO_LIBS) FORCE
+	$$(call input_hash,$(EQ_WALL_S))
 
 $(BUILD)/$(1)/eq_final.ok: $(BUILD)/$(1)/eq_final.hash
 	@echo "$(1): equivalence of the final netlist"
