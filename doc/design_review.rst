@@ -16,7 +16,10 @@ mode changes with the clocks running*), worked the same way, and R49 from
 sign-off's gate-level simulation of the first release 1.3 layout, and R50
 to R55 from the review of the release 1.4 plan (*Kimbolton-QM
 specification, Release 1.4: laid out again with spare cells and lower
-power*), worked the same way. The fixes
+power*), worked the same way, and R56 to R62 from the review of the release
+1.5 plan (*Kimbolton-QM specification, Release 1.5: a metal-only fix of the
+APB clock select*), worked the same way with the architecture and a
+simulation of the select and of its spare cells. The fixes
 are those that *Kimbolton-QM interface* and *Kimbolton-QM microarchitecture*
 now state. Run names in the last column are the testbench's runs.
 
@@ -567,3 +570,64 @@ now state. Run names in the last column are the testbench's runs.
        own RTL, the equivalence would be against that RTL, and the locked
        benches would have to pass on it unchanged. The step was not needed.
      - not taken
+   * - R56
+     - A block that powers up in test mode gets no help from the reset hold,
+       which ``test_mode`` blocks. With ``pclk`` held, the APB domain misses
+       every ``scan_clk`` edge in half of the enables' power-up states, or
+       sees a clock stuck high, and an entry during the power-on reset can
+       cut a ``pclk`` pulse to 0.7 ns.
+     - serious
+     - The protocol asks for 5 ``pclk`` periods after power-up before the
+       first change or, in test mode, the first shift. The controller bench
+       takes power-up in test mode.
+     - controller bench, power-up in test mode
+   * - R57
+     - The added ``scan_clk`` rule removes release 1.3's choice of a freely
+       running scan clock with ``scan_en`` low, and both benches ran
+       ``scan_clk`` through the changes, which gives 1.8 ns and 3.2 ns
+       phases at the APB domain under release 1.5.
+     - moderate
+     - The rule now stands in place of the second rule's choice, and the
+       benches stop ``scan_clk`` from 1 to 5 ``pclk`` periods after each
+       change.
+     - controller bench and testbench sessions under the new rule
+   * - R58
+     - The plan did not say how the open mutant survivors are settled before
+       the fix, nor how mutants of the new select are caught, since
+       sign-off's mutants check runs the testbench alone.
+     - moderate
+     - The plan says both: tests or proofs for the survivors first, and the
+       controller bench's bad inputs on several seeds for the select.
+     - mutant survivors' record; controller bench bad inputs
+   * - R59
+     - The ``pclk`` load was understated: 2.0 fF of pins and about 3 fF of
+       wire, not 1.5 fF. The groups lie 7.3 and 9.4 um from the AO22, centre
+       to centre.
+     - minor
+     - Figures corrected, and the APB arrival measured again on the layout.
+     - clock arrival of the final layout
+   * - R60
+     - No case stopped ``pclk`` inside a change, which between F2 and F3
+       leaves both paths shut. The 50 ns hold at 100 MHz only, and shift and
+       capture now define ``pclk``.
+     - minor
+     - Case added; times stated in ``pclk`` periods; the integration notes
+       give ``pclk`` in the test-mode constraints.
+     - controller bench
+   * - R61
+     - The 1 GHz line keeps R46's short phase, and this fix of 12 cells and
+       4 flops does not show that a fix of release 1.3's size (45 cells,
+       8 flops) fits in the spares.
+     - minor
+     - Both stated: the rule of both clocks low stays for the 1 GHz line, and
+       R53 stays open for a fix of that size.
+     - specification text
+   * - R62
+     - Equivalence compares each register's clock edge, and the fix clocks a
+       rising-edge spare flop through an inverter where the RTL has a
+       falling-edge flop, with an inverter between the synchronizer's
+       stages. How sign-off's checks take that was not tried.
+     - minor
+     - The final layout's equivalence and crossings are judged by sign-off
+       and by the project's own equivalence before the release.
+     - equivalence of the final netlist; sign-off's logic checks
