@@ -97,3 +97,9 @@ TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(ROUTER_TOOL) --version; $(EQUIV_TOOL)
 THREADS_eco = $(ROUTE_THREADS)
 ALLOW_eco := $(ALLOW_drt)
 CHECKS_eco := placement routed
+
+# Metal-only ECO on spare cells: the stage ends with a detailed route, as
+# the functional ECO does
+THREADS_spare_eco = $(ROUTE_THREADS)
+ALLOW_spare_eco := $(ALLOW_drt)
+CHECKS_spare_eco := placement routed
