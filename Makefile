@@ -39,7 +39,9 @@ V15_RTL := $(V15_SRC)/rtl/kqm_pkg.sv $(sort $(filter-out $(V15_SRC)/rtl/kqm_pkg.
 # constraints of constraints/1ghz and the settings of flow/grade_1ghz.tcl,
 # and with the pins of release 1.1's final layout. GRADE=1v4 lays out
 # release 1.3's function again at 900 MHz, with spare cells and clock
-# gating, in build/1v4.
+# gating, in build/1v4. GRADE=1v5 makes release 1.5's APB clock select in
+# metal from those spare cells, on release 1.4's final database, in
+# build/1v5; its settings add to release 1.4's.
 GRADE ?=
 ifeq ($(GRADE),)
 FLOW_DIR := $(RELEASE_DIR)
@@ -48,10 +50,10 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 GRADE_SETTINGS :=
 PIN_SOURCE :=
 else
-FLOW_DIR := $(BUILD)/$(if $(filter 1v4,$(GRADE)),$(GRADE),flow_$(GRADE))
-FLOW_RTL := $(if $(filter 1v4,$(GRADE)),$(OCC_RTL),$(ECO_RTL))
+FLOW_DIR := $(BUILD)/$(if $(filter 1v4 1v5,$(GRADE)),$(GRADE),flow_$(GRADE))
+FLOW_RTL := $(if $(filter 1v5,$(GRADE)),$(V15_RTL),$(if $(filter 1v4,$(GRADE)),$(OCC_RTL),$(ECO_RTL)))
 SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE).toml
-GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+GRADE_SETTINGS := $(if $(filter 1v5,$(GRADE)),flow/grade_1v4.tcl) flow/grade_$(GRADE).tcl
 PIN_SOURCE := $(ECO_DIR)/final.def
 # Release 1.3's layouts are ECOs, whose databases stand in build/<layout>
 VIEW_SOURCE := $(if $(filter occ 1ghz_occ,$(GRADE)),$(BUILD)/$(GRADE),$(FLOW_DIR))
@@ -68,7 +70,8 @@ MACRO_LIBS := views/sram2p_128x64.lib views/sram2pm_128x64.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 MACRO_LEFS := views/sram2p_128x64.lef views/sram2pm_128x64.lef \
 	views/fakeram_256x64.lef views/fakeram_256x128.lef
-FLOW_SETTINGS := flow/settings.tcl flow/common.tcl $(GRADE_SETTINGS)
+FLOW_SETTINGS := flow/settings.tcl flow/common.tcl $(GRADE_SETTINGS) \
+	$(if $(filter 1v5,$(GRADE)),$(wildcard constraints/occ/*.sdc constraints/1v5/*.sdc))
 
 RTL_FILES = $(FLOW_RTL)
 export FLOW_HOME FLOW_DIR PLATFORM_DIR SIGNOFF_DIR THREADS RTL_FILES
@@ -203,6 +206,7 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.hash
 $(FLOW_DIR)/drt.hash: $(FLOW_DIR)/grt.odb flow/drt.tcl $(LAYOUT_SETTINGS) $(CONSTRAINTS) FORCE
 	$(call input_hash)
 
+ifneq ($(GRADE),1v5)
 $(FLOW_DIR)/routed.odb: $(FLOW_DIR)/drt.hash
 	$(call timed,drt,$(call ROUTER_STAGE,drt,$(CHECKS_drt)))
 	@grep '^drt:' $(FLOW_DIR)/drt.log
@@ -212,6 +216,31 @@ $(FLOW_DIR)/fill.hash: $(FLOW_DIR)/routed.odb flow/fill.tcl $(FLOW_SETTINGS) FOR
 
 $(FLOW_DIR)/filled.odb: $(FLOW_DIR)/fill.hash
 	$(call timed,fill,$(call ROUTER_STAGE,fill,$(CHECKS_fill)))
+else
+# Release 1.5: the spare cells that the connection file names take their
+# nets on release 1.4's final database, which the recursive make brings up
+# to date first, and only the changed nets are routed again. No cell
+# changes, so the fill stays release 1.4's and the scan chains too.
+V15_BASE := $(BUILD)/1v4
+V15_SPARES := eco/apb_select_spares.txt
+
+$(V15_BASE)/final.odb: FORCE
+	@$(MAKE) --no-print-directory GRADE=1v4 final
+
+$(FLOW_DIR)/spare_eco.hash: $(V15_BASE)/final.odb $(V15_SPARES) flow/spare_eco.tcl $(LAYOUT_SETTINGS) FORCE
+	$(call input_hash)
+
+$(FLOW_DIR)/routed.odb: $(FLOW_DIR)/spare_eco.hash
+	$(call timed,spare_eco,ECO_START=$(V15_BASE)/final.odb ECO_SPARES=$(V15_SPARES) \
+		$(call ROUTER_STAGE,spare_eco,$(CHECKS_spare_eco)))
+	@grep '^spare_eco:' $(FLOW_DIR)/spare_eco.log
+
+$(FLOW_DIR)/filled.odb: $(FLOW_DIR)/routed.odb
+	cp $< $@
+
+$(FLOW_DIR)/chains.txt: $(FLOW_DIR)/routed.odb
+	cp $(V15_BASE)/chains.txt $@
+endif
 
 $(FLOW_DIR)/final.hash: $(FLOW_DIR)/filled.odb flow/final.tcl scripts/stream_gds.py $(LAYOUT_SETTINGS) $(CONSTRAINTS) FORCE
 	$(call input_hash)
@@ -516,6 +545,7 @@ views_check_fails: views $(VIEWS_CHECK_DIR)/func_ss_flat.txt tests/cases/views_b
 # Every layout stage and check, and a summary of their times and figures
 layout: $(FLOW_DIR)/layout_summary.txt
 
+ifneq ($(GRADE),1v5)
 $(FLOW_DIR)/layout_summary.txt: $(FLOW_DIR)/final.gds $(FLOW_DIR)/clock_report.txt $(FLOW_DIR)/slvt_share.txt
 	@{ echo "Wall time"; grep -h ': wall time' $(foreach stage,scan_stitch cts grt drt fill final clock_report slvt_share,$(FLOW_DIR)/$(stage).log); \
 	  echo; echo "Scan chains"; grep -h '^scan_stitch: chain' $(FLOW_DIR)/scan_stitch.log; \
@@ -527,6 +557,16 @@ $(FLOW_DIR)/layout_summary.txt: $(FLOW_DIR)/final.gds $(FLOW_DIR)/clock_report.t
 	  echo; echo "Threshold flavours"; cat $(FLOW_DIR)/slvt_share.txt; \
 	  echo; echo "Outline"; grep -h '^final: die\|^final: cells' $(FLOW_DIR)/final.log; } > $@
 	@cat $@
+else
+$(FLOW_DIR)/layout_summary.txt: $(FLOW_DIR)/final.gds $(FLOW_DIR)/chains.txt $(FLOW_DIR)/clock_report.txt $(FLOW_DIR)/slvt_share.txt
+	@{ echo "Wall time"; grep -h ': wall time' $(foreach stage,spare_eco final clock_report slvt_share,$(FLOW_DIR)/$(stage).log); \
+	  echo; echo "Spare-cell fix"; cat $(FLOW_DIR)/spare_eco_summary.txt; \
+	  echo; echo "Timing (ps)"; cat $(FLOW_DIR)/final.timing.txt; \
+	  echo; echo "Clocks"; cat $(FLOW_DIR)/clock_report.txt; \
+	  echo; echo "Threshold flavours"; cat $(FLOW_DIR)/slvt_share.txt; \
+	  echo; echo "Outline"; grep -h '^final: die\|^final: cells' $(FLOW_DIR)/final.log; } > $@
+	@cat $@
+endif
 
 # Release 1.1, a functional ECO on the routed 1.0 database. The patch in
 # eco/ applies to a copy of the frozen RTL, model and testbench, the copy
@@ -1142,23 +1182,37 @@ release14_select_timing: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef scripts/se
 	@grep 'selects change within 1000' $(FLOW_DIR)/select_timing_fails.log
 
 # Spare cells of the final layout against the release's settings, with the
-# table of groups, committed as doc/spare_cells.rst for the integration
-# notes, which must equal the layout's, and the check seen to fail on a
-# copy without the group nearest the middle of the rows
+# table of groups, which must equal the one committed for the release. The
+# integration notes include the table of the latest release, whose fix uses
+# some spares. The check is seen to fail on a copy without a group that
+# leaves a point of the rows beyond reach, and in release 1.5 also on a fix
+# list that leaves out one of the spares used.
 .PHONY: spare_cells spare_cells_fails
 
 SPARE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
-SPARE_CHECK = python3 scripts/spare_cells.py $(1) $(GRADE_SETTINGS) $(addprefix --lef ,$(SPARE_LEFS))
+SPARE_TABLE_1v4 := doc/spare_cells_1v4.rst
+SPARE_TABLE_1v5 := doc/spare_cells.rst
+SPARE_BAD_GROUP_1v4 := centre
+SPARE_BAD_GROUP_1v5 := g06
+SPARE_USED_1v5 := eco/apb_select_spares.txt
+SPARE_CHECK = python3 scripts/spare_cells.py $(1) $(GRADE_SETTINGS) $(addprefix --lef ,$(SPARE_LEFS)) \
+	$(addprefix --used ,$(SPARE_USED_$(GRADE)))
 
 spare_cells: $(FLOW_DIR)/final.def
-	@test -n "$(GRADE_SETTINGS)" || { echo "spare_cells needs a GRADE whose settings plan spare cells"; exit 1; }
+	@test -n "$(SPARE_TABLE_$(GRADE))" || { echo "spare_cells needs a GRADE whose settings plan spare cells"; exit 1; }
 	$(call SPARE_CHECK,$<) --table $(FLOW_DIR)/spare_cells.rst
-	@cmp -s $(FLOW_DIR)/spare_cells.rst doc/spare_cells.rst || \
-		{ echo "doc/spare_cells.rst differs from the layout's table; copy $(FLOW_DIR)/spare_cells.rst"; exit 1; }
+	@cmp -s $(FLOW_DIR)/spare_cells.rst $(SPARE_TABLE_$(GRADE)) || \
+		{ echo "$(SPARE_TABLE_$(GRADE)) differs from the layout's table; copy $(FLOW_DIR)/spare_cells.rst"; exit 1; }
 
 spare_cells_fails: $(FLOW_DIR)/final.def
-	@test -n "$(GRADE_SETTINGS)" || { echo "spare_cells_fails needs a GRADE whose settings plan spare cells"; exit 1; }
-	python3 scripts/spare_cells.py $< --remove-group centre $(FLOW_DIR)/spare_missing.def
+	@test -n "$(SPARE_TABLE_$(GRADE))" || { echo "spare_cells_fails needs a GRADE whose settings plan spare cells"; exit 1; }
+	python3 scripts/spare_cells.py $< --remove-group $(SPARE_BAD_GROUP_$(GRADE)) $(FLOW_DIR)/spare_missing.def
 	@if $(call SPARE_CHECK,$(FLOW_DIR)/spare_missing.def) > $(FLOW_DIR)/spare_cells_fails.log 2>&1; then \
-		echo "spare_cells passed a layout without its middle group"; exit 1; fi
+		echo "spare_cells passed a layout without group $(SPARE_BAD_GROUP_$(GRADE))"; exit 1; fi
 	@grep 'FAIL nearest group' $(FLOW_DIR)/spare_cells_fails.log
+	@if [ -n "$(SPARE_USED_$(GRADE))" ]; then \
+		grep -v '^spare_g05_nand2x1_1 ' $(SPARE_USED_$(GRADE)) > $(FLOW_DIR)/spare_used_short.txt; \
+		if python3 scripts/spare_cells.py $< $(GRADE_SETTINGS) $(addprefix --lef ,$(SPARE_LEFS)) \
+			--used $(FLOW_DIR)/spare_used_short.txt > $(FLOW_DIR)/spare_cells_fails_used.log 2>&1; then \
+			echo "spare_cells passed a fix list without spare_g05_nand2x1_1"; exit 1; fi; \
+		grep 'FAIL spare_g05_nand2x1_1 is used, but no fix names it' $(FLOW_DIR)/spare_cells_fails_used.log; fi

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell groups of a placed or final layout, held to the flow's settings.
-
-usage:
-  spare_cells.py LAYOUT.def SETTINGS.tcl --lef FILE [--lef FILE ...] [--table OUT.rst]
-  spare_cells.py LAYOUT.def --remove-group GROUP OUT.def
-
-GROUP is a group's number (g07) or "centre" for the group nearest the middle
-of the rows. The copy leaves out the group's cells and its tie nets.
-"""
+"""Spare-cell groups of a layout, held to the flow's settings."""
 
 import argparse
 import bisect
@@ -26,11 +18,14 @@ def stop(message):
     sys.exit(f'spare_cells: {message}')
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
     cells = None
-    with open(path) as handle:
-        lines = list(enumerate(handle, 1))
+    lines = []
+    for path in paths:
+        with open(path) as handle:
+            lines += [(f'{path}:{number}', line) for number, line in enumerate(handle, 1)]
+    path = ', '.join(paths)
     index = 0
     while index < len(lines):
         number, line = lines[index]
@@ -50,12 +45,12 @@ def read_settings(path):
                     break
                 match = re.fullmatch(r'(\w+)\s+(\d+)', text)
                 if not match:
-                    stop(f'{path}:{number}: not a master and a count: {text}')
+                    stop(f'{number}: not a master and a count: {text}')
                 cells.append((match[1], int(match[2])))
             continue
         match = re.fullmatch(r'set (spare_\w+) (\S+)', text)
         if not match:
-            stop(f'{path}:{number}: line not read: {text}')
+            stop(f'{number}: line not read: {text}')
         settings[match[1]] = match[2]
     if not cells:
         stop(f'{path}: no spare_group_cells')
@@ -251,7 +246,19 @@ def spare_groups(layout):
     return groups
 
 
-def check(layout, settings, masters, sites, table_path, def_path):
+def read_used(path):
+    used = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and SPARE_NAME.match(words[0]):
+                used.add(words[0])
+    if not used:
+        stop(f'{path} names no spare cell')
+    return used
+
+
+def check(layout, settings, masters, sites, table_path, def_path, used_planned):
     faults = []
     units = layout['units']
     components = layout['components']
@@ -319,15 +326,49 @@ def check(layout, settings, masters, sites, table_path, def_path):
         y1 = max(box[3] for box in boxes)
         centres[group] = ((x0 + x1) / 2, (y0 + y1) / 2, len(names))
 
-    # Connections: every spare input on its own group's tie net, no spare
-    # output on a net, and nothing but the group's spare cells on a tie net
+    # Spares that a fix uses: an output on a net, or an input on a net that
+    # no tie of the cell's own group drives alone
     connected = defaultdict(dict)
     for net, pins in layout['nets'].items():
         for inst, pin in pins:
             if inst != 'PIN':
                 connected[inst][pin] = net
+
+    def tie_of(net):
+        drivers = [inst for inst, pin in layout['nets'][net]
+                   if inst in components and pin in masters[components[inst]['master']].outputs]
+        if len(drivers) == 1 and components[drivers[0]]['master'] == tie_master:
+            return drivers[0]
+        return None
+
+    used = set()
+    for group, names in groups.items():
+        for name in names:
+            master = masters[components[name]['master']]
+            if components[name]['master'] == tie_master:
+                continue
+            pins = connected.get(name, {})
+            if any(pin in pins for pin in master.outputs):
+                used.add(name)
+            for pin in master.inputs:
+                net = pins.get(pin)
+                tie = tie_of(net) if net else None
+                if net and (tie is None or SPARE_NAME.match(tie)[1] != group):
+                    used.add(name)
+    for name in sorted(used - used_planned):
+        faults.append(f'{name} is used, but no fix names it')
+    for name in sorted(used_planned - used):
+        faults.append(f'{name} is named by the fix, but not used' if name in components
+                      else f'{name}, named by the fix, is not in the layout')
+    used_groups = {SPARE_NAME.match(name)[1] for name in used}
+
+    # Connections of the spares left: every input on its own group's tie
+    # net, no output on a net, and nothing but the group's spare cells on a
+    # tie net
+    for net, pins in layout['nets'].items():
         outsiders = [f'{inst}/{pin}' for inst, pin in pins if not SPARE_NAME.match(inst)]
-        if outsiders:
+        spares = [inst for inst, _ in pins if SPARE_NAME.match(inst)]
+        if outsiders and (tie_of(net) or any(inst not in used for inst in spares)):
             faults.append(f'net {net} joins spare cells to {", ".join(outsiders[:3])}')
         drivers = [(inst, pin) for inst, pin in pins
                    if inst in components and pin in masters[components[inst]['master']].outputs]
@@ -350,6 +391,8 @@ def check(layout, settings, masters, sites, table_path, def_path):
             if components[name]['master'] == tie_master:
                 if not any(pin in pins for pin in master.outputs):
                     faults.append(f'tie {name} drives nothing')
+                continue
+            if name in used:
                 continue
             for pin in master.outputs:
                 if pin in pins:
@@ -399,7 +442,7 @@ def check(layout, settings, masters, sites, table_path, def_path):
         index = bisect.bisect_right(row_bottoms, y) - 1
         return index >= 0 and any(row[0] <= x < row[2] and y < row[3] for row in rows_by_y[row_bottoms[index]])
 
-    points = [(x, y) for x, y, _ in centres.values()]
+    points = [(x, y) for group, (x, y, _) in centres.items() if group not in used_groups]
     worst = [(0.0, None), (0.0, None)]
     over = [0, 0]
     samples = 0
@@ -432,6 +475,11 @@ def check(layout, settings, masters, sites, table_path, def_path):
     by_master = Counter(components[name]['master'] for names in groups.values() for name in names)
     area = sum(masters[master].size[0] * masters[master].size[1] * count for master, count in by_master.items())
     print(f'spare_cells: {len(groups)} groups, {sum(by_master.values())} cells, {area:.2f} um2')
+    if used:
+        print(f'spare_cells: {len(used)} cells used in {len(used_groups)} groups, '
+              f'reach measured over the {len(groups) - len(used_groups)} groups still whole')
+        for name in sorted(used):
+            print(f'spare_cells:   used {name}')
     for master, count in sorted(by_master.items()):
         print(f'spare_cells:   {master} {count}')
     for index, words in enumerate(('worst reach', 'worst fourth reach')):
@@ -440,10 +488,11 @@ def check(layout, settings, masters, sites, table_path, def_path):
               f'limit {(reach, reach_four)[index]:.1f} um, over {samples} samples')
 
     if table_path:
-        lines = [(f'spare_{group}', f'{x:.3f}', f'{y:.3f}', str(count))
+        used_in = Counter(SPARE_NAME.match(name)[1] for name in used)
+        lines = [(f'spare_{group}', f'{x:.3f}', f'{y:.3f}', str(count)) + ((str(used_in[group]),) if used else ())
                  for group, (x, y, count) in sorted(centres.items())]
-        heads = ('Group', 'x, um', 'y, um', 'Cells')
-        widths = [max(len(line[column]) for line in lines + [heads]) for column in range(4)]
+        heads = ('Group', 'x, um', 'y, um', 'Cells') + (('Used',) if used else ())
+        widths = [max(len(line[column]) for line in lines + [heads]) for column in range(len(heads))]
         rule = '  '.join('=' * width for width in widths)
         with open(table_path, 'w') as table:
             table.write(f'.. Generated by scripts/spare_cells.py from {os.path.basename(def_path)}. Do not edit.\n\n')
@@ -524,12 +573,14 @@ def remove_group(def_path, group, out_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage=__doc__.split('\n\n')[1].replace('usage:', '', 1))
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('layout')
-    parser.add_argument('settings', nargs='?')
+    parser.add_argument('settings', nargs='*', help='settings files, later ones over earlier ones')
     parser.add_argument('--lef', action='append', default=[])
     parser.add_argument('--table')
-    parser.add_argument('--remove-group', nargs=2, metavar=('GROUP', 'OUT'))
+    parser.add_argument('--used', help='file whose lines begin with the spare cells that a fix uses')
+    parser.add_argument('--remove-group', nargs=2, metavar=('GROUP', 'OUT'),
+                        help='a copy without group GROUP (g07, or centre for the one nearest the middle)')
     arguments = parser.parse_args()
 
     if arguments.remove_group:
@@ -538,9 +589,10 @@ def main():
     if not arguments.settings or not arguments.lef:
         parser.error('a check needs the settings and at least one LEF')
     settings = read_settings(arguments.settings)
+    used = read_used(arguments.used) if arguments.used else set()
     masters, sites = read_lefs(arguments.lef)
     layout = read_def(arguments.layout)
-    if not check(layout, settings, masters, sites, arguments.table, arguments.layout):
+    if not check(layout, settings, masters, sites, arguments.table, arguments.layout, used):
         sys.exit(1)
 
 
