@@ -837,7 +837,7 @@ signoff: layout equivalence_final power_sources clock_report slvt_share $(VIEW_S
 # Layouts from synthesis on release 1.1's pins, each with its core period
 # for the controller simulation, the sources of its simulations, the rule
 # under which its controllers change mode, and checks of its own
-GRADES := 1ghz 1v4
+GRADES := 1ghz 1v4 1v5
 GRADE_PERIOD_NS_1ghz := 1.0
 GRADE_SRC_1ghz := $(ECO_SRC)
 GRADE_OCC_RULE_1ghz = $(OCC_STATIC)
@@ -845,6 +845,10 @@ GRADE_PERIOD_NS_1v4 := 1.111
 GRADE_SRC_1v4 := $(OCC_SRC)
 GRADE_OCC_RULE_1v4 :=
 GRADE_CHECKS_1v4 := release14_checks
+GRADE_PERIOD_NS_1v5 := 1.111
+GRADE_SRC_1v5 := $(V15_SRC)
+GRADE_OCC_RULE_1v5 :=
+GRADE_CHECKS_1v5 := release15_checks
 
 # A grade's whole sign-off, on release 1.1's final layout for its pins: its
 # layout from synthesis to GDS, its own checks, its sign-off run, and its
@@ -895,9 +899,12 @@ path_classes: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef scripts/path_classes.
 		cat $(FLOW_DIR)/path_classes_$$corner.txt; done
 
 # Own simulations, each also run on a bad input that it must fail
-sim_checks: $(FLOW_DIR)/stitched.odb occ-sim xprop-sim scan-sim
+# Release 1.5 has no stitched design of its own: its chains are release 1.4's
+SIM_DB := $(FLOW_DIR)/$(if $(filter 1v5,$(GRADE)),final,stitched).odb
 
-sim_checks_fail: $(FLOW_DIR)/stitched.odb
+sim_checks: $(SIM_DB) occ-sim xprop-sim scan-sim
+
+sim_checks_fail: $(SIM_DB)
 	@for bad in occ-sim-bad xprop-sim-bad scan-sim-bad; do \
 		if $(MAKE) --no-print-directory $$bad > /dev/null 2>&1; then \
 			echo "$$bad passed a bad input"; exit 1; fi; \
@@ -919,7 +926,7 @@ ci: bench_signoff timing equivalence early check_floorplan check_floorplan_fails
 # stitched design, which has the same pins (release 1.1's sign-off holds
 # them to 1.0's), and the grade's floorplan then equals that of its release.
 grade_early: $(RELEASE_DIR)/stitched.odb
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) PIN_SOURCE=$(RELEASE_DIR)/stitched.def timing early check_floorplan &&) true
+	$(foreach grade,$(filter-out 1v5,$(GRADES)),$(MAKE) --no-print-directory GRADE=$(grade) PIN_SOURCE=$(RELEASE_DIR)/stitched.def timing early check_floorplan &&) true
 
 # README picture: the placed (later the routed) layout without supply wiring
 PICTURE_SOURCE ?= $(FLOW_DIR)/placed.def
@@ -931,6 +938,19 @@ picture: $(PICTURE_SOURCE)
 	PICTURE_DEF=$(FLOW_DIR)/picture/layout.def PICTURE_PNG=$(FLOW_DIR)/picture/layout_full.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 	convert $(FLOW_DIR)/picture/layout_full.png -resize 520x $(PICTURE_PNG)
+
+# Release 1.5's fix in its region of the final layout: the spare groups
+# that hold it, the clock cell and the fix's new nets
+FIX_PICTURE_PNG ?= doc/layout_1v5_fix.png
+
+fix_picture: $(FLOW_DIR)/final.def scripts/fix_picture.tcl
+	mkdir -p $(FLOW_DIR)/picture
+	{ cat scripts/fix_picture.tcl; echo exit; } > $(FLOW_DIR)/picture/fix_picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/picture/fix_full.png PICTURE_NETS='apb_*' \
+		PICTURE_CELLS="$$(awk '$$1 ~ /^(spare_g|u_pclk_mux)/ {print $$1}' $(V15_SPARES) | sort -u | tr '\n' ' ')" \
+		PICTURE_AREA="60 0 90 32" QT_QPA_PLATFORM=offscreen openroad -gui -no_init $(FLOW_DIR)/picture/fix_picture.tcl \
+		> $(FLOW_DIR)/picture/fix_picture.log 2>&1
+	convert $(FLOW_DIR)/picture/fix_full.png -resize 520x $(FIX_PICTURE_PNG)
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -1170,16 +1190,34 @@ release14_checks: release14_select_timing spare_cells spare_cells_fails
 
 release14_select_timing: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef scripts/select_timing.tcl
 	@for corner in slow fast; do \
-		SELECT_SDC_DIR=constraints CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final.spef \
+		SELECT_APB=$(if $(filter 1v5,$(GRADE)),1,0) SELECT_SDC_DIR=constraints CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final.spef \
 		CHECK_CORNER=$$corner CHECK_REPORT=$(FLOW_DIR)/select_timing_$$corner.txt \
 		$(call ROUTER_CHECK,scripts/select_timing.tcl) > $(FLOW_DIR)/select_timing_$$corner.log 2>&1 || \
 		{ tail -20 $(FLOW_DIR)/select_timing_$$corner.log; exit 1; }; \
 		cat $(FLOW_DIR)/select_timing_$$corner.txt; done
-	@if SELECT_SDC_DIR=constraints CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final.spef \
-		CHECK_CORNER=slow CHECK_REPORT=$(FLOW_DIR)/select_timing_tight.txt SELECT_MARGIN=1000 \
+	@if SELECT_APB=$(if $(filter 1v5,$(GRADE)),1,0) SELECT_SDC_DIR=constraints CHECK_DB=$(FLOW_DIR)/final.odb \
+		CHECK_SPEF=$(FLOW_DIR)/final.spef CHECK_CORNER=slow CHECK_REPORT=$(FLOW_DIR)/select_timing_tight.txt SELECT_MARGIN=1000 \
 		$(call ROUTER_CHECK,scripts/select_timing.tcl) > $(FLOW_DIR)/select_timing_fails.log 2>&1; then \
 		echo "select_timing passed a margin of 1000 ps"; exit 1; fi
 	@grep 'selects change within 1000' $(FLOW_DIR)/select_timing_fails.log
+
+# Release 1.5's own checks beside those of every grade: release 1.4's, with
+# the APB select in the select timing, and every cell outside the fix
+# against release 1.4's netlist, also seen to fail on a copy in which one
+# kept gate changes its master
+.PHONY: release15_checks release15_netlist_compare
+
+release15_checks: release14_checks release15_netlist_compare
+
+release15_netlist_compare: $(FLOW_DIR)/final.v $(V15_BASE)/final.odb scripts/netlist_compare.py
+	@: > $(FLOW_DIR)/eco_removed.txt
+	python3 scripts/netlist_compare.py $(V15_BASE)/final.v $(FLOW_DIR)/final.v $(V15_SPARES) \
+		$(FLOW_DIR)/eco_removed.txt $(FLOW_DIR)/netlist_compare.txt
+	@sed -E '0,/^ (AND2x2_ASAP7_75t_R) /s// OR2x2_ASAP7_75t_R /' $(FLOW_DIR)/final.v > $(FLOW_DIR)/final_changed.v
+	@if python3 scripts/netlist_compare.py $(V15_BASE)/final.v $(FLOW_DIR)/final_changed.v $(V15_SPARES) \
+		$(FLOW_DIR)/eco_removed.txt $(FLOW_DIR)/netlist_compare_bad.txt > $(FLOW_DIR)/netlist_compare_bad.log 2>&1; then \
+		echo "netlist_compare passed a netlist with a changed gate"; exit 1; fi
+	@grep -m1 'master AND2x2_ASAP7_75t_R became OR2x2_ASAP7_75t_R' $(FLOW_DIR)/netlist_compare_bad.log
 
 # Spare cells of the final layout against the release's settings, with the
 # table of groups, which must equal the one committed for the release. The

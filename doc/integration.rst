@@ -556,6 +556,8 @@ functional clock edge comes at most 6.25 ns after ``test_mode`` falls. The
 APB clock mux still switches on ``test_mode`` alone, so the APB domain can
 see a short phase at a change unless ``pclk`` and ``scan_clk`` are both low.
 The shift after an entry and the reset after an exit make that harmless.
+Release 1.5 replaces that mux with a select of the controllers' kind and
+adds rules of its own (*Release 1.5 at 900 MHz*).
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each
 within one clock domain. The table gives their lengths and inversions on
@@ -942,6 +944,60 @@ standard-cell area has a whole group within 11.5 um and four groups within
 inputs off its tie net and keeps the base layers, as the specification
 describes. The table gives the centre of each group, counted from the
 die's lower-left corner.
+
+.. include:: spare_cells_1v4.rst
+
+Release 1.5 at 900 MHz
+----------------------
+
+Release 1.5 gives the APB domain a clock select of the controllers' kind,
+so that no clock of the block shows a phase under half a period at a
+change of ``test_mode`` (*Kimbolton-QM specification, Release 1.5: a
+metal-only fix of the APB clock select*). It is made in metal on release
+1.4's layout from two of its spare groups: every cell keeps its master and
+its place, fill too, so release 1.4's placement, scan chains, clock trees,
+power and abstract carry over. ``make GRADE=1v5 views`` writes its views
+into ``build/views_1v5``.
+
+What the top level changes from release 1.4:
+
+- The rule that ``pclk`` and ``scan_clk`` are both low at a change goes.
+  ``pclk`` may run at any phase to a change, and ``scan_clk`` may be at
+  either level at the change itself.
+- The tester keeps to the rules of *Test* with these additions, in
+  ``pclk`` periods (50 ns at 100 MHz):
+
+  #. ``pclk`` runs from each change until 5 periods after it, and for 5
+     periods after power-up before the first change or, in a block that
+     powers up in test mode, the first shift.
+  #. ``scan_clk`` is held low from 1 period after a change until 5 periods
+     after it, whatever ``scan_en`` does, since the APB domain takes
+     ``scan_clk`` without the scan gate. A tester with a freely running
+     scan clock stops it for those 40 ns.
+  #. ``presetn`` stays released from 10 ns before an exit until 5 periods
+     after it, and the first shift comes at least 5 periods after an entry.
+
+  Under these rules the APB domain loses no shift edge. An entry opens its
+  ``scan_clk`` path at most 4.5 ``pclk`` periods after the change, and an
+  exit gives its first ``pclk`` pulse at most 5 periods after it.
+- The test-mode constraints define ``pclk`` in shift and capture too,
+  since the select's flops run on it in every mode. The hand-off SDC files
+  of release 1.5 do so.
+- Clock arrival. The select's flops load ``pclk``'s input buffer, so the
+  APB registers' mean arrival in func at SS moves to 217.5 ps from the
+  clock port (207.4 ps in release 1.4), and 140.4 ps at FF. The core and
+  memory arrivals are release 1.4's.
+- Nothing else: ports, pins, power, scan chains and the HBM side's rules
+  are release 1.4's.
+
+The 1 GHz line keeps release 1.3's static APB mux, and with it the rule
+that both APB clocks are low at each change.
+
+The fix uses 12 spares of ``spare_g05`` and ``spare_g17``, beside the APB
+clock cell. The groups still whole leave every point of the standard-cell
+area within 17.3 um of one and 39.2 um of four
+(``make GRADE=1v5 spare_cells``). The table counts the cells of each group
+that a fix uses.
 
 .. include:: spare_cells.rst
 

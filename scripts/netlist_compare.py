@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Cell-by-cell comparison of an ECO's final netlist with its base release's.
-
-usage: netlist_compare.py BASE.v NEW.v CONES.tcl REMOVED.txt REPORT.txt
-
-Every cell of the base that the ECO did not remove must stand in the new
-netlist with the same master and every pin on the same net, except the data
-pins of the changed registers and the changed pins that the cone file names,
-and pins that now sit behind buffers added on their old net.
-The cells that the ECO removed must be gone, and the report lists the cells
-that it added.
-"""
+"""Cell-by-cell comparison of an ECO's final netlist with its base release's."""
 
 import re
 import sys
@@ -42,22 +32,41 @@ def tcl_block(text, name):
     return match.group(1) if match else ''
 
 
+def reconnected_pins(path):
+    """Pins that the ECO reconnects: from a functional ECO's cone file, the
+    changed registers' data pins and the changed pins; from a metal-only
+    fix's connection file, every pin that it names."""
+    text = open(path).read()
+    reconnected = set()
+    if path.endswith('.tcl'):
+        for line in tcl_block(text, 'eco_changed_registers').splitlines():
+            names = re.findall(r'\{([^{}]*)\}', line)
+            if names:
+                reconnected.add((names[0], 'D'))
+        for line in tcl_block(text, 'eco_changed_pins').splitlines():
+            parts = re.match(r'\s*\{([^{}]*)\}\s+(\w+)\s', line)
+            if parts:
+                reconnected.add((parts.group(1), parts.group(2)))
+    else:
+        for line in text.splitlines():
+            words = line.split()
+            if not words or words[0].startswith('#'):
+                continue
+            if len(words) != 3:
+                raise SystemExit(f'netlist_compare: {path}: line not read: {line}')
+            reconnected.add((words[0], words[1]))
+    if not reconnected:
+        raise SystemExit(f'netlist_compare: {path} names no reconnected pin')
+    return reconnected
+
+
 def main():
+    if len(sys.argv) != 6:
+        raise SystemExit('usage: netlist_compare.py BASE.v NEW.v CONES.tcl|CONNECTIONS.txt REMOVED.txt REPORT.txt')
     base_path, new_path, cones_path, removed_path, report_path = sys.argv[1:6]
     base = read_cells(base_path)
     new = read_cells(new_path)
-    cones = open(cones_path).read()
-
-    # Pins that the ECO reconnects: changed registers' data pins and changed pins
-    reconnected = set()
-    for line in tcl_block(cones, 'eco_changed_registers').splitlines():
-        names = re.findall(r'\{([^{}]*)\}', line)
-        if names:
-            reconnected.add((names[0], 'D'))
-    for line in tcl_block(cones, 'eco_changed_pins').splitlines():
-        parts = re.match(r'\s*\{([^{}]*)\}\s+(\w+)\s', line)
-        if parts:
-            reconnected.add((parts.group(1), parts.group(2)))
+    reconnected = reconnected_pins(cones_path)
 
     removed = {line.strip() for line in open(removed_path) if line.strip()}
     faults = []

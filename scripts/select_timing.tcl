@@ -1,4 +1,4 @@
-# Timing of the controllers' clock selects against the clocks that they gate
+# Timing of the clock selects against the clocks that they gate
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -54,12 +54,21 @@ proc arrival {pin clock edge transition} {
 }
 
 # A select follows its clock input's fall and settles before its next rise
+# From release 1.5 on, the APB domain's select is of the same kind, on pclk.
+# Its B1 carries scan_clk, so B2 is reported against pclk at A1.
+set selects {
+    u_occ_core u_occ_core/u_out_mux/u_cell clk_core {A2 A1 B2 B1}
+    u_occ_mem u_occ_mem/u_out_mux/u_cell clk_mem {A2 A1 B2 B1}
+}
+if {[info exists ::env(SELECT_APB)] && $::env(SELECT_APB)} {
+    lappend selects u_pclk_mux u_pclk_mux/u_cell pclk {A2 A1 B2 A1}
+}
+
 set findings 0
 set lines {}
-foreach {controller clock} {u_occ_core clk_core u_occ_mem clk_mem} {
+foreach {controller cell clock pins} $selects {
     set period [get_property [get_clocks $clock] period]
-    foreach {select clock_pin} {A2 A1 B2 B1} {
-        set cell $controller/u_out_mux/u_cell
+    foreach {select clock_pin} $pins {
         lassign [arrival $cell/$clock_pin $clock v f] fall_early fall_late
         lassign [arrival $cell/$clock_pin $clock ^ r] rise_early rise_late
         lassign [arrival $cell/$select $clock v r] select_rise_early select_rise_late
@@ -70,7 +79,8 @@ foreach {controller clock} {u_occ_core clk_core u_occ_mem clk_mem} {
         set before_rise [expr {$period + $rise_early - $select_late}]
         # B1 stays low across every change of B2, because the protocol holds
         # scan_clk or scan_en low and the sequencer keeps the capture gate
-        # shut, so B2's margins are reported and not judged.
+        # shut (the APB select: scan_clk low), so B2's margins are reported
+        # and not judged.
         set verdict pass
         if {$select eq "B2"} {
             set verdict reported
