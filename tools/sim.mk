@@ -42,17 +42,21 @@ OCC_CORE_PERIOD_NS ?=
 OCC_BENCH_PLUSARGS ?=
 OCC_PLUSARGS = $(strip $(if $(OCC_CORE_PERIOD_NS),+core_period_ns=$(OCC_CORE_PERIOD_NS)) $(OCC_BENCH_PLUSARGS))
 
+# RTL up to release 1.4 has the static APB clock mux, which the bench then
+# instantiates in place of release 1.5's select.
+occ_apb_define = $(if $(filter %/apb_clk_select.sv,$(1)),,+define+OCC_STATIC_APB_MUX)
+
 occ-sim:
-	$(call sim_run,occ,occ_tb,$(SIM_TB)/occ_tb.sv,$(OCC_PLUSARGS))
+	$(call sim_run,occ,occ_tb,$(call occ_apb_define,$(SIM_RTL)) $(SIM_TB)/occ_tb.sv,$(OCC_PLUSARGS))
 
 # Expected to fail: every capture is checked against one pulse more than asked.
 occ-sim-bad:
-	$(call sim_run,occ_bad,occ_tb,$(SIM_TB)/occ_tb.sv,$(strip +count_offset=1 $(OCC_PLUSARGS)))
+	$(call sim_run,occ_bad,occ_tb,$(call occ_apb_define,$(SIM_RTL)) $(SIM_TB)/occ_tb.sv,$(strip +count_offset=1 $(OCC_PLUSARGS)))
 
 # Draws of the controller bench: one run a seed, SIM_JOBS runs at a time, on
 # the RTL of OCC_RTL_DIR if it is given and on SIM_RTL otherwise. Each seed
 # gets a line (seed, PASS or FAIL, run time, first failure) in the report.
-.PHONY: occ-draw occ-netlist-draw occ-bad-inputs
+.PHONY: occ-draw occ-block-draw occ-netlist-draw occ-bad-inputs occ-apb-bad-inputs
 
 occ_rtl_list = $(1)/kqm_pkg.sv $(filter-out $(1)/kqm_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
 OCC_RTL_DIR ?=
@@ -88,7 +92,13 @@ endef
 
 occ-draw:
 	$(call occ_draw,$(SIM_DIR)/occ_draw_$(OCC_DRAW_NAME).txt,$(SIM_DIR)/occ_draw/$(OCC_DRAW_NAME),\
-		$(OCC_SIM_RTL) $(SIM_TB)/occ_tb.sv $(OCC_CELL_FLAGS) $(OCC_PLUSARGS))
+		$(call occ_apb_define,$(OCC_SIM_RTL)) $(OCC_SIM_RTL) $(SIM_TB)/occ_tb.sv $(OCC_CELL_FLAGS) $(OCC_PLUSARGS))
+
+# The same bench on the whole block's RTL, which adds an APB access after
+# each reset that follows a test session
+occ-block-draw:
+	$(call occ_draw,$(SIM_DIR)/occ_block_draw_$(OCC_DRAW_NAME).txt,$(SIM_DIR)/occ_block_draw/$(OCC_DRAW_NAME),\
+		+define+OCC_BLOCK $(OCC_SIM_RTL) $(SIM_TB)/occ_tb.sv $(OCC_CELL_FLAGS) $(OCC_PLUSARGS))
 
 # The same bench on a final netlist of the block, with the cells mapped onto
 # the RVT models as for the scan simulation. The include names the control
@@ -118,6 +128,9 @@ OCC_OLD_RTL_DIR ?= build/eco/src/rtl
 OCC_OLD_SEEDS ?= 1 2 3 4 5 6 7 8
 OCC_BAD_PERIODS ?= 1.111 1.0
 OCC_BAD_DIR = $(SIM_DIR)/bad
+
+# Plusargs of every bad run, such as the APB rule of the release drawn
+OCC_BAD_PLUSARGS ?=
 
 OCC_OLD_SHOWS := at no PLL edge.*expected A2
 
@@ -181,7 +194,7 @@ OCC_COUNT_OFFSET_SHOWS := gave [0-9]+ pulses, expected [0-9]+
 # $(call occ_bad_run,name,period,seed,sources and plusargs,message)
 define occ_bad_run
 	log=$(OCC_BAD_DIR)/$(1)_$(2)_$(3).log; \
-	poppy sim $(SIM_BASE_FLAGS) --seed $(3) --top occ_tb $(4) $(OCC_CELL_FLAGS) +core_period_ns=$(2) > $$log 2>&1; \
+	poppy sim $(SIM_BASE_FLAGS) --seed $(3) --top occ_tb $(4) $(OCC_CELL_FLAGS) +core_period_ns=$(2) $(OCC_BAD_PLUSARGS) > $$log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
 		echo "$(1) $(2) seed $(3): PASSES"; \
@@ -204,14 +217,88 @@ occ-bad-inputs:
 			$(word 2,$(OCC_MUTANT_$(mutant))) "$(OCC_MUTANT_OLD_$(mutant))" "$(OCC_MUTANT_NEW_$(mutant))" \
 			$(basename $(call occ_mutant_file,$(mutant))) $(OCC_BAD_DIR)/$(mutant)/$(call occ_mutant_file,$(mutant)) &&) true
 	@{ $(foreach period,$(OCC_BAD_PERIODS),$(foreach seed,$(OCC_OLD_SEEDS),\
-		$(call occ_bad_run,release_1.1,$(period),$(seed),+define+OCC_WITHOUT_RESET $(call occ_rtl_list,$(OCC_OLD_RTL_DIR)) $(SIM_TB)/occ_tb.sv,$(OCC_OLD_SHOWS)))) \
+		$(call occ_bad_run,release_1.1,$(period),$(seed),+define+OCC_WITHOUT_RESET $(call occ_apb_define,$(call occ_rtl_list,$(OCC_OLD_RTL_DIR))) \
+			$(call occ_rtl_list,$(OCC_OLD_RTL_DIR)) $(SIM_TB)/occ_tb.sv,$(OCC_OLD_SHOWS)))) \
 	$(foreach period,$(OCC_BAD_PERIODS),$(foreach mutant,$(OCC_MUTANTS),\
-		$(call occ_bad_run,$(mutant),$(period),1,$(call occ_mutant_sources,$(mutant)) $(SIM_TB)/occ_tb.sv,$(OCC_MUTANT_SHOWS_$(mutant))))) \
+		$(call occ_bad_run,$(mutant),$(period),1,$(call occ_apb_define,$(OCC_SIM_RTL)) $(call occ_mutant_sources,$(mutant)) $(SIM_TB)/occ_tb.sv,$(OCC_MUTANT_SHOWS_$(mutant))))) \
 	$(foreach period,$(OCC_BAD_PERIODS),\
-		$(call occ_bad_run,count_offset,$(period),1,$(OCC_SIM_RTL) $(SIM_TB)/occ_tb.sv +count_offset=1,$(OCC_COUNT_OFFSET_SHOWS))) \
+		$(call occ_bad_run,count_offset,$(period),1,$(call occ_apb_define,$(OCC_SIM_RTL)) $(OCC_SIM_RTL) $(SIM_TB)/occ_tb.sv +count_offset=1,$(OCC_COUNT_OFFSET_SHOWS))) \
 	} > $(SIM_DIR)/occ_bad_inputs.txt
 	@cat $(SIM_DIR)/occ_bad_inputs.txt
 	@! grep -E -q ': (PASSES|fails for another reason)' $(SIM_DIR)/occ_bad_inputs.txt
+
+# Bad inputs of release 1.5's APB clock select, each of which must fail
+# the bench under release 1.5's rule with the message that shows its fault:
+# release 1.4's static mux, which R46's entry catches, on a set of seeds,
+# one-line mutants of the select, and a bench that expects the APB counts
+# one edge later
+OCC_APB_STATIC_RTL_DIR ?= build/occ_src/rtl
+OCC_APB_STATIC_SEEDS ?= 1 2 3 4 5 6 7 8
+OCC_APB_BAD_PERIOD ?= 1.111
+OCC_APB_STATIC_SHOWS := apb_clk: B2 rose at [0-9.]+ ns while B1 was not low \(no pclk edge, entry at [0-9.]+ ns with pclk low and scan_clk high, R46\)
+
+OCC_APB_MUTANTS := apb_pclk_no_sync apb_scan_no_sync apb_pclk_rising apb_scan_rising apb_pclk_early apb_scan_early \
+	apb_pclk_unforced apb_scan_ungated
+
+OCC_MUTANT_apb_pclk_no_sync := apb_clk_select.sv 38
+OCC_MUTANT_OLD_apb_pclk_no_sync := mode_sync ||
+OCC_MUTANT_NEW_apb_pclk_no_sync := test_mode ||
+OCC_MUTANT_SHOWS_apb_pclk_no_sync := apb_clk: entry .*: A2 fell at F[01] and
+
+OCC_MUTANT_apb_scan_no_sync := apb_clk_select.sv 39
+OCC_MUTANT_OLD_apb_scan_no_sync := !mode_sync
+OCC_MUTANT_NEW_apb_scan_no_sync := !test_mode
+OCC_MUTANT_SHOWS_apb_scan_no_sync := apb_clk: exit .*: A2 rose at F[0-9] and B2 fell at F[01], expected
+
+OCC_MUTANT_apb_pclk_rising := apb_clk_select.sv 41
+OCC_MUTANT_OLD_apb_pclk_rising := DFFLQNx1_ASAP7_75t_R
+OCC_MUTANT_NEW_apb_pclk_rising := DFFHQNx1_ASAP7_75t_R
+OCC_MUTANT_SHOWS_apb_pclk_rising := apb_clk: A2 (rose|fell) at [0-9.]+ ns while A1 was not low
+
+OCC_MUTANT_apb_scan_rising := apb_clk_select.sv 47
+OCC_MUTANT_OLD_apb_scan_rising := DFFLQNx1_ASAP7_75t_R
+OCC_MUTANT_NEW_apb_scan_rising := DFFHQNx1_ASAP7_75t_R
+OCC_MUTANT_SHOWS_apb_scan_rising := apb_clk: .*B2 (rose|fell) at R[0-9]+, expected
+
+OCC_MUTANT_apb_pclk_early := apb_clk_select.sv 38
+OCC_MUTANT_OLD_apb_pclk_early := mode_sync || test_on
+OCC_MUTANT_NEW_apb_pclk_early := mode_sync
+OCC_MUTANT_SHOWS_apb_pclk_early := apb_clk: exit .*: A2 rose at F2 and
+
+OCC_MUTANT_apb_scan_early := apb_clk_select.sv 39
+OCC_MUTANT_OLD_apb_scan_early := !mode_sync || pll_on
+OCC_MUTANT_NEW_apb_scan_early := !mode_sync
+OCC_MUTANT_SHOWS_apb_scan_early := apb_clk: entry .*B2 rose at F2, expected
+
+OCC_MUTANT_apb_pclk_unforced := apb_clk_select.sv 56
+OCC_MUTANT_OLD_apb_pclk_unforced := pll_on || reset_hold
+OCC_MUTANT_NEW_apb_pclk_unforced := pll_on
+OCC_MUTANT_SHOWS_apb_pclk_unforced := apb_clk: x with pclk 1, A2 x and B2 0 at [0-9.]+ ns while presetn is asserted \(power-up\)
+
+OCC_MUTANT_apb_scan_ungated := apb_clk_select.sv 57
+OCC_MUTANT_OLD_apb_scan_ungated := test_on && !reset_hold
+OCC_MUTANT_NEW_apb_scan_ungated := test_on
+OCC_MUTANT_SHOWS_apb_scan_ungated := apb_clk: [01x] with pclk [01], A2 1 and B2 x at [0-9.]+ ns while presetn is asserted \(power-up\)
+
+OCC_APB_COUNT_OFFSET_SHOWS := apb_clk: entry .*: last pclk pulse at R2, expected R3
+
+occ-apb-bad-inputs:
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set, so the cell models cannot be found"; exit 1; }
+	@test -d $(OCC_APB_STATIC_RTL_DIR) || { echo "$(OCC_APB_STATIC_RTL_DIR) is missing: make occ_src builds it"; exit 1; }
+	@mkdir -p $(OCC_BAD_DIR)
+	@$(foreach mutant,$(OCC_APB_MUTANTS),mkdir -p $(OCC_BAD_DIR)/$(mutant) && \
+		python3 scripts/mutant_copy.py $(filter %/$(call occ_mutant_file,$(mutant)),$(OCC_SIM_RTL)) \
+			$(word 2,$(OCC_MUTANT_$(mutant))) "$(OCC_MUTANT_OLD_$(mutant))" "$(OCC_MUTANT_NEW_$(mutant))" \
+			$(basename $(call occ_mutant_file,$(mutant))) $(OCC_BAD_DIR)/$(mutant)/$(call occ_mutant_file,$(mutant)) &&) true
+	@{ $(foreach seed,$(OCC_APB_STATIC_SEEDS),\
+		$(call occ_bad_run,static_apb_mux,$(OCC_APB_BAD_PERIOD),$(seed),+define+OCC_STATIC_APB_MUX \
+			$(call occ_rtl_list,$(OCC_APB_STATIC_RTL_DIR)) $(SIM_TB)/occ_tb.sv,$(OCC_APB_STATIC_SHOWS))) \
+	$(foreach mutant,$(OCC_APB_MUTANTS),\
+		$(call occ_bad_run,$(mutant),$(OCC_APB_BAD_PERIOD),1,$(call occ_mutant_sources,$(mutant)) $(SIM_TB)/occ_tb.sv,$(OCC_MUTANT_SHOWS_$(mutant)))) \
+	$(call occ_bad_run,apb_count_offset,$(OCC_APB_BAD_PERIOD),1,$(OCC_SIM_RTL) $(SIM_TB)/occ_tb.sv +count_offset=1,$(OCC_APB_COUNT_OFFSET_SHOWS)) \
+	} > $(SIM_DIR)/occ_apb_bad_inputs.txt
+	@cat $(SIM_DIR)/occ_apb_bad_inputs.txt
+	@! grep -E -q ': (PASSES|fails for another reason)' $(SIM_DIR)/occ_apb_bad_inputs.txt
 
 xprop-sim:
 	$(call sim_run,xprop,xprop_tb,$(SIM_TB)/xprop_tb.sv,)
