@@ -803,7 +803,7 @@ GRADE_SRC_1ghz := $(ECO_SRC)
 GRADE_OCC_RULE_1ghz = $(OCC_STATIC)
 GRADE_PERIOD_NS_1v4 := 1.111
 GRADE_SRC_1v4 := $(OCC_SRC)
-GRADE_OCC_RULE_1v4 :=
+GRADE_OCC_RULE_1v4 = $(OCC_APB_HELD)
 GRADE_CHECKS_1v4 := release14_checks
 
 # A grade's whole sign-off, on release 1.1's final layout for its pins: its
@@ -868,9 +868,15 @@ sim_checks_fail: $(FLOW_DIR)/stitched.odb
 # it is release 1.3's, on which their controllers are a bad input.
 OCC_STATIC := '+static_mode +define+OCC_WITHOUT_RESET'
 
+# Releases 1.3 and 1.4 keep the static APB clock mux, and their tester holds
+# pclk and scan_clk low at each change. Without that rule the bench is
+# release 1.5's, which their APB mux fails on R46's entry.
+OCC_APB_HELD := +apb_held_low
+
 ci: bench_signoff timing equivalence early check_floorplan check_floorplan_fails grade_early
 	$(MAKE) --no-print-directory sim_checks sim_checks_fail OCC_BENCH_PLUSARGS=$(OCC_STATIC)
 	$(MAKE) --no-print-directory occ_draws OCC_SEEDS_RUN='$(OCC_CI_SEEDS)'
+	$(MAKE) --no-print-directory v15_draws V15_SEEDS_RUN='$(OCC_CI_SEEDS)' V15_BLOCK_SEEDS_RUN='$(V15_CI_BLOCK_SEEDS)'
 
 # Each grade's early check, on its placed and stitched design: its
 # synthesis, placement and timing in every mode, sign-off's early checks,
@@ -968,6 +974,30 @@ $(V15_SRC)/patched: $(V15_SRC)/src.hash
 
 $(V15_RTL): $(V15_SRC)/patched ;
 
+# Controller simulation of release 1.5's RTL at 900 MHz: the bench on the
+# controllers and the APB select alone, and on the whole block for the APB
+# access after each reset that follows a test session, then the APB select's
+# bad inputs, which must fail, and the four-state simulation
+V15_PERIOD_NS := 1.111
+V15_DRAW_SEEDS := $(shell seq 1 50)
+V15_BLOCK_SEEDS := $(shell seq 1 10)
+V15_CI_BLOCK_SEEDS := 1 2
+V15_SEEDS_RUN ?= $(V15_DRAW_SEEDS)
+V15_BLOCK_SEEDS_RUN ?= $(V15_BLOCK_SEEDS)
+V15_SIM = SIM_RTL='$(V15_RTL)' SIM_TB=$(V15_SRC)/tb SIM_DIR=$(V15_SRC)/sim
+
+.PHONY: v15_draws
+
+v15_draws: $(V15_SRC)/patched $(OCC_SRC)/patched
+	$(MAKE) --no-print-directory occ-draw $(V15_SIM) OCC_SEEDS='$(V15_SEEDS_RUN)' OCC_CORE_PERIOD_NS=$(V15_PERIOD_NS)
+	$(MAKE) --no-print-directory occ-block-draw $(V15_SIM) OCC_SEEDS='$(V15_BLOCK_SEEDS_RUN)' OCC_CORE_PERIOD_NS=$(V15_PERIOD_NS)
+	$(MAKE) --no-print-directory occ-apb-bad-inputs $(V15_SIM) OCC_APB_STATIC_RTL_DIR=$(OCC_SRC)/rtl \
+		OCC_APB_STATIC_SEEDS='$(V15_SEEDS_RUN)' OCC_APB_BAD_PERIOD=$(V15_PERIOD_NS)
+	$(MAKE) --no-print-directory xprop-sim $(V15_SIM)
+	@if $(MAKE) --no-print-directory xprop-sim-bad $(V15_SIM) > $(V15_SRC)/sim/xprop_bad.out 2>&1; then \
+		echo "xprop-sim-bad passed a bad input"; exit 1; fi
+	@echo "xprop-sim-bad fails as it must"
+
 # Release 1.3's whole sign-off: the controller simulation of the patched RTL
 # and each layout's sign-off
 modes_signoff: occ_draws
@@ -979,9 +1009,9 @@ OCC_SEEDS_RUN ?= $(OCC_DRAW_SEEDS)
 
 occ_draws: $(OCC_SRC)/patched eco_src
 	$(foreach period,$(OCC_PERIODS),$(MAKE) --no-print-directory occ-draw SIM_RTL='$(OCC_RTL)' SIM_TB=$(OCC_SRC)/tb \
-		SIM_DIR=$(OCC_SRC)/sim OCC_SEEDS='$(OCC_SEEDS_RUN)' OCC_CORE_PERIOD_NS=$(period) &&) true
+		SIM_DIR=$(OCC_SRC)/sim OCC_SEEDS='$(OCC_SEEDS_RUN)' OCC_CORE_PERIOD_NS=$(period) OCC_BENCH_PLUSARGS=$(OCC_APB_HELD) &&) true
 	$(MAKE) --no-print-directory occ-bad-inputs SIM_RTL='$(OCC_RTL)' SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(OCC_SRC)/sim \
-		OCC_OLD_RTL_DIR=$(ECO_SRC)/rtl
+		OCC_OLD_RTL_DIR=$(ECO_SRC)/rtl OCC_BAD_PLUSARGS=$(OCC_APB_HELD)
 	$(MAKE) --no-print-directory xprop-sim SIM_RTL='$(OCC_RTL)' SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(OCC_SRC)/sim
 	@if $(MAKE) --no-print-directory xprop-sim-bad SIM_RTL='$(OCC_RTL)' SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(OCC_SRC)/sim \
 		> $(OCC_SRC)/sim/xprop_bad.out 2>&1; then echo "xprop-sim-bad passed a bad input"; exit 1; fi
@@ -1095,7 +1125,8 @@ $(1)_checks: $(1)_equivalence $(1)_frozen $(1)_netlist_compare $(1)_select_timin
 		$(call ROUTER_CHECK,scripts/slvt_share.tcl))
 	@cat $(BUILD)/$(1)/slvt_share.txt
 	$(foreach period,$(OCC_PERIODS),$(MAKE) --no-print-directory occ-netlist-draw OCC_NETLIST=$(BUILD)/$(1)/final.v \
-		SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(BUILD)/$(1)/sim OCC_SEEDS='$(OCC_LAYOUT_SEEDS)' OCC_CORE_PERIOD_NS=$(period) &&) true
+		SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(BUILD)/$(1)/sim OCC_SEEDS='$(OCC_LAYOUT_SEEDS)' OCC_CORE_PERIOD_NS=$(period) \
+		OCC_BENCH_PLUSARGS=$(OCC_APB_HELD) &&) true
 	$(MAKE) --no-print-directory scan-sim SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(BUILD)/$(1)/sim \
 		SCAN_NETLIST=$(BUILD)/$(1)/final.v SCAN_CHAIN_LIST=$(BUILD)/$(1)/chains.txt
 	@if $(MAKE) --no-print-directory scan-sim-bad SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(BUILD)/$(1)/sim \
@@ -1126,7 +1157,8 @@ $(foreach layout,$(OCC_LAYOUTS),$(eval $(call occ_rules,$(layout))))
 
 release14_checks: release14_select_timing spare_cells spare_cells_fails
 	$(MAKE) --no-print-directory occ-netlist-draw OCC_NETLIST=$(FLOW_DIR)/final.v SIM_TB=$(OCC_SRC)/tb \
-		SIM_DIR=$(FLOW_DIR)/sim OCC_SEEDS='$(OCC_LAYOUT_SEEDS)' OCC_CORE_PERIOD_NS=$(GRADE_PERIOD_NS_$(GRADE))
+		SIM_DIR=$(FLOW_DIR)/sim OCC_SEEDS='$(OCC_LAYOUT_SEEDS)' OCC_CORE_PERIOD_NS=$(GRADE_PERIOD_NS_$(GRADE)) \
+		OCC_BENCH_PLUSARGS=$(OCC_APB_HELD)
 
 release14_select_timing: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef scripts/select_timing.tcl
 	@for corner in slow fast; do \

@@ -1,4 +1,5 @@
-// Clock controller testbench: mode changes, shift and capture clocks at clk_out
+// Clock controller testbench: mode changes, shift and capture clocks at clk_out,
+// and the APB domain's clock at its select
 
 module occ_tb;
 
@@ -16,16 +17,21 @@ module occ_tb;
   localparam real EPSILON = 0.001;
   localparam real POWER_UP_RESET = 20.0;
   localparam string NAME [CONTROLLERS] = '{"occ_core", "occ_mem"};
+  localparam real APB_PERIOD = 10.0;
+  localparam real APB_CHANGE_HOLD = 50.0;
+  localparam real APB_RESET_LENGTH = 100.0;
 
-  // Every event of the bench lies on a 1 ps grid, and every PLL edge 0.25 or
-  // 0.5 ps off it, so each edge at clk_out has exactly one source. Settled
-  // values are read 0.1 ps after an edge, before anything else can happen.
+  // Every event of the bench lies on a 1 ps grid, every PLL edge 0.25 or
+  // 0.5 ps off it and every pclk edge 0.75 ps off it, so each edge at a clock
+  // output has exactly one source. Settled values are read 0.1 ps after an
+  // edge, before anything else can happen.
   localparam real SETTLE = 0.0001;
 
   typedef enum int {
     SOURCE_NONE,
     SOURCE_PLL,
-    SOURCE_SCAN
+    SOURCE_SCAN,
+    SOURCE_PCLK
   } source_e;
 
   typedef enum int {
@@ -61,24 +67,50 @@ module occ_tb;
   wire  [CONTROLLERS-1:0] select_b1;
   wire  [CONTROLLERS-1:0] select_b2;
 
+  // APB domain
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b0;
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  wire  [31:0] prdata;
+  wire         pready;
+  wire         pslverr;
+  wire         apb_clk;
+  wire         apb_a1;
+  wire         apb_a2;
+  wire         apb_b1;
+  wire         apb_b2;
+
 `ifdef OCC_NETLIST
-  // Final netlist of the block, with every other input held at 0 and the
-  // resets released after power-up. The control registers are the first
-  // flops of chains 0 and 15, and the generated include names them.
+`define OCC_WHOLE_BLOCK
+`endif
+`ifdef OCC_BLOCK
+`define OCC_WHOLE_BLOCK
+`endif
+
+`ifdef OCC_WHOLE_BLOCK
+  // The whole block, from its final netlist (OCC_NETLIST) or its RTL
+  // (OCC_BLOCK), with the packet and HBM inputs held at 0. The control
+  // registers sit on chains 0 and 15.
   wire [15:0] scan_in = {cfg_si[1], 14'b0, cfg_si[0]};
+  wire [15:0] scan_out;
+  wire        apb_reset_n;
 
   kimbolton_qm u_dut (
     .clk_core      (pll_clk[0]),
     .clk_mem       (pll_clk[1]),
-    .pclk          (1'b0),
-    .presetn       (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
     .rst_core_n    (rst_n),
     .rst_mem_n     (rst_n),
     .scan_clk      (scan_clk),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in),
-    .scan_out      (),
+    .scan_out      (scan_out),
     .enq_valid     (1'b0),
     .enq_desc      (64'b0),
     .enq_ready     (),
@@ -91,16 +123,20 @@ module occ_tb;
     .evict_ready   (1'b0),
     .cpl_valid     (1'b0),
     .cpl_data      (32'b0),
-    .psel          (1'b0),
-    .penable       (1'b0),
-    .pwrite        (1'b0),
-    .paddr         (12'b0),
-    .pwdata        (32'b0),
-    .prdata        (),
-    .pready        (),
-    .pslverr       ()
+    .psel          (psel),
+    .penable       (penable),
+    .pwrite        (pwrite),
+    .paddr         (paddr),
+    .pwdata        (pwdata),
+    .prdata        (prdata),
+    .pready        (pready),
+    .pslverr       (pslverr)
   );
+`endif
 
+`ifdef OCC_NETLIST
+  // In the netlist the first flops of chains 0 and 15 are the control
+  // registers, and the generated include names them.
   assign clk_out[0] = u_dut.\u_occ_core/u_out_mux/u_cell .Y;
   assign clk_out[1] = u_dut.\u_occ_mem/u_out_mux/u_cell .Y;
   assign select_a1[0] = u_dut.\u_occ_core/u_out_mux/u_cell .A1;
@@ -112,7 +148,34 @@ module occ_tb;
   assign select_b2[0] = u_dut.\u_occ_core/u_out_mux/u_cell .B2;
   assign select_b2[1] = u_dut.\u_occ_mem/u_out_mux/u_cell .B2;
 
+  assign apb_clk = u_dut.\u_pclk_mux/u_cell .Y;
+  assign apb_a1 = u_dut.\u_pclk_mux/u_cell .A1;
+  assign apb_a2 = u_dut.\u_pclk_mux/u_cell .A2;
+  assign apb_b1 = u_dut.\u_pclk_mux/u_cell .B1;
+  assign apb_b2 = u_dut.\u_pclk_mux/u_cell .B2;
+  assign apb_reset_n = u_dut.\u_rst_apb/u_bypass_cell .Y;
+
   `include "occ_netlist_probes.svh"
+`elsif OCC_BLOCK
+  assign cfg_so = {scan_out[15], scan_out[0]};
+
+  assign clk_out[0] = u_dut.u_occ_core.u_out_mux.u_cell.Y;
+  assign clk_out[1] = u_dut.u_occ_mem.u_out_mux.u_cell.Y;
+  assign select_a1[0] = u_dut.u_occ_core.u_out_mux.u_cell.A1;
+  assign select_a1[1] = u_dut.u_occ_mem.u_out_mux.u_cell.A1;
+  assign select_a2[0] = u_dut.u_occ_core.u_out_mux.u_cell.A2;
+  assign select_a2[1] = u_dut.u_occ_mem.u_out_mux.u_cell.A2;
+  assign select_b1[0] = u_dut.u_occ_core.u_out_mux.u_cell.B1;
+  assign select_b1[1] = u_dut.u_occ_mem.u_out_mux.u_cell.B1;
+  assign select_b2[0] = u_dut.u_occ_core.u_out_mux.u_cell.B2;
+  assign select_b2[1] = u_dut.u_occ_mem.u_out_mux.u_cell.B2;
+
+  assign apb_clk = u_dut.u_pclk_mux.u_cell.Y;
+  assign apb_a1 = u_dut.u_pclk_mux.u_cell.A1;
+  assign apb_a2 = u_dut.u_pclk_mux.u_cell.A2;
+  assign apb_b1 = u_dut.u_pclk_mux.u_cell.B1;
+  assign apb_b2 = u_dut.u_pclk_mux.u_cell.B2;
+  assign apb_reset_n = u_dut.u_rst_apb.u_bypass_cell.Y;
 `else
   occ_core u_occ_core (
     .pll_clk   (pll_clk[0]),
@@ -149,14 +212,41 @@ module occ_tb;
   assign select_b1[1] = u_occ_mem.u_out_mux.u_cell.B1;
   assign select_b2[0] = u_occ_core.u_out_mux.u_cell.B2;
   assign select_b2[1] = u_occ_mem.u_out_mux.u_cell.B2;
+
+  // APB clock select alone. Releases up to 1.4 have the static mux there.
+`ifdef OCC_STATIC_APB_MUX
+  clk_mux u_pclk_mux (
+    .clk0    (pclk),
+    .clk1    (scan_clk),
+    .sel     (test_mode),
+    .clk_out (apb_clk)
+  );
+`else
+  apb_clk_select u_pclk_mux (
+    .pclk      (pclk),
+    .scan_clk  (scan_clk),
+    .test_mode (test_mode),
+    .rst_n     (presetn),
+    .clk_out   (apb_clk)
+  );
+`endif
+
+  assign apb_a1 = u_pclk_mux.u_cell.A1;
+  assign apb_a2 = u_pclk_mux.u_cell.A2;
+  assign apb_b1 = u_pclk_mux.u_cell.B1;
+  assign apb_b2 = u_pclk_mux.u_cell.B2;
 `endif
 
   // Options
   // The second rule keeps scan_clk or scan_en low from 10 ns before a change.
   // entry_scan_en_low_ns sets how long scan_en is low before an entry with
   // scan_clk running, so that a shorter time can show what the rule avoids.
+  // apb_held_low is the rule of releases 1.3 and 1.4, whose APB clock mux
+  // is static: the tester holds pclk and scan_clk low at each change, and
+  // the counts of the APB select are bounds. static_mode implies it.
   int  count_offset = 0;
   bit  static_mode = 1'b0;
+  bit  apb_held_low = 1'b0;
   int  sessions = 24;
   real entry_scan_en_low = CHANGE_HOLD;
 
@@ -173,15 +263,16 @@ module occ_tb;
   // Tallies for the summary, keyed by controller and event
   int seen [string];
 
-  function automatic void tally(int c, string what);
-    string key;
-
-    key = {NAME[c], ": ", what};
+  function automatic void note(string key);
     if (seen.exists(key)) begin
       seen[key]++;
     end else begin
       seen[key] = 1;
     end
+  endfunction
+
+  function automatic void tally(int c, string what);
+    note({NAME[c], ": ", what});
   endfunction
 
   // PLL clocks
@@ -716,23 +807,550 @@ module occ_tb;
     wait (scan_clk === 1'b0);
   endtask
 
-  // Mode changes
-  // In static mode both PLL clocks are held low across the change, as the
-  // rule of the earlier releases asks. Otherwise one of them may be held low
-  // or high for a while inside the change, which must only delay its counts.
-  task automatic change_mode(logic value, condition_e condition);
-    int  direction;
-    int  stopped;
-    bit  stop_high;
-    real stop_at;
-    real release_time;
+  // pclk
+  // Held like a PLL clock. Its low phase is stretched by up to one period
+  // at the start of each functional window and of each test session, so
+  // that every change meets pclk at a new phase to scan_clk and the PLLs.
+  real pclk_offset = 0.0;
+  real pclk_stretch = 0.0;
+  bit  pclk_hold = 1'b0;
+  bit  pclk_hold_high = 1'b0;
+  bit  pclk_stopped = 1'b0;
+  int  pclk_rises = 0;
+  real pclk_rise_time = -1.0;
+  real pclk_fall_time = -1.0;
+
+  initial begin
+    wait (pll_ready);
+    #(pclk_offset);
+    forever begin
+      if (pclk_hold) begin
+        pclk_stopped = 1'b1;
+        #(APB_PERIOD);
+      end else begin
+        pclk_stopped = 1'b0;
+        pclk_rises++;
+        pclk_rise_time = $realtime;
+        pclk = 1'b1;
+        #(APB_PERIOD / 2.0);
+        while (pclk_hold_high) begin
+          pclk_stopped = 1'b1;
+          #(APB_PERIOD);
+        end
+        pclk_stopped = 1'b0;
+        pclk_fall_time = $realtime;
+        pclk = 1'b0;
+        #(APB_PERIOD / 2.0 + pclk_stretch);
+        pclk_stretch = 0.0;
+      end
+    end
+  end
+
+  function automatic real pclk_phase(real time_ns);
+    real cycles;
+
+    cycles = (time_ns - pclk_rise_time) / APB_PERIOD;
+    return cycles - $floor(cycles);
+  endfunction
+
+  // APB domain clock as the bench expects it
+  // Each side of the select closes at F2 and the other opens at F3, counted
+  // in pclk edges from R1, the first rising edge after the change.
+  localparam int APB_CLOSE_EDGE = 2;
+  localparam int APB_OPEN_EDGE = 3;
+
+  path_e apb_path = PATH_PLL;
+  int    apb_base = 0;
+  int    apb_fall_index = -1;
+  int    apb_pulse = 0;
+  bit    apb_exit_open = 1'b0;
+  int    apb_scan_passed = 0;
+  int    apb_scan_kept_out = 0;
+  string apb_case = "power-up";
+  bit    apb_r46 = 1'b0;
+  string apb_a2_changes [$];
+  string apb_b2_changes [$];
+  real   apb_change_phase [2][$];
+
+  real     apb_rise_time = -1.0;
+  real     apb_fall_time = -1.0;
+  source_e apb_source = SOURCE_NONE;
+  real     apb_shortest_high = 1.0e9;
+  real     apb_shortest_low = 1.0e9;
+  int      apb_pclk_pulses = 0;
+  int      apb_scan_pulses = 0;
+  bit      apb_power_up = 1'b1;
+  int      apb_power_up_edges = 0;
+  real     presetn_fall_time = 0.0;
+  real     presetn_rise_time = -1.0e9;
+  int      apb_accesses = 0;
+
+  function automatic int apb_index();
+    return pclk_rises - apb_base;
+  endfunction
+
+  function automatic string pclk_label(real t);
+    if (pclk_fall_time == t) begin
+      return $sformatf("F%0d", apb_index());
+    end
+    if (pclk_rise_time == t) begin
+      return $sformatf("R%0d", apb_index());
+    end
+    return "no pclk edge";
+  endfunction
+
+  function automatic bit apb_pclk_open();
+    case (apb_path)
+      PATH_PLL:   return 1'b1;
+      PATH_ENTRY: return apb_fall_index < APB_CLOSE_EDGE;
+      PATH_EXIT:  return apb_fall_index >= APB_OPEN_EDGE;
+      default:    return 1'b0;
+    endcase
+  endfunction
+
+  function automatic bit apb_scan_open();
+    case (apb_path)
+      PATH_TEST:  return 1'b1;
+      PATH_ENTRY: return apb_fall_index >= APB_OPEN_EDGE;
+      PATH_EXIT:  return apb_fall_index < APB_CLOSE_EDGE;
+      default:    return 1'b0;
+    endcase
+  endfunction
+
+  // Level of the APB domain clock, read settled after each edge of pclk and
+  // scan_clk. Under apb_held_low the order inside a change is free.
+  function automatic void apb_check_level();
+    logic expected;
+
+    if (apb_held_low && (apb_path == PATH_ENTRY || apb_path == PATH_EXIT)) begin
+      return;
+    end
+    expected = (pclk & apb_pclk_open()) | (scan_clk & apb_scan_open());
+    if (apb_clk !== expected) begin
+      fail($sformatf("apb_clk: %b at %.4f ns, expected %b with pclk %b and scan_clk %b (%s, %s of the change)",
+                     apb_clk, $realtime, expected, pclk, scan_clk, apb_case, pclk_label(pclk ? pclk_rise_time : pclk_fall_time)));
+    end
+  endfunction
+
+  function automatic void apb_clock_rose();
+    real     now;
+    source_e source;
+    real     low;
+
+    now = $realtime;
+    source = SOURCE_NONE;
+    if (pclk === 1'b1 && pclk_rise_time == now) begin
+      source = SOURCE_PCLK;
+      case (apb_path)
+        PATH_PLL: begin
+          apb_pclk_pulses++;
+        end
+        PATH_ENTRY: begin
+          apb_pulse = apb_index();
+        end
+        PATH_EXIT: begin
+          if (!apb_exit_open) begin
+            apb_exit_open = 1'b1;
+            apb_pulse = apb_index();
+          end
+        end
+        PATH_TEST: begin
+          fail($sformatf("apb_clk: pclk pulse at %.4f ns in test mode", now));
+        end
+      endcase
+    end else if (scan_clk === 1'b1 && scan_rise_time == now) begin
+      source = SOURCE_SCAN;
+      case (apb_path)
+        PATH_PLL: begin
+          fail($sformatf("apb_clk: scan_clk pulse at %.4f ns in functional mode", now));
+        end
+        PATH_TEST: begin
+          apb_scan_pulses++;
+        end
+        default: begin
+          apb_scan_passed++;
+        end
+      endcase
+    end else begin
+      fail($sformatf("apb_clk: rose at %.4f ns at no edge of its clocks (%s)", now, apb_case));
+    end
+
+    if (apb_fall_time >= 0.0 && source != SOURCE_NONE) begin
+      low = now - apb_fall_time;
+      if (low < APB_PERIOD / 2.0 - EPSILON) begin
+        fail($sformatf("apb_clk: low phase of %.4f ns before %.4f ns, under %.4f ns (%s)", low, now, APB_PERIOD / 2.0, apb_case));
+      end
+      if (low < apb_shortest_low) begin
+        apb_shortest_low = low;
+      end
+    end
+    apb_rise_time = now;
+    apb_source = source;
+  endfunction
+
+  function automatic void apb_clock_fell();
+    real now;
+    real high;
+    real own;
+    bit  own_edge;
+
+    now = $realtime;
+    high = now - apb_rise_time;
+    if (apb_source == SOURCE_PCLK) begin
+      own_edge = (pclk === 1'b0) && (pclk_fall_time == now);
+      own = pclk_fall_time - pclk_rise_time;
+    end else begin
+      own_edge = (scan_clk === 1'b0) && (scan_fall_time == now);
+      own = scan_fall_time - scan_rise_time;
+    end
+    // A pulse that began at no clock edge is still held to half a period
+    if (apb_rise_time >= 0.0) begin
+      if (high < APB_PERIOD / 2.0 - EPSILON) begin
+        fail($sformatf("apb_clk: high phase of %.4f ns at %.4f ns, under %.4f ns (%s)", high, now, APB_PERIOD / 2.0, apb_case));
+      end
+      if (high < apb_shortest_high) begin
+        apb_shortest_high = high;
+      end
+    end
+    if (apb_rise_time >= 0.0 && apb_source != SOURCE_NONE) begin
+      if (!own_edge) begin
+        fail($sformatf("apb_clk: pulse from %.4f ns ended at %.4f ns, not at a fall of its clock (%s)", apb_rise_time, now, apb_case));
+      end
+      if (high > own + EPSILON) begin
+        fail($sformatf("apb_clk: high phase of %.4f ns at %.4f ns spans more than one pulse of its clock (%s)", high, now, apb_case));
+      end
+    end
+    apb_fall_time = now;
+  endfunction
+
+  // Select pins of the APB clock cell, one settled reading per time step
+  logic apb_last_a2;
+  logic apb_last_b2;
+  real  apb_a1_rise_time = -1.0;
+  real  apb_b1_rise_time = -1.0;
+  real  apb_a2_event = -1.0;
+  real  apb_b2_event = -1.0;
+
+  function automatic void apb_select_settled(bit side_b, real t);
+    logic  value;
+    logic  clock;
+    real   clock_rise;
+    string pin;
+    string what;
+
+    value = side_b ? apb_b2 : apb_a2;
+    clock = side_b ? apb_b1 : apb_a1;
+    clock_rise = side_b ? apb_b1_rise_time : apb_a1_rise_time;
+    pin = side_b ? "B2" : "A2";
+
+    if ($isunknown(value)) begin
+      fail($sformatf("apb_clk: %s is %b at %.4f ns (%s)", pin, value, t, apb_case));
+      return;
+    end
+    if (side_b ? (value === apb_last_b2) : (value === apb_last_a2)) begin
+      return;
+    end
+    if (side_b) begin
+      apb_last_b2 = value;
+    end else begin
+      apb_last_a2 = value;
+    end
+
+    if (clock !== 1'b0 || clock_rise == t) begin
+      fail($sformatf("apb_clk: %s %s at %.4f ns while %s was not low (%s, %s)",
+                     pin, value ? "rose" : "fell", t, side_b ? "B1" : "A1", pclk_label(t), apb_case));
+    end
+    if (apb_a2 === 1'b1 && apb_b2 === 1'b1) begin
+      fail($sformatf("apb_clk: A2 and B2 both high at %.4f ns (%s)", t, apb_case));
+    end
+
+    what = $sformatf("%s %s at %s", pin, value ? "rose" : "fell", pclk_label(t));
+    if (apb_path == PATH_ENTRY || apb_path == PATH_EXIT) begin
+      if (side_b) begin
+        apb_b2_changes.push_back(what);
+      end else begin
+        apb_a2_changes.push_back(what);
+      end
+    end else begin
+      fail($sformatf("apb_clk: %s at %.4f ns, outside a mode change (%s)", what, t, apb_case));
+    end
+  endfunction
+
+  // Monitors of the APB domain clock
+  always @(apb_clk) begin
+    if (checking) begin
+      if ($isunknown(apb_clk)) begin
+        fail($sformatf("apb_clk: %b at %.4f ns (%s)", apb_clk, $realtime, apb_case));
+      end else if (apb_clk) begin
+        apb_clock_rose();
+      end else begin
+        apb_clock_fell();
+      end
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (apb_path == PATH_ENTRY || apb_path == PATH_EXIT) begin
+      apb_fall_index = apb_index();
+    end
+  end
+
+  always @(posedge scan_clk) begin
+    if (apb_path == PATH_ENTRY && !apb_scan_open()) begin
+      apb_scan_kept_out++;
+    end
+  end
+
+  always @(pclk or scan_clk) begin
+    if (checking) begin
+      #(SETTLE);
+      apb_check_level();
+    end
+  end
+
+  always @(posedge apb_a1) begin
+    apb_a1_rise_time = $realtime;
+  end
+
+  always @(posedge apb_b1) begin
+    apb_b1_rise_time = $realtime;
+  end
+
+  always @(apb_a2) begin
+    if (checking && apb_a2_event != $realtime) begin
+      apb_a2_event = $realtime;
+      #(SETTLE);
+      apb_select_settled(1'b0, apb_a2_event);
+    end
+  end
+
+  always @(apb_b2) begin
+    if (checking && apb_b2_event != $realtime) begin
+      apb_b2_event = $realtime;
+      #(SETTLE);
+      apb_select_settled(1'b1, apb_b2_event);
+    end
+  end
+
+  // While presetn is asserted outside test mode the select passes pclk
+  // whole, from power-up on, whatever its enables hold
+  always @(pclk) begin
+    if (pll_ready && presetn === 1'b0 && test_mode === 1'b0 && apb_path == PATH_PLL) begin
+      #(SETTLE);
+      if (apb_clk !== pclk || apb_a2 !== 1'b1 || apb_b2 !== 1'b0) begin
+        fail($sformatf("apb_clk: %b with pclk %b, A2 %b and B2 %b at %.4f ns while presetn is asserted (%s)",
+                       apb_clk, pclk, apb_a2, apb_b2, $realtime, apb_case));
+      end
+      if (apb_power_up) begin
+        apb_power_up_edges++;
+      end
+    end
+  end
+
+`ifdef OCC_WHOLE_BLOCK
+  // presetn resets the APB domain at once, through the synchronizer in
+  // functional mode and past it in test mode
+  always @(negedge presetn) begin
+    if (checking) begin
+      #(SETTLE);
+      if (apb_reset_n !== 1'b0) begin
+        fail($sformatf("apb_clk: the APB domain's reset is %b %.4f ns after presetn fell at %.4f ns (%s)",
+                       apb_reset_n, SETTLE, presetn_fall_time, apb_case));
+      end
+    end
+  end
+`endif
+
+  // Changes of the APB select
+  function automatic void apb_begin_change(logic value, condition_e condition);
+    int direction;
 
     direction = value ? 0 : 1;
+    if (pclk_rise_time == $realtime || pclk_fall_time == $realtime) begin
+      fail("bench: test_mode changes on an edge of pclk");
+    end
+    apb_base = pclk_rises;
+    apb_fall_index = -1;
+    apb_pulse = value ? 0 : -1;
+    apb_exit_open = 1'b0;
+    apb_scan_passed = 0;
+    apb_scan_kept_out = 0;
+    apb_a2_changes.delete();
+    apb_b2_changes.delete();
+    apb_r46 = value && pclk === 1'b0 && scan_clk === 1'b1;
+    apb_case = $sformatf("%s at %.4f ns with pclk %s and scan_clk %s%s", value ? "entry" : "exit", $realtime,
+                         pclk ? "high" : "low", scan_clk ? "high" : "low", apb_r46 ? ", R46" : "");
+    apb_change_phase[direction].push_back(pclk_phase($realtime));
+    apb_path = value ? PATH_ENTRY : PATH_EXIT;
+  endfunction
+
+  function automatic void apb_end_change(logic value, condition_e condition);
+    string direction;
+    string a2_expected;
+    string b2_expected;
+    string a2_seen;
+    string b2_seen;
+    string pulse_seen;
+    int    pulse_expected;
+
+    direction = value ? "entry" : "exit";
+    a2_expected = value ? "A2 fell at F2" : "A2 rose at F3";
+    b2_expected = value ? "B2 rose at F3" : "B2 fell at F2";
+    a2_seen = joined(apb_a2_changes);
+    b2_seen = joined(apb_b2_changes);
+    if (value) begin
+      pulse_seen = (apb_pulse > 0) ? $sformatf("last pclk pulse at R%0d", apb_pulse) : "no pclk pulse after the change";
+      pulse_expected = ENTRY_LAST_PULSE + count_offset;
+    end else begin
+      pulse_seen = (apb_pulse > 0) ? $sformatf("first pclk pulse at R%0d", apb_pulse) : "no pclk pulse";
+      pulse_expected = EXIT_FIRST_PULSE + count_offset;
+    end
+
+    $display("change %0d apb_clk: %s, phase %.3f of the pclk period%s: %s; %s; %s; scan_clk pulses in the change: %0d passed, %0d kept out",
+             change_number, apb_case, apb_change_phase[value ? 0 : 1][$],
+             (presetn_fall_time > change_time && presetn_fall_time < $realtime) ? ", presetn asserted inside" : "",
+             a2_seen, b2_seen, pulse_seen, apb_scan_passed, apb_scan_kept_out);
+    if (apb_scan_passed > 0) begin
+      note({"apb_clk: ", direction, ": scan_clk pulse passed before F2"});
+    end
+    if (apb_scan_kept_out > 0) begin
+      note({"apb_clk: ", direction, ": scan_clk pulse kept out before F3"});
+    end
+    note({"apb_clk: ", direction, ": ", a2_seen});
+    note({"apb_clk: ", direction, ": ", b2_seen});
+    note({"apb_clk: ", direction, ": ", pulse_seen});
+    if (apb_r46) begin
+      note("apb_clk: entry with pclk low and scan_clk high (R46)");
+    end
+
+    if (apb_held_low) begin
+      if (apb_a2_changes.size() != 1 || apb_b2_changes.size() != 1) begin
+        fail($sformatf("apb_clk: %s: %s and %s, expected one change of each select", apb_case, a2_seen, b2_seen));
+      end
+      if (value && apb_pulse > ENTRY_LAST_PULSE) begin
+        fail($sformatf("apb_clk: %s: %s, expected none after R%0d", apb_case, pulse_seen, ENTRY_LAST_PULSE));
+      end
+      if (!value && (apb_pulse < 1 || apb_pulse > EXIT_FIRST_PULSE)) begin
+        fail($sformatf("apb_clk: %s: %s, expected one by R%0d", apb_case, pulse_seen, EXIT_FIRST_PULSE));
+      end
+    end else begin
+      if (a2_seen != a2_expected || b2_seen != b2_expected) begin
+        fail($sformatf("apb_clk: %s: %s and %s, expected %s and %s", apb_case, a2_seen, b2_seen, a2_expected, b2_expected));
+      end
+      if (apb_pulse != pulse_expected) begin
+        fail($sformatf("apb_clk: %s: %s, expected R%0d", apb_case, pulse_seen, pulse_expected));
+      end
+    end
+    apb_path = value ? PATH_TEST : PATH_PLL;
+    apb_case = value ? "test mode" : "functional mode";
+  endfunction
+
+  // APB transfers, each starting just after a rising pclk edge
+  task automatic apb_transfer(logic write, logic [11:0] address, logic [31:0] write_data,
+                              output logic [31:0] read_data, output logic error);
+    int waits;
+
+    @(posedge pclk);
+    #1.0;
+    paddr = address;
+    pwrite = write;
+    pwdata = write_data;
+    psel = 1'b1;
+    penable = 1'b0;
+    @(posedge pclk);
+    #1.0;
+    penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (pready === 1'b1) begin
+        break;
+      end
+      waits++;
+      if (pready !== 1'b0 || waits > 2) begin
+        fail($sformatf("apb_clk: pready is %b in the access to %h at %.4f ns", pready, address, $realtime));
+        break;
+      end
+    end
+    read_data = prdata;
+    error = pslverr;
+    #1.0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+  endtask
+
+  // After a test session the block is reset. The first APB access, in the
+  // first pclk cycle after presetn rises, reads FILL_THRESHOLD at its reset
+  // value, and a write and read of it follow. scan_en is low throughout,
+  // because in a netlist it switches every scan flop to its scan input.
+  task automatic reset_after_exit();
+    logic [31:0] data;
+    logic [31:0] written;
+    logic        error;
+
+    scan_en <= 1'b0;
+    #(draw_ns(0, 10000));
+    apb_case = "reset after an exit";
+    rst_n = 1'b0;
+    presetn_fall_time = $realtime;
+    presetn = 1'b0;
+    #(APB_RESET_LENGTH + draw_ns(0, 9999));
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    note("apb_clk: reset after an exit");
+`ifdef OCC_WHOLE_BLOCK
+    apb_transfer(1'b0, 12'h008, 32'h0, data, error);
+    if (data !== 32'hFFFF_FFFF || error !== 1'b0) begin
+      fail($sformatf("apb_clk: FILL_THRESHOLD read %h with pslverr %b in the first pclk cycle after presetn at %.4f ns, expected ffffffff and 0",
+                     data, error, $realtime));
+    end
+    written = $urandom();
+    apb_transfer(1'b1, 12'h008, written, data, error);
+    apb_transfer(1'b0, 12'h008, 32'h0, data, error);
+    if (data !== written || error !== 1'b0) begin
+      fail($sformatf("apb_clk: FILL_THRESHOLD read %h with pslverr %b after writing %h at %.4f ns", data, error, written, $realtime));
+    end
+    apb_accesses++;
+    align_to_grid();
+`endif
+    apb_case = "functional mode";
+  endtask
+
+  // Mode changes
+  // In static mode both PLL clocks are held low across the change, as the
+  // rule of the earlier releases asks. Under apb_held_low pclk and scan_clk
+  // are held low too, each for at least half a period before the change,
+  // and a running scan_clk skips one pulse. Otherwise a PLL clock or pclk
+  // may be held low or high for a while inside the change, which must only
+  // delay its counts, scan_clk stops low within 10 ns of the change, and
+  // presetn may be asserted inside an entry.
+  task automatic change_mode(logic value, condition_e condition, bit reset_inside, bit scan_pulse_inside);
+    int  direction;
+    real release_time;
+    real pclk_release;
+    bit  scan_restart;
+
+    direction = value ? 0 : 1;
+    scan_restart = 1'b0;
     if (static_mode) begin
       pll_hold = '{1'b1, 1'b1};
+    end
+    if (apb_held_low) begin
+      pclk_hold = 1'b1;
+      scan_restart = scan_clk_run;
+      hold_scan_clk();
+      wait (pclk_stopped);
+    end
+    if (static_mode) begin
       wait (pll_stopped[0] && pll_stopped[1]);
+    end
+    if (static_mode || apb_held_low) begin
       align_to_grid();
       #(draw_ns(1000, 3000));
+    end
+    if (apb_held_low) begin
+      wait_until(scan_fall_time + SCAN_PERIOD / 2.0 + draw_ns(1, 2000));
     end
 
     for (int c = 0; c < CONTROLLERS; c++) begin
@@ -753,36 +1371,91 @@ module occ_tb;
     change_number++;
     changes[direction][condition]++;
     test_mode <= value;
+    apb_begin_change(value, condition);
 
     release_time = change_time;
-    if (static_mode) begin
-      #(draw_ns(1000, 4000));
-      pll_hold = '{1'b0, 1'b0};
-      release_time = $realtime;
-    end else if ($urandom_range(5) == 0) begin
-      stopped = $urandom_range(CONTROLLERS - 1);
-      stop_high = $urandom_range(1);
-      stop_at = change_time + draw_ns(0, 6000);
-      wait_until(stop_at);
-      if (stop_high) begin
-        pll_hold_high[stopped] = 1'b1;
-      end else begin
-        pll_hold[stopped] = 1'b1;
-      end
-      #(draw_ns(1000, 20000));
-      pll_hold[stopped] = 1'b0;
-      pll_hold_high[stopped] = 1'b0;
-      release_time = $realtime;
-      pll_stops++;
-      tally(stopped, stop_high ? "PLL clock held high inside a change" : "PLL clock held low inside a change");
-    end
+    pclk_release = change_time;
+    fork
+      begin
+        int  stopped;
+        bit  stop_high;
 
-    // Rule 1 holds until here, and nothing is shifted or counted before
-    wait_until(change_time + CHANGE_HOLD + draw_ns(0, 4000));
+        if (static_mode || apb_held_low) begin
+          #(draw_ns(1000, 4000));
+          pll_hold = '{1'b0, 1'b0};
+          pclk_hold = 1'b0;
+          scan_clk_run = scan_clk_run || scan_restart;
+          release_time = $realtime;
+          pclk_release = $realtime;
+        end else if ($urandom_range(5) == 0) begin
+          stopped = $urandom_range(CONTROLLERS - 1);
+          stop_high = $urandom_range(1);
+          #(draw_ns(0, 6000));
+          if (stop_high) begin
+            pll_hold_high[stopped] = 1'b1;
+          end else begin
+            pll_hold[stopped] = 1'b1;
+          end
+          #(draw_ns(1000, 20000));
+          pll_hold[stopped] = 1'b0;
+          pll_hold_high[stopped] = 1'b0;
+          release_time = $realtime;
+          pll_stops++;
+          tally(stopped, stop_high ? "PLL clock held high inside a change" : "PLL clock held low inside a change");
+        end
+      end
+
+      begin
+        if (!apb_held_low && scan_clk_run) begin
+          if (scan_pulse_inside) begin
+            @(posedge scan_clk);
+            #0.001;
+          end else begin
+            #(draw_ns(0, 5000));
+          end
+          scan_clk_run = 1'b0;
+          note($sformatf("apb_clk: %s with scan_clk stopped low soon after", value ? "entry" : "exit"));
+        end
+      end
+
+      begin
+        bit stop_high;
+
+        if (!apb_held_low && $urandom_range(7) == 0) begin
+          stop_high = $urandom_range(1);
+          #(draw_ns(0, 30000));
+          if (stop_high) begin
+            pclk_hold_high = 1'b1;
+          end else begin
+            pclk_hold = 1'b1;
+          end
+          #(draw_ns(1000, 30000));
+          pclk_hold = 1'b0;
+          pclk_hold_high = 1'b0;
+          pclk_release = $realtime;
+          note(stop_high ? "apb_clk: pclk held high inside a change" : "apb_clk: pclk held low inside a change");
+        end
+      end
+
+      begin
+        if (reset_inside && value) begin
+          #(draw_ns(0, 45000));
+          presetn_fall_time = $realtime;
+          presetn = 1'b0;
+          note("apb_clk: presetn asserted inside an entry");
+        end
+      end
+    join
+
+    // Rules 1 and 2 hold until here, and nothing is shifted or counted
+    // before
+    wait_until(change_time + APB_CHANGE_HOLD + draw_ns(0, 4000));
     wait_until(release_time + CHANGE_HOLD);
+    wait_until(pclk_release + APB_CHANGE_HOLD);
     for (int c = 0; c < CONTROLLERS; c++) begin
       end_change(c, value, condition);
     end
+    apb_end_change(value, condition);
   endtask
 
   function automatic string joined(ref string items [$]);
@@ -849,7 +1522,14 @@ module occ_tb;
   endfunction
 
   // Entry, from functional mode
-  task automatic enter_test(condition_e condition);
+  // An entry with R46's state (pclk low and scan_clk high) is taken from
+  // within a scan_clk pulse at a time when pclk is low. Another entry with
+  // scan_clk running can be placed so that one more scan_clk pulse rises
+  // within 5 ns of it.
+  task automatic enter_test(condition_e condition, bit r46, bit reset_inside);
+    bit scan_pulse_inside;
+
+    scan_pulse_inside = condition == RUNNING_EN_LOW && !r46 && !apb_held_low && $urandom_range(1);
     if (condition == RUNNING_EN_LOW) begin
       scan_en <= 1'b0;
       scan_clk_run = 1'b1;
@@ -862,15 +1542,35 @@ module occ_tb;
     if (static_mode) begin
       #(SCAN_EN_LOW);
     end
-    #(draw_ns(1, 5000));
-    change_mode(1'b1, condition);
+    if (r46) begin
+      // pclk and scan_clk share a period, so pclk's phase is moved on each try
+      do begin
+        pclk_stretch = draw_ns(0, 9999);
+        @(posedge scan_clk);
+        #(draw_ns(100, 4800));
+      end while (pclk !== 1'b0 || scan_clk !== 1'b1);
+    end else if (scan_pulse_inside) begin
+      @(posedge scan_clk);
+      #(draw_ns(5100, 9000));
+    end else begin
+      #(draw_ns(1, 5000));
+    end
+    change_mode(1'b1, condition, reset_inside, scan_pulse_inside);
     test_path_open = 1'b1;
   endtask
 
-  // Exit, after a shift (scan_en high) or a capture (scan_en low)
+  // Exit, after a shift (scan_en high) or a capture (scan_en low). A presetn
+  // asserted in test mode is released 10 ns or more before the exit. With
+  // scan_clk running, the exit can be placed so that one more scan_clk pulse
+  // rises within 5 ns of it.
   real scan_en_fall_time = -1.0;
 
-  task automatic exit_test(condition_e condition);
+  task automatic exit_test(condition_e condition, bit scan_pulse_inside);
+    if (presetn !== 1'b1) begin
+      wait_until(presetn_fall_time + APB_RESET_LENGTH);
+      presetn = 1'b1;
+      presetn_rise_time = $realtime;
+    end
     if (condition == HELD_EN_HIGH) begin
       scan_clk_run = 1'b1;
       wait_shifts($urandom_range(3, 1));
@@ -884,12 +1584,19 @@ module occ_tb;
       end
       wait_until(scan_en_fall_time + SCAN_EN_LOW);
     end
-    #(draw_ns(1, 5000));
+    wait_until(presetn_rise_time + CHANGE_HOLD);
+    scan_pulse_inside = scan_pulse_inside && condition == RUNNING_EN_LOW && !apb_held_low;
+    if (scan_pulse_inside) begin
+      @(posedge scan_clk);
+      #(draw_ns(5100, 9000));
+    end else begin
+      #(draw_ns(1, 5000));
+    end
     if (capture_open) begin
       close_capture();
     end
     test_path_open = 1'b0;
-    change_mode(1'b0, condition);
+    change_mode(1'b0, condition, 1'b0, scan_pulse_inside);
   endtask
 
   // Register length, from a single one shifted through zeros
@@ -1018,6 +1725,7 @@ module occ_tb;
   task automatic run_functional(real length, bit pulse_scan_clk);
     int start [CONTROLLERS];
 
+    pclk_stretch = draw_ns(0, 9999);
     for (int c = 0; c < CONTROLLERS; c++) begin
       start[c] = functional_pulses[c];
     end
@@ -1035,12 +1743,57 @@ module occ_tb;
     end
   endtask
 
+  // One test session, from functional mode back to functional mode. The
+  // first three take each tester state once at entry and at exit, the first
+  // entry in R46's state, the second with presetn asserted inside it, and
+  // the first exit is followed by a reset.
+  task automatic test_session(int session);
+    condition_e entry_condition;
+    condition_e exit_condition;
+    int         capture_count;
+
+    if (static_mode) begin
+      entry_condition = HELD_EN_HIGH;
+      exit_condition = condition_e'($urandom_range(1));
+    end else if (session < 3) begin
+      entry_condition = condition_e'((session + 2) % 3);
+      exit_condition = condition_e'((5 - session) % 3);
+    end else begin
+      entry_condition = condition_e'($urandom_range(2));
+      exit_condition = condition_e'($urandom_range(2));
+    end
+    enter_test(entry_condition, !apb_held_low && session == 0, session == 1 || $urandom_range(5) == 0);
+    pclk_stretch = draw_ns(0, 9999);
+    if (session == 0) begin
+      measure_register_length();
+    end
+
+    // The first capture follows entry after a short shift
+    capture_count = (session == 0) ? 3 : $urandom_range(3, 1);
+    for (int k = 0; k < capture_count; k++) begin
+      capture(CONTROLLERS'($urandom_range(3)), $urandom_range(4, 1), draw_ns(0, 4000),
+              $urandom_range(1), (k == capture_count - 1) && (exit_condition != HELD_EN_HIGH));
+    end
+
+    exit_test(exit_condition, session == 0 || $urandom_range(1));
+    if (session == 0 || $urandom_range(2) == 0) begin
+      reset_after_exit();
+    end
+    run_functional(draw_ns(20000, 150000), $urandom_range(1));
+  endtask
+
+  function automatic bit captures_unswept();
+    for (int c = 0; c < CONTROLLERS; c++) begin
+      if (widest_phase_gap(sample_phase[c], pll_period[c]) > pll_period[c] / 4.0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Sequence
   initial begin
-    real          whole_ps;
-    condition_e   entry_condition;
-    condition_e   exit_condition;
-    int           capture_count;
+    real whole_ps;
 
     if ($value$plusargs("count_offset=%d", count_offset)) begin
       $display("expected pulse counts offset by %0d", count_offset);
@@ -1048,6 +1801,10 @@ module occ_tb;
     if ($test$plusargs("static_mode")) begin
       static_mode = 1'b1;
       $display("static mode: test_mode changes only with both PLL clocks held low, and the counts of each change are bounds");
+    end
+    if (static_mode || $test$plusargs("apb_held_low")) begin
+      apb_held_low = 1'b1;
+      $display("APB rule of releases 1.3 and 1.4: pclk held low and scan_clk low at each change, and the counts of the APB select are bounds");
     end
     void'($value$plusargs("sessions=%d", sessions));
     if ($value$plusargs("entry_scan_en_low_ns=%f", entry_scan_en_low)) begin
@@ -1065,12 +1822,29 @@ module occ_tb;
     end
     pll_offset[0] = draw_ns(0, 999) + 0.00025;
     pll_offset[1] = draw_ns(0, 999) + 0.0005;
+    pclk_offset = draw_ns(0, 9999) + 0.00075;
     pll_ready = 1'b1;
-    $display("%s: PLL period %.4f ns, first edge %.5f ns; %s: PLL period %.4f ns, first edge %.5f ns",
-             NAME[0], pll_period[0], pll_offset[0], NAME[1], pll_period[1], pll_offset[1]);
+    $display("%s: PLL period %.4f ns, first edge %.5f ns; %s: PLL period %.4f ns, first edge %.5f ns; pclk: period %.1f ns, first edge %.5f ns",
+             NAME[0], pll_period[0], pll_offset[0], NAME[1], pll_period[1], pll_offset[1], APB_PERIOD, pclk_offset);
 `ifdef OCC_NETLIST
-    $display("netlist: clk_out and the selects at each u_out_mux/u_cell, the control registers at the first flops of chains 0 and 15");
+    $display("netlist: clk_out and the selects at each u_out_mux/u_cell and u_pclk_mux/u_cell, the control registers at the first flops of chains 0 and 15");
+`elsif OCC_BLOCK
+    $display("block RTL: clk_out and the selects at each u_out_mux.u_cell and u_pclk_mux.u_cell, the control registers at scan_out[0] and scan_out[15]");
 `endif
+
+    // presetn is held for its minimum length from power-up, with scan_clk
+    // still, and the APB domain must see every pclk pulse from the first
+    fork
+      begin
+        #(APB_RESET_LENGTH + draw_ns(0, 9999));
+        presetn = 1'b1;
+        apb_power_up = 1'b0;
+        if (apb_power_up_edges < 2) begin
+          fail("apb_clk: no pclk edge checked at power-up");
+        end
+        $display("apb_clk: power-up with presetn asserted: apb_clk followed %0d pclk edges from the first", apb_power_up_edges);
+      end
+    join_none
 
     // Power-up: with the resets held outside test mode, clk_out follows the
     // PLL clock from its first edge. The selects of release 1.3 come out of
@@ -1091,30 +1865,25 @@ module occ_tb;
         fail($sformatf("%s: selects A2 %b and B2 %b in functional mode", NAME[c], select_a2[c], select_b2[c]));
       end
     end
+    apb_last_a2 = apb_a2;
+    apb_last_b2 = apb_b2;
     checking = 1'b1;
     run_functional(100.0, 1'b0);
+    if (presetn !== 1'b1) begin
+      wait (presetn === 1'b1);
+      align_to_grid();
+    end
+    apb_case = "functional mode";
 
     for (int session = 0; session < sessions; session++) begin
-      entry_condition = static_mode ? HELD_EN_HIGH : condition_e'($urandom_range(2));
-      if (static_mode) begin
-        exit_condition = condition_e'($urandom_range(1));
-      end else begin
-        exit_condition = condition_e'($urandom_range(2));
-      end
-      enter_test(entry_condition);
-      if (session == 0) begin
-        measure_register_length();
-      end
+      test_session(session);
+    end
 
-      // The first capture follows entry after a short shift
-      capture_count = (session == 0) ? 3 : $urandom_range(3, 1);
-      for (int k = 0; k < capture_count; k++) begin
-        capture(CONTROLLERS'($urandom_range(3)), $urandom_range(4, 1), draw_ns(0, 4000),
-                $urandom_range(1), (k == capture_count - 1) && (exit_condition != HELD_EN_HIGH));
-      end
-
-      exit_test(exit_condition);
-      run_functional(draw_ns(20000, 150000), $urandom_range(1));
+    // A seed whose captures left more than a quarter of a PLL period
+    // unswept gets up to eight more sessions
+    for (int extra = 0; extra < 8 && captures_unswept(); extra++) begin
+      test_session(sessions + extra);
+      note("bench: sessions added for the capture sweep");
     end
     hold_scan_clk();
     #20.0;
@@ -1138,6 +1907,19 @@ module occ_tb;
         end
       end
     end
+    $display("apb_clk: widest gaps in the pclk period: %.4f ns between entries, %.4f ns between exits",
+             widest_phase_gap(apb_change_phase[0], APB_PERIOD), widest_phase_gap(apb_change_phase[1], APB_PERIOD));
+    if (!apb_held_low) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        if (widest_phase_gap(apb_change_phase[direction], APB_PERIOD) > APB_PERIOD / 2.0) begin
+          fail($sformatf("apb_clk: the %s left %.4f ns of the pclk period unswept", direction ? "exits" : "entries",
+                         widest_phase_gap(apb_change_phase[direction], APB_PERIOD)));
+        end
+      end
+      if (!seen.exists("apb_clk: entry with pclk low and scan_clk high (R46)")) begin
+        fail("bench: no entry with pclk low and scan_clk high");
+      end
+    end
 
     // Summary
     for (int direction = 0; direction < 2; direction++) begin
@@ -1155,6 +1937,15 @@ module occ_tb;
         if (key.substr(0, NAME[c].len() - 1) == NAME[c]) begin
           $display("%s: %0d times", key, seen[key]);
         end
+      end
+    end
+    $display("apb_clk: %0d pclk pulses in functional mode, %0d scan_clk pulses in test mode, %0d APB accesses after a reset",
+             apb_pclk_pulses, apb_scan_pulses, apb_accesses);
+    $display("apb_clk: shortest high phase %.4f ns, shortest low phase %.4f ns, half periods %.4f ns (pclk and scan_clk)",
+             apb_shortest_high, apb_shortest_low, APB_PERIOD / 2.0);
+    foreach (seen[key]) begin
+      if (key.substr(0, 7) == "apb_clk:" || key.substr(0, 5) == "bench:") begin
+        $display("%s: %0d times", key, seen[key]);
       end
     end
     if (errors > 0) begin
