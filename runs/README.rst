@@ -369,3 +369,13 @@ cells without tap cells. The record of each run is beside this page.
      - 0 judged
      - 58,059 / 58,765
      - 55.4% / 55.7%
+   * - r37
+     - 8ee7e45
+     - controller bench with the APB select on the 1.5 RTL, 50 seeds (one miss, in a controller's capture) and 10 on the whole block, the select's bad inputs, earlier releases under their rules
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
