@@ -19,7 +19,8 @@ specification, Release 1.4: laid out again with spare cells and lower
 power*), worked the same way, and R56 to R62 from the review of the release
 1.5 plan (*Kimbolton-QM specification, Release 1.5: a metal-only fix of the
 APB clock select*), worked the same way with the architecture and a
-simulation of the select and of its spare cells. The fixes
+simulation of the select and of its spare cells, and R63 from the
+controller bench of release 1.5. The fixes
 are those that *Kimbolton-QM interface* and *Kimbolton-QM microarchitecture*
 now state. Run names in the last column are the testbench's runs.
 
@@ -631,3 +632,14 @@ now state. Run names in the last column are the testbench's runs.
      - The final layout's equivalence and crossings are judged by sign-off
        and by the project's own equivalence before the release.
      - equivalence of the final netlist; sign-off's logic checks
+   * - R63
+     - With ``scan_en`` low for the 20 ns of the protocol and the next shift
+       edge 20.25 ns after it fell, the second capture pulse at ``clk_mem``
+       (800 MHz) is followed by a 4.86 ns low phase, under half a
+       ``scan_clk`` period. Release 1.3's RTL shows the same on 1 of 400
+       seeds of the unchanged bench.
+     - moderate
+     - The protocol asks for the first shift edge after a capture at least
+       25 ns after the ``scan_clk`` edge behind which ``scan_en`` fell, and
+       the controller bench keeps to it. No RTL changes.
+     - controller bench, seed 48 of the release 1.5 draws

@@ -545,7 +545,10 @@ tester keeps to these rules (*Kimbolton-QM specification, Release 1.3*):
    the fall until 10 ns after it.
 #. The first shift edge, the first capture and the first functional cycle
    that counts come at least 10 ns after the change. All three resets are
-   asserted before functional use, as before.
+   asserted before functional use, as before. After a capture, the first
+   shift edge comes at least 25 ns after the ``scan_clk`` edge behind which
+   ``scan_en`` fell, so that the controllers' last pulse is followed by a
+   whole low phase.
 #. ``scan_clk`` is never stopped high.
 
 While a domain's reset is asserted outside test mode, its controller passes
