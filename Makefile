@@ -722,14 +722,18 @@ $(FLOW_DIR)/eq_placed.ok: $(FLOW_DIR)/eq_placed.hash
 # Equivalence of the final netlist. Its scan chains are stitched, so with
 # shift off the scan outputs still differ from the RTL, which ties most of
 # them low, and they are left out; the scan shift simulation covers them.
+# Release 1.5's netlist is release 1.4's with the fix, so its names follow
+# release 1.4's synthesis stages.
 equivalence_final: $(FLOW_DIR)/eq_final.ok
+
+FINAL_STAGES := $(if $(filter 1v5,$(GRADE)),$(BUILD)/1v4/synth_stages)
 
 $(FLOW_DIR)/eq_final.hash: $(FLOW_DIR)/final.odb $(FLOW_RTL) $(MACRO_LIBS) FORCE
 	$(call input_hash,$(EQ_WALL_S))
 
 $(FLOW_DIR)/eq_final.ok: $(FLOW_DIR)/eq_final.hash
 	@echo "equivalence of the final netlist"
-	$(call EQUIVALENCE,final,$(FLOW_DIR)/final.v,scan_out)
+	$(call EQUIVALENCE,final,$(FLOW_DIR)/final.v,scan_out,,$(FINAL_STAGES))
 	@touch $@
 
 # Sign-off's early checks on the placed layout
@@ -803,7 +807,7 @@ mutant_proofs:
 	$(call formal_task,core_config,neighbour,fail)
 
 # What CI runs on every landing
-bench_signoff: eco_src occ_src
+bench_signoff: eco_src occ_src v15_src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage
 	$(foreach grade,$(GRADES),signoff run signoff/$(TOP)_$(grade).toml --only lock,design,bench &&) true
