@@ -10,6 +10,7 @@ module occ_tb;
   localparam real SCAN_PERIOD = 10.0;
   localparam real CHANGE_HOLD = 10.0;
   localparam real SCAN_EN_LOW = 20.0;
+  localparam real SHIFT_AFTER_CAPTURE = 25.0;
   localparam int MAX_REGISTER_LENGTH = 16;
   localparam int FIRST_CAPTURE_EDGE = 7;
   localparam int ENTRY_LAST_PULSE = 2;
@@ -244,9 +245,18 @@ module occ_tb;
   // apb_held_low is the rule of releases 1.3 and 1.4, whose APB clock mux
   // is static: the tester holds pclk and scan_clk low at each change, and
   // the counts of the APB select are bounds. static_mode implies it.
+  // short_shift_wait is the tester of the earlier benches, which shifts
+  // again once scan_en has been low for 20 ns after a capture and so breaks
+  // the fourth rule. It draws no wait, so a seed runs as it did there.
+  // power_up_test_mode powers the block up in test mode, and
+  // pclk_held_at_power_up holds pclk low there until the first shifts are
+  // done, against the first rule.
   int  count_offset = 0;
   bit  static_mode = 1'b0;
   bit  apb_held_low = 1'b0;
+  bit  short_shift_wait = 1'b0;
+  bit  power_up_test_mode = 1'b0;
+  bit  pclk_held_at_power_up = 1'b0;
   int  sessions = 24;
   real entry_scan_en_low = CHANGE_HOLD;
 
@@ -315,13 +325,13 @@ module occ_tb;
     end
   end
 
-  // Power-up check: while the resets are held, clk_out equals the PLL clock
-  // just after each of its edges
+  // Power-up check: while the resets are held outside test mode, clk_out
+  // equals the PLL clock just after each of its edges
   int power_up_edges [CONTROLLERS] = '{0, 0};
 
   for (genvar c = 0; c < CONTROLLERS; c++) begin : g_power_up
     always @(pll_clk[c]) begin
-      if (!rst_n && pll_ready) begin
+      if (!rst_n && pll_ready && test_mode === 1'b0) begin
         #(SETTLE);
         if (clk_out[c] !== pll_clk[c]) begin
           fail($sformatf("%s: clk_out is %b, the PLL clock %b at %.4f ns of power-up", NAME[c], clk_out[c], pll_clk[c], $realtime));
@@ -344,7 +354,9 @@ module occ_tb;
   // scan_clk, from the values that the flip-flops see at that edge. A held
   // scan_clk skips whole periods low. Before each capture one low phase is
   // stretched by 0 to 1.249 ns, because 10 ns is a whole number of 800 MHz
-  // and 1 GHz periods.
+  // and 1 GHz periods. After a capture the tester places the first shift
+  // edge at shift_not_before, by stretching the low phase that would end
+  // within a period ahead of it and any that would end in a shift edge.
   bit  scan_clk_run = 1'b0;
   real scan_low_stretch = 0.0;
   real low_phase;
@@ -356,14 +368,30 @@ module occ_tb;
   logic [MAX_REGISTER_LENGTH-1:0] cfg_model [CONTROLLERS];
   int  register_length [CONTROLLERS] = '{0, 0};
 
+  real shift_not_before = 0.0;
+  real capture_scan_edge = -1.0;
+  bit  shift_wait_open = 1'b0;
+  real shift_wait_shortest = 1.0e9;
+  int  shift_waits = 0;
+  int  shift_waits_near = 0;
+  int  shift_waits_short = 0;
+
   always begin
     low_phase = SCAN_PERIOD / 2.0 + scan_low_stretch;
     scan_low_stretch = 0.0;
     #(low_phase);
+    if ($realtime < shift_not_before &&
+        (shift_not_before - $realtime < SCAN_PERIOD || (scan_clk_run && test_mode === 1'b1 && scan_en === 1'b1))) begin
+      #(shift_not_before - $realtime);
+    end
     if (scan_clk_run) begin
       shift_edge = (test_mode === 1'b1) && (scan_en === 1'b1);
       if (shift_edge && !test_path_open) begin
         fail($sformatf("bench: shift edge at %.4f ns before the test path is open", $realtime));
+      end
+      if (shift_edge && shift_wait_open) begin
+        shift_wait_open = 1'b0;
+        note_shift_wait($realtime - capture_scan_edge);
       end
       if (shift_edge) begin
         shift_count++;
@@ -430,6 +458,23 @@ module occ_tb;
   real capture_shortest [CONTROLLERS];
   real sample_phase [CONTROLLERS][$];
   int  captures_of [CONTROLLERS][2];
+
+  function automatic void note_shift_wait(real wait_ns);
+    shift_waits++;
+    if (wait_ns < shift_wait_shortest) begin
+      shift_wait_shortest = wait_ns;
+    end
+    if (wait_ns > SHIFT_AFTER_CAPTURE - EPSILON && wait_ns < SHIFT_AFTER_CAPTURE + 0.5) begin
+      shift_waits_near++;
+    end
+    if (wait_ns < SHIFT_AFTER_CAPTURE - EPSILON) begin
+      shift_waits_short++;
+    end
+    if (!short_shift_wait && wait_ns < SHIFT_AFTER_CAPTURE - EPSILON) begin
+      fail($sformatf("bench: first shift edge after capture %0d at %.4f ns, %.4f ns after the scan_clk edge behind which scan_en fell",
+                     capture_number, $realtime, wait_ns));
+    end
+  endfunction
 
   // Phase and pulse statistics
   real     out_rise_time [CONTROLLERS] = '{-1.0, -1.0};
@@ -1108,6 +1153,8 @@ module occ_tb;
     end
   end
 
+  int apb_shift_edges = 0;
+
   always @(posedge apb_a1) begin
     apb_a1_rise_time = $realtime;
   end
@@ -1521,6 +1568,53 @@ module occ_tb;
     path[c] = value ? PATH_TEST : PATH_PLL;
   endfunction
 
+  // Power-up in test mode, with test_mode and scan_en high and presetn
+  // asserted from the start. scan_en holds the capture sequencers, which
+  // have no reset. The selects are not known before pclk and the PLL clocks have run,
+  // so checking begins just ahead of the first shift edge, which comes once
+  // pclk has run for 5 periods from its first edge. Captures and an exit
+  // follow as in a session.
+  task automatic power_up_in_test_mode();
+    real        first_shift;
+    condition_e exit_condition;
+    int         capture_count;
+
+    apb_case = "power-up in test mode";
+    #(POWER_UP_RESET);
+    rst_n = 1'b1;
+    first_shift = pclk_offset - 0.00075 + APB_CHANGE_HOLD + ($urandom_range(1) ? draw_ns(1, 500) : draw_ns(1, 10000));
+    wait_until(first_shift - 1.0);
+    for (int c = 0; c < CONTROLLERS; c++) begin
+      path[c] = PATH_TEST;
+      last_a2[c] = select_a2[c];
+      last_b2[c] = select_b2[c];
+      if (select_a2[c] !== 1'b0 || select_b2[c] !== 1'b1) begin
+        fail($sformatf("%s: selects A2 %b and B2 %b after power-up in test mode", NAME[c], select_a2[c], select_b2[c]));
+      end
+    end
+    apb_path = PATH_TEST;
+    apb_last_a2 = apb_a2;
+    apb_last_b2 = apb_b2;
+    test_path_open = 1'b1;
+    shift_not_before = first_shift;
+    checking = 1'b1;
+    measure_register_length();
+    $display("apb_clk: power-up in test mode: first shift edge %.4f ns after the first pclk edge%s, %0d shift edges reached the APB domain",
+             first_shift - pclk_offset, pclk_held_at_power_up ? " (pclk held low until now)" : "", apb_shift_edges);
+    note("apb_clk: power-up in test mode");
+    pclk_hold = 1'b0;
+
+    exit_condition = condition_e'($urandom_range(2));
+    capture_count = $urandom_range(3, 1);
+    for (int k = 0; k < capture_count; k++) begin
+      capture(CONTROLLERS'($urandom_range(3)), $urandom_range(4, 1), draw_ns(0, 4000),
+              $urandom_range(1), (k == capture_count - 1) && (exit_condition != HELD_EN_HIGH));
+    end
+    exit_test(exit_condition, $urandom_range(1));
+    reset_after_exit();
+    run_functional(draw_ns(20000, 150000), $urandom_range(1));
+  endtask
+
   // Entry, from functional mode
   // An entry with R46's state (pclk low and scan_clk high) is taken from
   // within a scan_clk pulse at a time when pclk is low. Another entry with
@@ -1638,7 +1732,8 @@ module occ_tb;
   // it whatever the register length. scan_en falls up to 4 ns after the last
   // shift edge and rises 20 ns later, the shortest low time allowed, unless
   // test mode ends next. cfg_si is inverted meanwhile, so a register that
-  // shifts during the capture shows at its output.
+  // shifts during the capture shows at its output. The next shift edge comes
+  // 25 ns or more after the last, within 0.5 ns of it in half the captures.
   task automatic capture(bit [CONTROLLERS-1:0] two_pulses, int shifts, real delay, bit held, bit stay_low);
     int length;
 
@@ -1662,6 +1757,11 @@ module occ_tb;
     scan_en <= 1'b0;
     cfg_si <= ~two_pulses;
     scan_en_fall_time = $realtime;
+    capture_scan_edge = scan_rise_time;
+    shift_wait_open = !stay_low;
+    if (!short_shift_wait && !stay_low) begin
+      shift_not_before = capture_scan_edge + SHIFT_AFTER_CAPTURE + ($urandom_range(1) ? draw_ns(0, 500) : draw_ns(0, 15000));
+    end
     capture_number++;
     capture_two = two_pulses;
     capture_sampled = 1'b0;
@@ -1806,6 +1906,20 @@ module occ_tb;
       apb_held_low = 1'b1;
       $display("APB rule of releases 1.3 and 1.4: pclk held low and scan_clk low at each change, and the counts of the APB select are bounds");
     end
+    if ($test$plusargs("short_shift_wait")) begin
+      short_shift_wait = 1'b1;
+      $display("tester of the earlier benches: the first shift edge after a capture once scan_en has been low for 20 ns");
+    end
+    if ($test$plusargs("pclk_held_at_power_up")) begin
+      pclk_held_at_power_up = 1'b1;
+      pclk_hold = 1'b1;
+    end
+    if (pclk_held_at_power_up || $test$plusargs("power_up_test_mode")) begin
+      power_up_test_mode = 1'b1;
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      $display("power-up in test mode with presetn asserted%s", pclk_held_at_power_up ? ", pclk held low until the first shifts are done" : "");
+    end
     void'($value$plusargs("sessions=%d", sessions));
     if ($value$plusargs("entry_scan_en_low_ns=%f", entry_scan_en_low)) begin
       entry_scan_en_low = real'($rtoi(entry_scan_en_low * 1000.0 + 0.5)) / 1000.0;
@@ -1839,36 +1953,42 @@ module occ_tb;
         #(APB_RESET_LENGTH + draw_ns(0, 9999));
         presetn = 1'b1;
         apb_power_up = 1'b0;
-        if (apb_power_up_edges < 2) begin
-          fail("apb_clk: no pclk edge checked at power-up");
+        if (!power_up_test_mode) begin
+          if (apb_power_up_edges < 2) begin
+            fail("apb_clk: no pclk edge checked at power-up");
+          end
+          $display("apb_clk: power-up with presetn asserted: apb_clk followed %0d pclk edges from the first", apb_power_up_edges);
         end
-        $display("apb_clk: power-up with presetn asserted: apb_clk followed %0d pclk edges from the first", apb_power_up_edges);
       end
     join_none
 
     // Power-up: with the resets held outside test mode, clk_out follows the
     // PLL clock from its first edge. The selects of release 1.3 come out of
     // X after three PLL cycles.
-    #(POWER_UP_RESET);
-    rst_n = 1'b1;
-    for (int c = 0; c < CONTROLLERS; c++) begin
-      if (power_up_edges[c] < 2) begin
-        fail($sformatf("%s: no PLL edge checked at power-up", NAME[c]));
+    if (power_up_test_mode) begin
+      power_up_in_test_mode();
+    end else begin
+      #(POWER_UP_RESET);
+      rst_n = 1'b1;
+      for (int c = 0; c < CONTROLLERS; c++) begin
+        if (power_up_edges[c] < 2) begin
+          fail($sformatf("%s: no PLL edge checked at power-up", NAME[c]));
+        end
+        $display("%s: power-up with the resets held: clk_out followed %0d PLL edges from the first", NAME[c], power_up_edges[c]);
       end
-      $display("%s: power-up with the resets held: clk_out followed %0d PLL edges from the first", NAME[c], power_up_edges[c]);
-    end
-    #(30.0 - POWER_UP_RESET);
-    for (int c = 0; c < CONTROLLERS; c++) begin
-      last_a2[c] = select_a2[c];
-      last_b2[c] = select_b2[c];
-      if (select_a2[c] !== 1'b1 || select_b2[c] !== 1'b0) begin
-        fail($sformatf("%s: selects A2 %b and B2 %b in functional mode", NAME[c], select_a2[c], select_b2[c]));
+      #(30.0 - POWER_UP_RESET);
+      for (int c = 0; c < CONTROLLERS; c++) begin
+        last_a2[c] = select_a2[c];
+        last_b2[c] = select_b2[c];
+        if (select_a2[c] !== 1'b1 || select_b2[c] !== 1'b0) begin
+          fail($sformatf("%s: selects A2 %b and B2 %b in functional mode", NAME[c], select_a2[c], select_b2[c]));
+        end
       end
+      apb_last_a2 = apb_a2;
+      apb_last_b2 = apb_b2;
+      checking = 1'b1;
+      run_functional(100.0, 1'b0);
     end
-    apb_last_a2 = apb_a2;
-    apb_last_b2 = apb_b2;
-    checking = 1'b1;
-    run_functional(100.0, 1'b0);
     if (presetn !== 1'b1) begin
       wait (presetn === 1'b1);
       align_to_grid();
@@ -1928,6 +2048,8 @@ module occ_tb;
       end
     end
     $display("PLL clock held inside a change: %0d times", pll_stops);
+    $display("first shift edges after a capture: %0d, the earliest %.4f ns after the scan_clk edge behind which scan_en fell, %0d under %.1f ns and %0d within 0.5 ns above it",
+             shift_waits, shift_wait_shortest, shift_waits_short, SHIFT_AFTER_CAPTURE, shift_waits_near);
     for (int c = 0; c < CONTROLLERS; c++) begin
       $display("%s: %0d captures (%0d of one pulse, %0d of two), %0d capture pulses, %0d shift pulses, %0d functional pulses",
                NAME[c], capture_number, captures_of[c][0], captures_of[c][1], capture_total[c], shift_pulses[c], functional_pulses[c]);
@@ -1954,6 +2076,21 @@ module occ_tb;
     end
     $display("BENCH PASS");
     $finish;
+  end
+
+  // Test mode: every shift edge reaches the APB domain. This process stays
+  // below the sequence, because each process takes its random seed in the
+  // order of the source, and a seed must keep its draw.
+  always @(posedge scan_clk) begin
+    if (checking && shift_edge && apb_path == PATH_TEST) begin
+      #(SETTLE);
+      if (apb_clk !== 1'b1 || apb_rise_time != scan_rise_time) begin
+        fail($sformatf("apb_clk: no pulse for the shift edge at %.4f ns, apb_clk %b with A2 %b and B2 %b (%s)",
+                       scan_rise_time, apb_clk, apb_a2, apb_b2, apb_case));
+      end else begin
+        apb_shift_edges++;
+      end
+    end
   end
 
   // Watchdog
