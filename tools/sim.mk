@@ -64,7 +64,7 @@ OCC_SIM_RTL = $(if $(OCC_RTL_DIR),$(call occ_rtl_list,$(OCC_RTL_DIR)),$(SIM_RTL)
 OCC_SEEDS ?= $(shell seq 1 20)
 SIM_JOBS ?= 4
 OCC_CELL_FLAGS = $(SIM_VIEWS) $(addprefix -v ,$(SIM_CELL_MODELS))
-OCC_DRAW_NAME = $(or $(OCC_CORE_PERIOD_NS),1.111)$(if $(filter +static_mode,$(OCC_BENCH_PLUSARGS)),_static)
+OCC_DRAW_NAME = $(or $(OCC_CORE_PERIOD_NS),1.111)$(if $(filter +static_mode,$(OCC_BENCH_PLUSARGS)),_static)$(if $(filter +power_up_test_mode,$(OCC_BENCH_PLUSARGS)),_power_up)
 
 # $(call occ_draw,report,run folder,sources and plusargs)
 define occ_draw
@@ -110,6 +110,8 @@ OCC_NETLIST_DIR = $(SIM_DIR)/occ_netlist
 occ-netlist-draw:
 	@mkdir -p $(OCC_NETLIST_DIR)
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(OCC_NETLIST) > $(OCC_NETLIST_DIR)/netlist_rvt.v
+	@grep -q '^ AO22x[12]_ASAP7_75t_R \\u_pclk_mux/u_cell ' $(OCC_NETLIST_DIR)/netlist_rvt.v || \
+		{ echo "$(OCC_NETLIST) has no AO22 u_pclk_mux/u_cell, the APB clock cell whose pins the bench probes"; exit 1; }
 	awk '$$1 != "wire" && $$2 ~ /^\\u_occ_(core|mem)\/cfg_q/ { side = ($$2 ~ /u_occ_mem/); inverted = ($$1 ~ /QN/); \
 		printf "assign cfg_so[%d] = %su_dut.%s .%s;\n", side, inverted ? "~" : "", $$2, inverted ? "QN" : "Q" }' \
 		$(OCC_NETLIST_DIR)/netlist_rvt.v > $(OCC_NETLIST_DIR)/occ_netlist_probes.svh
@@ -230,10 +232,12 @@ occ-bad-inputs:
 # Bad inputs of release 1.5's APB clock select, each of which must fail
 # the bench under release 1.5's rule with the message that shows its fault:
 # release 1.4's static mux, which R46's entry catches, on a set of seeds,
-# one-line mutants of the select, and a bench that expects the APB counts
-# one edge later
+# and on a few seeds each one-line mutants of the select, a bench that
+# expects the APB counts one edge later, and a power-up in test mode with
+# pclk held low until the first shifts are done
 OCC_APB_STATIC_RTL_DIR ?= build/occ_src/rtl
 OCC_APB_STATIC_SEEDS ?= 1 2 3 4 5 6 7 8
+OCC_APB_MUTANT_SEEDS ?= 1 2 3
 OCC_APB_BAD_PERIOD ?= 1.111
 OCC_APB_STATIC_SHOWS := apb_clk: B2 rose at [0-9.]+ ns while B1 was not low \(no pclk edge, entry at [0-9.]+ ns with pclk low and scan_clk high, R46\)
 
@@ -281,6 +285,7 @@ OCC_MUTANT_NEW_apb_scan_ungated := test_on
 OCC_MUTANT_SHOWS_apb_scan_ungated := apb_clk: [01x] with pclk [01], A2 1 and B2 x at [0-9.]+ ns while presetn is asserted \(power-up\)
 
 OCC_APB_COUNT_OFFSET_SHOWS := apb_clk: entry .*: last pclk pulse at R2, expected R3
+OCC_APB_PCLK_HELD_SHOWS := apb_clk: no pulse for the shift edge at [0-9.]+ ns, apb_clk [0x] .*\(power-up in test mode\)
 
 occ-apb-bad-inputs:
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set, so the cell models cannot be found"; exit 1; }
@@ -293,12 +298,30 @@ occ-apb-bad-inputs:
 	@{ $(foreach seed,$(OCC_APB_STATIC_SEEDS),\
 		$(call occ_bad_run,static_apb_mux,$(OCC_APB_BAD_PERIOD),$(seed),+define+OCC_STATIC_APB_MUX \
 			$(call occ_rtl_list,$(OCC_APB_STATIC_RTL_DIR)) $(SIM_TB)/occ_tb.sv,$(OCC_APB_STATIC_SHOWS))) \
-	$(foreach mutant,$(OCC_APB_MUTANTS),\
-		$(call occ_bad_run,$(mutant),$(OCC_APB_BAD_PERIOD),1,$(call occ_mutant_sources,$(mutant)) $(SIM_TB)/occ_tb.sv,$(OCC_MUTANT_SHOWS_$(mutant)))) \
-	$(call occ_bad_run,apb_count_offset,$(OCC_APB_BAD_PERIOD),1,$(OCC_SIM_RTL) $(SIM_TB)/occ_tb.sv +count_offset=1,$(OCC_APB_COUNT_OFFSET_SHOWS)) \
+	$(foreach seed,$(OCC_APB_MUTANT_SEEDS),$(foreach mutant,$(OCC_APB_MUTANTS),\
+		$(call occ_bad_run,$(mutant),$(OCC_APB_BAD_PERIOD),$(seed),$(call occ_mutant_sources,$(mutant)) $(SIM_TB)/occ_tb.sv,$(OCC_MUTANT_SHOWS_$(mutant)))) \
+		$(call occ_bad_run,apb_count_offset,$(OCC_APB_BAD_PERIOD),$(seed),$(OCC_SIM_RTL) $(SIM_TB)/occ_tb.sv +count_offset=1,$(OCC_APB_COUNT_OFFSET_SHOWS)) \
+		$(call occ_bad_run,pclk_held_at_power_up,$(OCC_APB_BAD_PERIOD),$(seed),$(OCC_SIM_RTL) $(SIM_TB)/occ_tb.sv +pclk_held_at_power_up,$(OCC_APB_PCLK_HELD_SHOWS))) \
 	} > $(SIM_DIR)/occ_apb_bad_inputs.txt
 	@cat $(SIM_DIR)/occ_apb_bad_inputs.txt
 	@! grep -E -q ': (PASSES|fails for another reason)' $(SIM_DIR)/occ_apb_bad_inputs.txt
+
+# A tester that shifts again once scan_en has been low for 20 ns after a
+# capture, against the fourth rule, on a seed on which the next shift edge
+# then ends a low phase at clk_out under half a scan_clk period
+OCC_SHORT_WAIT_SEED ?= 48
+OCC_SHORT_WAIT_PERIOD ?= 1.111
+OCC_SHORT_WAIT_SHOWS := occ_(core|mem): low phase of [0-9.]+ ns before [0-9.]+ ns, under 5.0000 ns
+
+.PHONY: occ-shift-wait-bad
+
+occ-shift-wait-bad:
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set, so the cell models cannot be found"; exit 1; }
+	@mkdir -p $(OCC_BAD_DIR)
+	@{ $(call occ_bad_run,short_shift_wait,$(OCC_SHORT_WAIT_PERIOD),$(OCC_SHORT_WAIT_SEED),$(call occ_apb_define,$(OCC_SIM_RTL)) \
+		$(OCC_SIM_RTL) $(SIM_TB)/occ_tb.sv +short_shift_wait,$(OCC_SHORT_WAIT_SHOWS)) } > $(SIM_DIR)/occ_shift_wait_bad.txt
+	@cat $(SIM_DIR)/occ_shift_wait_bad.txt
+	@! grep -E -q ': (PASSES|fails for another reason)' $(SIM_DIR)/occ_shift_wait_bad.txt
 
 xprop-sim:
 	$(call sim_run,xprop,xprop_tb,$(SIM_TB)/xprop_tb.sv,)
