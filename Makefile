@@ -1036,23 +1036,33 @@ $(V15_RTL): $(V15_SRC)/patched ;
 
 # Controller simulation of release 1.5's RTL at 900 MHz: the bench on the
 # controllers and the APB select alone, and on the whole block for the APB
-# access after each reset that follows a test session, then the APB select's
-# bad inputs, which must fail, and the four-state simulation
+# access after each reset that follows a test session, each also from a
+# power-up in test mode, then the bad inputs, which must fail, and the
+# four-state simulation. Seed 48 shifted 20.4 ns after a capture before the
+# fourth rule asked for 25 ns.
 V15_PERIOD_NS := 1.111
 V15_DRAW_SEEDS := $(shell seq 1 50)
 V15_BLOCK_SEEDS := $(shell seq 1 10)
 V15_CI_BLOCK_SEEDS := 1 2
 V15_SEEDS_RUN ?= $(V15_DRAW_SEEDS)
 V15_BLOCK_SEEDS_RUN ?= $(V15_BLOCK_SEEDS)
+V15_SHORT_WAIT_SEED := 48
 V15_SIM = SIM_RTL='$(V15_RTL)' SIM_TB=$(V15_SRC)/tb SIM_DIR=$(V15_SRC)/sim
+OCC_POWER_UP_TEST := +power_up_test_mode
 
 .PHONY: v15_draws
 
 v15_draws: $(V15_SRC)/patched $(OCC_SRC)/patched
 	$(MAKE) --no-print-directory occ-draw $(V15_SIM) OCC_SEEDS='$(V15_SEEDS_RUN)' OCC_CORE_PERIOD_NS=$(V15_PERIOD_NS)
+	$(MAKE) --no-print-directory occ-draw $(V15_SIM) OCC_SEEDS='$(V15_SEEDS_RUN)' OCC_CORE_PERIOD_NS=$(V15_PERIOD_NS) \
+		OCC_BENCH_PLUSARGS=$(OCC_POWER_UP_TEST)
 	$(MAKE) --no-print-directory occ-block-draw $(V15_SIM) OCC_SEEDS='$(V15_BLOCK_SEEDS_RUN)' OCC_CORE_PERIOD_NS=$(V15_PERIOD_NS)
+	$(MAKE) --no-print-directory occ-block-draw $(V15_SIM) OCC_SEEDS='$(V15_BLOCK_SEEDS_RUN)' OCC_CORE_PERIOD_NS=$(V15_PERIOD_NS) \
+		OCC_BENCH_PLUSARGS=$(OCC_POWER_UP_TEST)
 	$(MAKE) --no-print-directory occ-apb-bad-inputs $(V15_SIM) OCC_APB_STATIC_RTL_DIR=$(OCC_SRC)/rtl \
 		OCC_APB_STATIC_SEEDS='$(V15_SEEDS_RUN)' OCC_APB_BAD_PERIOD=$(V15_PERIOD_NS)
+	$(MAKE) --no-print-directory occ-shift-wait-bad $(V15_SIM) OCC_SHORT_WAIT_SEED=$(V15_SHORT_WAIT_SEED) \
+		OCC_SHORT_WAIT_PERIOD=$(V15_PERIOD_NS)
 	$(MAKE) --no-print-directory xprop-sim $(V15_SIM)
 	@if $(MAKE) --no-print-directory xprop-sim-bad $(V15_SIM) > $(V15_SRC)/sim/xprop_bad.out 2>&1; then \
 		echo "xprop-sim-bad passed a bad input"; exit 1; fi
@@ -1064,14 +1074,18 @@ modes_signoff: occ_draws
 	$(foreach layout,$(OCC_LAYOUTS),$(MAKE) --no-print-directory $(layout)_signoff &&) true
 
 # Controller simulation of the patched RTL at both core periods, and its bad
-# inputs, which must fail
+# inputs, which must fail. Seed 271 shows the short low phase when the first
+# shift edge after a capture comes too early.
 OCC_SEEDS_RUN ?= $(OCC_DRAW_SEEDS)
+OCC_SHORT_WAIT_SEED_1v3 := 271
 
 occ_draws: $(OCC_SRC)/patched eco_src
 	$(foreach period,$(OCC_PERIODS),$(MAKE) --no-print-directory occ-draw SIM_RTL='$(OCC_RTL)' SIM_TB=$(OCC_SRC)/tb \
 		SIM_DIR=$(OCC_SRC)/sim OCC_SEEDS='$(OCC_SEEDS_RUN)' OCC_CORE_PERIOD_NS=$(period) OCC_BENCH_PLUSARGS=$(OCC_APB_HELD) &&) true
 	$(MAKE) --no-print-directory occ-bad-inputs SIM_RTL='$(OCC_RTL)' SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(OCC_SRC)/sim \
 		OCC_OLD_RTL_DIR=$(ECO_SRC)/rtl OCC_BAD_PLUSARGS=$(OCC_APB_HELD)
+	$(MAKE) --no-print-directory occ-shift-wait-bad SIM_RTL='$(OCC_RTL)' SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(OCC_SRC)/sim \
+		OCC_SHORT_WAIT_SEED=$(OCC_SHORT_WAIT_SEED_1v3) OCC_BAD_PLUSARGS=$(OCC_APB_HELD)
 	$(MAKE) --no-print-directory xprop-sim SIM_RTL='$(OCC_RTL)' SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(OCC_SRC)/sim
 	@if $(MAKE) --no-print-directory xprop-sim-bad SIM_RTL='$(OCC_RTL)' SIM_TB=$(OCC_SRC)/tb SIM_DIR=$(OCC_SRC)/sim \
 		> $(OCC_SRC)/sim/xprop_bad.out 2>&1; then echo "xprop-sim-bad passed a bad input"; exit 1; fi
@@ -1234,12 +1248,20 @@ release14_select_timing: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef scripts/se
 	@grep 'selects change within 1000' $(FLOW_DIR)/select_timing_fails.log
 
 # Release 1.5's own checks beside those of every grade: release 1.4's, with
-# the APB select in the select timing, and every cell outside the fix
-# against release 1.4's netlist, also seen to fail on a copy in which one
-# kept gate changes its master
+# the APB select in the select timing and the controller bench on the final
+# netlist under release 1.5's rule, also from a power-up in test mode, and
+# every cell outside the fix against release 1.4's netlist, also seen to
+# fail on a copy in which one kept gate changes its master
 .PHONY: release15_checks release15_netlist_compare
 
-release15_checks: release14_checks release15_netlist_compare
+V15_POWER_UP_NETLIST_SEEDS := 1 2 3
+
+release15_checks: release14_select_timing spare_cells spare_cells_fails release15_netlist_compare
+	$(MAKE) --no-print-directory occ-netlist-draw OCC_NETLIST=$(FLOW_DIR)/final.v SIM_TB=$(V15_SRC)/tb \
+		SIM_DIR=$(FLOW_DIR)/sim OCC_SEEDS='$(OCC_LAYOUT_SEEDS)' OCC_CORE_PERIOD_NS=$(V15_PERIOD_NS)
+	$(MAKE) --no-print-directory occ-netlist-draw OCC_NETLIST=$(FLOW_DIR)/final.v SIM_TB=$(V15_SRC)/tb \
+		SIM_DIR=$(FLOW_DIR)/sim OCC_SEEDS='$(V15_POWER_UP_NETLIST_SEEDS)' OCC_CORE_PERIOD_NS=$(V15_PERIOD_NS) \
+		OCC_BENCH_PLUSARGS=$(OCC_POWER_UP_TEST)
 
 release15_netlist_compare: $(FLOW_DIR)/final.v $(V15_BASE)/final.odb scripts/netlist_compare.py
 	@: > $(FLOW_DIR)/eco_removed.txt
