@@ -370,8 +370,8 @@ cells without tap cells. The record of each run is beside this page.
      - 58,059 / 58,765
      - 55.4% / 55.7%
    * - r37
-     - 8ee7e45
-     - controller bench with the APB select on the 1.5 RTL, 50 seeds (one miss, in a controller's capture) and 10 on the whole block, the select's bad inputs, earlier releases under their rules
+     - 8ee7e45, 57875b2
+     - controller bench with the APB select on the 1.5 RTL, 50 seeds (one miss, in a controller's capture, then none with the fourth rule's 25 ns wait) and 10 on the whole block, each also from a power-up in test mode, the 1.5 final netlist on 50 seeds, the select's bad inputs on three seeds, earlier releases under their rules
      - not a layout
      - not a layout
      - not a layout
