@@ -7,11 +7,13 @@
 set_case_analysis 0 [get_pins u_pclk_mux/u_cell/A2]
 set_case_analysis 1 [get_pins u_pclk_mux/u_cell/B2]
 
-source [file join [file dirname [file dirname [file normalize [info script]]]] occ kimbolton_qm_capture.sdc]
-
 # APB clock
 # The select's synchronizer and enables run on pclk in every mode, and the
-# held select keeps pclk from the APB domain.
+# held select keeps pclk from the APB domain. It is defined ahead of the
+# modes' clocks, so that it is propagated with them.
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 35 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] occ kimbolton_qm_capture.sdc]
+
