@@ -103,3 +103,30 @@ CHECKS_eco := placement routed
 THREADS_spare_eco = $(ROUTE_THREADS)
 ALLOW_spare_eco := $(ALLOW_drt)
 CHECKS_spare_eco := placement routed
+
+# Equivalence of a unit cut out of a netlist with its RTL module. $(1) names
+# the job, $(2) is the unit's netlist, $(3) the RTL files, $(4) the module
+# and $(5) its clocks.
+define EQUIVALENCE_UNIT
+	@rm -rf $(EQ_ROOT)/$(1) && mkdir -p $(EQ_ROOT)/$(1)/in
+	@$(SYNTH_TOOL) ref --top $(4) $(EQUIV_LIBS) -o $(EQ_ROOT)/$(1)/in/ref.v \
+		--findings $(EQ_ROOT)/$(1)/in/ref.findings $(3) > $(EQ_ROOT)/$(1)/ref.log 2>&1
+	@cp $(2) $(EQ_ROOT)/$(1)/in/net.v
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(4)'"; \
+	  echo "verilog_design2_top: '$(4)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(abspath $(lib))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(5))]"; \
+	  echo "control_rule: off"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eq.log"; } > $(EQ_ROOT)/$(1)/job.yaml
+	@cd $(EQ_ROOT)/$(1) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@grep -o "Verdict: [A-Z]*" $(EQ_ROOT)/$(1)/run.log
+endef
