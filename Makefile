@@ -722,18 +722,22 @@ $(FLOW_DIR)/eq_placed.ok: $(FLOW_DIR)/eq_placed.hash
 # Equivalence of the final netlist. Its scan chains are stitched, so with
 # shift off the scan outputs still differ from the RTL, which ties most of
 # them low, and they are left out; the scan shift simulation covers them.
-# Release 1.5's netlist is release 1.4's with the fix, so its names follow
-# release 1.4's synthesis stages.
+# Release 1.5's netlist is release 1.4's with a fix that no synthesis made,
+# so no synthesis stages guide a proof of the whole netlist. It is proved
+# in parts instead (release15_fix_equivalence).
+ifneq ($(GRADE),1v5)
 equivalence_final: $(FLOW_DIR)/eq_final.ok
-
-FINAL_STAGES := $(if $(filter 1v5,$(GRADE)),$(BUILD)/1v4/synth_stages)
+else
+equivalence_final: release15_fix_equivalence release15_netlist_compare
+	@$(MAKE) --no-print-directory GRADE=1v4 equivalence_final
+endif
 
 $(FLOW_DIR)/eq_final.hash: $(FLOW_DIR)/final.odb $(FLOW_RTL) $(MACRO_LIBS) FORCE
 	$(call input_hash,$(EQ_WALL_S))
 
 $(FLOW_DIR)/eq_final.ok: $(FLOW_DIR)/eq_final.hash
 	@echo "equivalence of the final netlist"
-	$(call EQUIVALENCE,final,$(FLOW_DIR)/final.v,scan_out,,$(FINAL_STAGES))
+	$(call EQUIVALENCE,final,$(FLOW_DIR)/final.v,scan_out)
 	@touch $@
 
 # Sign-off's early checks on the placed layout
@@ -1256,7 +1260,36 @@ release14_select_timing: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef scripts/se
 # netlist under release 1.5's rule, also from a power-up in test mode, and
 # every cell outside the fix against release 1.4's netlist, also seen to
 # fail on a copy in which one kept gate changes its master
-.PHONY: release15_checks release15_netlist_compare
+.PHONY: release15_checks release15_netlist_compare release15_fix_equivalence
+
+# The fix against its RTL module: the spare cells and the clock cell cut out
+# of the final netlist with the tie that the A2 gate keeps, proved equal to
+# the patched select. With release 1.4's final netlist proved equal to
+# release 1.3's RTL, every other cell compared to release 1.4's netlist, and
+# the patch touching nothing but the select, this proves the final netlist
+# equal to release 1.5's RTL. The proof is also seen to fail on a cut with
+# the reset hold's OR taken off A2's gate.
+FIX_PORTS := pclk=u_pclk_mux/u_cell/A1 scan_clk=u_pclk_mux/u_cell/B1 clk_out=u_pclk_mux/u_cell/Y \
+	test_mode=spare_g17_dffhqnx1_1/D rst_n=spare_g05_oai22x1_1/A1
+
+release15_fix_equivalence: $(FLOW_DIR)/final.v $(V15_SRC)/patched scripts/extract_cells.py
+	python3 scripts/extract_cells.py $(FLOW_DIR)/final.v apb_clk_select $(FLOW_DIR)/fix_cells.v \
+		--cells $(V15_SPARES) --cell spare_g05_tie3 $(addprefix --port ,$(FIX_PORTS))
+	@diff -rq $(OCC_SRC)/rtl $(V15_SRC)/rtl > $(FLOW_DIR)/fix_rtl_diff.txt || true
+	@cat $(FLOW_DIR)/fix_rtl_diff.txt
+	@printf '%s\n' "Only in $(V15_SRC)/rtl: apb_clk_select.sv" \
+		"Files $(OCC_SRC)/rtl/kimbolton_qm.sv and $(V15_SRC)/rtl/kimbolton_qm.sv differ" | sort > $(FLOW_DIR)/fix_rtl_expected.txt
+	@sort $(FLOW_DIR)/fix_rtl_diff.txt | cmp -s - $(FLOW_DIR)/fix_rtl_expected.txt || \
+		{ echo "the patch changes more than the select and its instance"; exit 1; }
+	$(call EQUIVALENCE_UNIT,fix,$(FLOW_DIR)/fix_cells.v,$(V15_SRC)/rtl/sync_bit.sv $(V15_SRC)/rtl/apb_clk_select.sv,apb_clk_select,pclk scan_clk)
+	@sed -E 's/(spare_g05_oai22x1_1 \(\.A1\()rst_n/\1test_mode/' $(FLOW_DIR)/fix_cells.v > $(FLOW_DIR)/fix_cells_bad.v
+	@if $(MAKE) --no-print-directory release15_fix_equivalence_bad > $(FLOW_DIR)/fix_equivalence_bad.log 2>&1; then \
+		echo "the fix's proof passed a cut without the reset hold"; exit 1; fi
+	@grep -o "Verdict: [A-Z]*" $(EQ_ROOT)/fix_bad/run.log
+	@echo "the fix's proof fails without the reset hold, as it must"
+
+release15_fix_equivalence_bad:
+	$(call EQUIVALENCE_UNIT,fix_bad,$(FLOW_DIR)/fix_cells_bad.v,$(V15_SRC)/rtl/sync_bit.sv $(V15_SRC)/rtl/apb_clk_select.sv,apb_clk_select,pclk scan_clk)
 
 V15_POWER_UP_NETLIST_SEEDS := 1 2 3
 
