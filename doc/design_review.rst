@@ -629,9 +629,10 @@ now state. Run names in the last column are the testbench's runs.
        falling-edge flop, with an inverter between the synchronizer's
        stages. How sign-off's checks take that was not tried.
      - minor
-     - The final layout's equivalence and crossings are judged by sign-off
-       and by the project's own equivalence before the release.
-     - equivalence of the final netlist; sign-off's logic checks
+     - The final layout's equivalence and crossings are judged by sign-off,
+       which passed both, and the project proves the fix's cells equal to
+       the patched select, with every other cell held to release 1.4's.
+     - sign-off's equiv, rtl and crossings; the equivalence in parts (r38)
    * - R63
      - With ``scan_en`` low for the 20 ns of the protocol and the next shift
        edge 20.25 ns after it fell, the second capture pulse at ``clk_mem``

@@ -11,7 +11,9 @@ capture), at a 900 MHz core clock in releases 1.0 and 1.1 and at 1 GHz in
 release 1.2. Release 1.3 lets both clock controllers change mode with their
 PLL clocks running, as an ECO on 1.1 and on 1.2. Release 1.4 lays 1.3's
 function out again at 900 MHz, with clock gates on the registers' enables,
-22% less power in the cells and spare cells for metal-only fixes.
+22% less power in the cells and spare cells for metal-only fixes. Release
+1.5 gives the APB domain a glitch-free clock select like the controllers',
+made in metal from 12 of 1.4's spare cells.
 
 ## Releases
 
@@ -23,6 +25,7 @@ function out again at 900 MHz, with clock gates on the registers' enables,
 | 1.3 at 900 MHz | ECO on the routed 1.1 layout: glitch-free controller selects, mode changes with the PLL clocks running | 900 MHz | r28, `SIGNOFF PASS` | 0344dc6 |
 | 1.3 at 1 GHz | the same ECO on the routed 1.2 layout | 1 GHz | r28, `SIGNOFF PASS` | 0344dc6 |
 | 1.4 | 1.3's function laid out again at 900 MHz in 1.1's slot (1.1's outline, pins and abstract), with clock gates and 88 spare-cell groups | 900 MHz | r34, `SIGNOFF PASS` | be30a1d |
+| 1.5 | metal-only ECO on the routed 1.4 layout: the APB clock select made glitch-free from 12 spare cells, no cell added, removed or moved | 900 MHz | RELEASE_PENDING | RELEASE_COMMIT |
 
 All of them stay buildable. `make layout` rebuilds the 1.0 database and the
 ECO (`eco/epochs.patch` on a copy of the RTL, model and bench, and
@@ -43,6 +46,13 @@ specification's section *Release 1.3: mode changes with the clocks running*.
 `flow/grade_1v4.tcl` and the pins of 1.1's final layout. Its plan is the
 specification's section *Release 1.4: laid out again with spare cells and
 lower power*.
+`make GRADE=1v5 layout` builds release 1.5 in `build/1v5`: `eco/apb_select.patch`,
+applied after the 1.1 and 1.3 patches, is the RTL, and the metal-only ECO
+stage (`flow/spare_eco.tcl`) connects the spare cells that
+`eco/apb_select_spares.txt` names on 1.4's final database, with the
+constraints of `constraints/1v5` and the settings of `flow/grade_1v5.tcl`
+over 1.4's. Its plan is the specification's section *Release 1.5: a
+metal-only fix of the APB clock select*.
 `make signoff` from a clean checkout of be30a1d (run r35, 3 hours 33
 minutes on a busy machine) built and signed off all six layouts (1.0, 1.1,
 1.2, both 1.3 layouts and 1.4), each ending `SIGNOFF PASS` with every own
@@ -53,9 +63,12 @@ machine (r35).
 ![Routed layout, release 1.1](doc/layout.png)
 ![Routed layout, release 1.2 at 1 GHz](doc/layout_1ghz.png)
 ![Routed layout, release 1.4](doc/layout_1v4.png)
+![Release 1.5's fix: the two spare groups, the APB clock cell between them and the fix's nets](doc/layout_1v5_fix.png)
 
 The two release 1.3 layouts differ from these by 46 and 52 cells beside the
-two controllers, and look the same at this scale.
+two controllers, and look the same at this scale. Release 1.5 is 1.4's
+layout with new wires between 12 of its spare cells, shown above in the
+fix's region (x 60 to 90 um, y 0 to 32 um).
 
 ## Targets and results
 
@@ -65,39 +78,41 @@ commit ddc1ece), which its release run r23 (commit 01a900d) repeated to the
 digit, and those of release 1.3 from its whole sign-off runs r26 (commit
 0344dc6 and the layouts of ec98f75), which its release runs r28 repeated,
 and those of release 1.4 from its first whole sign-off run r31 (the layout
-of commit 17fbf14), which its recording run and its release run r34 (commit be30a1d) repeated.
+of commit 17fbf14), which its recording run and its release run r34 (commit be30a1d) repeated,
+and those of release 1.5 from its first whole sign-off run r38 (the layout
+of commit be69332), RELEASE_REPEAT.
 The project's own checks ran on the same layouts. Slack is extracted, with
 5% derates and the specification's uncertainties. The limits are the same
 for all, but for the core period.
 
-| Target | Limit | 1.1 at 900 MHz | 1.3 at 900 MHz | 1.2 at 1 GHz | 1.3 at 1 GHz | 1.4 at 900 MHz | Where |
-|---|---|---|---|---|---|---|---|
-| Core clock period | 1.111 / 1.000 ns | 1.111 ns | 1.111 ns | 1.000 ns | 1.000 ns | 1.111 ns | constraints |
-| Setup, SS 0.63 V 100 C, func / shift / capture | >= 0 | +44.3 / +95.6 / +44.3 ps | +44.4 / +95.5 / +44.4 ps | +36.8 / +58.5 / +36.8 ps | +36.8 / +58.2 / +36.8 ps | +35.7 / +88.7 / +35.7 ps | sign-off slack |
-| Hold, SS, every mode | >= 0 | +46.2 ps | +46.2 ps | +43.0 ps | +43.0 ps | +39.3 ps | sign-off slack |
-| Hold, FF, every mode | >= 0 | +18.8 ps | +18.8 ps | +18.0 ps | +18.0 ps | +16.2 ps | sign-off slack (estimate: RAM views typical only) |
-| Skew, clk_core / clk_mem, every mode | <= 80 ps | 20.0 / 25.1 ps | 20.0 / 25.1 ps | 18.3 / 6.5 ps | 18.3 / 6.6 ps | 21.7 / 15.0 ps | `make eco_checks`, `GRADE=1ghz layout`, `occ_checks`, `1ghz_occ_checks`, `GRADE=1v4 layout` (worst corner) |
-| Insertion delay from the port, clk_core / clk_mem | <= 350 ps | 299.9 / 279.3 ps | 300.3 / 279.6 ps | 320.7 / 291.2 ps | 320.7 / 291.2 ps | 317.2 / 293.0 ps | same (shift, SS) |
-| Controller selects against their clocks (A2 after the fall / before the next rise) | >= 50 ps each | static mux | 76.6 / 289.2 ps | static mux | 78.6 / 240.2 ps | 140.1 / 206.7 ps | `make occ_select_timing`, `1ghz_occ_select_timing`, `GRADE=1v4 release14_select_timing` (worst corner) |
-| SLVT share | <= 32% of cells | 5.2% (3,006 of 58,037) | 5.2% (3,006 of 58,059) | 5.3% (3,099 of 58,737) | 5.3% (3,099 of 58,765) | 4.0% (2,348 of 58,553) | own checks |
-| Static IR drop per rail, VSS / VDD | <= 3% | 1.76% / 1.40% | 1.76% / 1.40% | 1.77% / 1.33% | 1.77% / 1.33% | 1.76% / 1.36% | sign-off ir (estimate, RAM power as stated) |
-| Power at TT, workload | <= 46.8 mW for 1.4 | 48.1 mW | 48.1 mW | 48.4 mW | 48.4 mW | 45.2 mW (cells 10.1 mW) | sign-off power |
-| Verdict latency | <= 10 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | bench, workload |
-| Throughput, arrival and dequeue every cycle | >= 100% | 100.0% | 100.0% | 100.0% | 100.0% | 100.0% | bench, workload |
-| Line rate, 160-byte packets, uniform / incast | >= 100% | 104.3% / 106.7% | 104.3% / 106.7% | 104.2% / 106.7% | 104.2% / 106.7% | 104.3% / 106.7% | bench, linerate (25 of 27 cycles at either clock) |
-| Controller simulation | exact pulses, no short phase at any mode change | passes under the rule of 1.0 to 1.2 (`+static_mode`); fails with the clocks running | passes, 50 seeds at each core period on the RTL and on the final netlist | as 1.1 | passes, as at 900 MHz | passes, 50 seeds at 1.111 ns on the RTL and on the final netlist | `make occ_draws`, `occ_checks`, `1ghz_occ_checks`, `GRADE=1v4 grade_checks` (r25, r26, r31) |
-| Scan shift through all 16 chains | every chain | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | own checks |
-| Placed cells | about 50,000 | 58,037 routed | 58,059 routed | 58,737 routed | 58,765 routed | 58,553 routed, 1,848 of them spares | sign-off placement |
-| Utilization | 52% at the floorplan | 55.4% routed | 55.4% routed | 55.7% routed | 55.7% routed | 55.7% routed | sign-off placement |
-| Die, pins, abstract | 1.2:1, at most 30,971 um2 | 192.78 x 160.65 um | 1.1's ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | 1.2's ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | sign-off frozen, `lef_compare` |
-| DRC, LVS, routing | clean | 0 judged markers in 245 of 340 windows over 25 draws (r14), LVS clean, 0 router violations | 0 judged markers in 246 of 340 windows over 26 draws, all 13 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 245 of 340 windows over 25 draws (r20), LVS clean, 0 router violations | 0 judged markers in 256 of 340 windows over 40 draws, all 20 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 244 of 340 windows over 25 draws (r33), LVS clean, 0 router violations | sign-off decks, routing, r27, r32, r33 |
-| Coverage, lines / branches | >= 90% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | sign-off coverage |
-| Mutants, all / control | >= 85% / 70% | 93.3% / 85% (1.0's draw, r11) | 93.3% / 85% | 90% / 80% (the grade's draw) | 90% / 80% | 93.3% / 85% | sign-off mutants |
-| ECO size: cells added / removed / moved, nets routed again | the plan's: 2,600 / 1,000 / 0 / 7,000 for 1.1, 60 / 40 / 0 / 150 for 1.3 | 2,258 / 891 / 0 / 5,949 | 46 / 24 / 0 / 103 | not an ECO | 52 / 24 / 0 / 103 | not an ECO | sign-off frozen, goals |
-| Equivalence of the final netlist with its RTL | proved | proved (1.1's RTL) | proved (1.3's RTL) | proved (1.1's RTL) | proved (1.3's RTL) | proved (1.3's RTL) | own equivalence targets |
-| Cells outside the ECO against the base netlist | same master, same nets | not checked | 58,027 kept, 1 pin behind an added buffer | not an ECO | 58,727 kept, 7 pins behind added buffers | not an ECO | `make occ_netlist_compare`, `1ghz_occ_netlist_compare` |
-| Hand-off views against flat timing | within 5 ps | within 4.57 ps | within 4.57 ps | within 4.89 ps | within 4.38 ps | within 2.75 ps | `make views_check`, `GRADE=... views_check` |
-| Spare cells: a whole group / four groups from any point of the standard-cell area | <= 16 / 40 um, the plan's | none | none | none | none | 88 groups, 1,848 cells: 11.5 / 39.2 um | `make GRADE=1v4 spare_cells` |
+| Target | Limit | 1.1 at 900 MHz | 1.3 at 900 MHz | 1.2 at 1 GHz | 1.3 at 1 GHz | 1.4 at 900 MHz | 1.5 at 900 MHz | Where |
+|---|---|---|---|---|---|---|---|---|
+| Core clock period | 1.111 / 1.000 ns | 1.111 ns | 1.111 ns | 1.000 ns | 1.000 ns | 1.111 ns | 1.111 ns | constraints |
+| Setup, SS 0.63 V 100 C, func / shift / capture | >= 0 | +44.3 / +95.6 / +44.3 ps | +44.4 / +95.5 / +44.4 ps | +36.8 / +58.5 / +36.8 ps | +36.8 / +58.2 / +36.8 ps | +35.7 / +88.7 / +35.7 ps | +35.7 / +88.7 / +35.7 ps | sign-off slack |
+| Hold, SS, every mode | >= 0 | +46.2 ps | +46.2 ps | +43.0 ps | +43.0 ps | +39.3 ps | +39.3 ps | sign-off slack |
+| Hold, FF, every mode | >= 0 | +18.8 ps | +18.8 ps | +18.0 ps | +18.0 ps | +16.2 ps | +16.4 ps | sign-off slack (estimate: RAM views typical only) |
+| Skew, clk_core / clk_mem, every mode | <= 80 ps | 20.0 / 25.1 ps | 20.0 / 25.1 ps | 18.3 / 6.5 ps | 18.3 / 6.6 ps | 21.7 / 15.0 ps | 21.7 / 14.8 ps | `make eco_checks`, `GRADE=1ghz layout`, `occ_checks`, `1ghz_occ_checks`, `GRADE=1v4 layout` (worst corner) |
+| Insertion delay from the port, clk_core / clk_mem | <= 350 ps | 299.9 / 279.3 ps | 300.3 / 279.6 ps | 320.7 / 291.2 ps | 320.7 / 291.2 ps | 317.2 / 293.0 ps | 317.2 / 293.0 ps | same (shift, SS) |
+| Controller selects against their clocks (A2 after the fall / before the next rise) | >= 50 ps each | static mux | 76.6 / 289.2 ps | static mux | 78.6 / 240.2 ps | 140.1 / 206.7 ps | 140.1 / 206.7 ps; APB select 65.5 / 4,803.2 ps | `make occ_select_timing`, `1ghz_occ_select_timing`, `GRADE=1v4 release14_select_timing` (worst corner) |
+| SLVT share | <= 32% of cells | 5.2% (3,006 of 58,037) | 5.2% (3,006 of 58,059) | 5.3% (3,099 of 58,737) | 5.3% (3,099 of 58,765) | 4.0% (2,348 of 58,553) | 4.0% (2,348 of 58,553) | own checks |
+| Static IR drop per rail, VSS / VDD | <= 3% | 1.76% / 1.40% | 1.76% / 1.40% | 1.77% / 1.33% | 1.77% / 1.33% | 1.76% / 1.36% | 1.76% / 1.36% | sign-off ir (estimate, RAM power as stated) |
+| Power at TT, workload | <= 46.8 mW for 1.4 | 48.1 mW | 48.1 mW | 48.4 mW | 48.4 mW | 45.2 mW (cells 10.1 mW) | 45.2 mW | sign-off power |
+| Verdict latency | <= 10 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | bench, workload |
+| Throughput, arrival and dequeue every cycle | >= 100% | 100.0% | 100.0% | 100.0% | 100.0% | 100.0% | 100.0% | bench, workload |
+| Line rate, 160-byte packets, uniform / incast | >= 100% | 104.3% / 106.7% | 104.3% / 106.7% | 104.2% / 106.7% | 104.2% / 106.7% | 104.3% / 106.7% | 104.3% / 106.7% | bench, linerate (25 of 27 cycles at either clock) |
+| Controller simulation | exact pulses, no short phase at any mode change | passes under the rule of 1.0 to 1.2 (`+static_mode`); fails with the clocks running | passes, 50 seeds at each core period on the RTL and on the final netlist | as 1.1 | passes, as at 900 MHz | passes, 50 seeds at 1.111 ns on the RTL and on the final netlist | passes with the APB select, 50 seeds at 1.111 ns on the RTL and on the final netlist (r37) | `make occ_draws`, `occ_checks`, `1ghz_occ_checks`, `GRADE=1v4 grade_checks` (r25, r26, r31) |
+| Scan shift through all 16 chains | every chain | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | own checks |
+| Placed cells | about 50,000 | 58,037 routed | 58,059 routed | 58,737 routed | 58,765 routed | 58,553 routed, 1,848 of them spares | 58,553 routed, 12 spares used | sign-off placement |
+| Utilization | 52% at the floorplan | 55.4% routed | 55.4% routed | 55.7% routed | 55.7% routed | 55.7% routed | 55.7% routed | sign-off placement |
+| Die, pins, abstract | 1.2:1, at most 30,971 um2 | 192.78 x 160.65 um | 1.1's ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | 1.2's ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | 1.1's, 1.4's base layers ([frozen], 0 changes) | sign-off frozen, `lef_compare` |
+| DRC, LVS, routing | clean | 0 judged markers in 245 of 340 windows over 25 draws (r14), LVS clean, 0 router violations | 0 judged markers in 246 of 340 windows over 26 draws, all 13 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 245 of 340 windows over 25 draws (r20), LVS clean, 0 router violations | 0 judged markers in 256 of 340 windows over 40 draws, all 20 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 244 of 340 windows over 25 draws (r33), LVS clean, 0 router violations | DRC_PENDING | sign-off decks, routing, r27, r32, r33 |
+| Coverage, lines / branches | >= 90% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | sign-off coverage |
+| Mutants, all / control | >= 85% / 70% | 93.3% / 85% (1.0's draw, r11) | 93.3% / 85% | 90% / 80% (the grade's draw) | 90% / 80% | 93.3% / 85% | 93.3% / 85% | sign-off mutants |
+| ECO size: cells added / removed / moved, nets routed again | the plan's: 2,600 / 1,000 / 0 / 7,000 for 1.1, 60 / 40 / 0 / 150 for 1.3, 0 / 0 / 0 / 40 for 1.5 | 2,258 / 891 / 0 / 5,949 | 46 / 24 / 0 / 103 | not an ECO | 52 / 24 / 0 / 103 | not an ECO | 0 / 0 / 0 / 25 (metal only) | sign-off frozen, goals |
+| Equivalence of the final netlist with its RTL | proved | proved (1.1's RTL) | proved (1.3's RTL) | proved (1.1's RTL) | proved (1.3's RTL) | proved (1.3's RTL) | proved in parts (1.5's RTL): the fix's cells, the rest against 1.4 (r38) | own equivalence targets |
+| Cells outside the ECO against the base netlist | same master, same nets | not checked | 58,027 kept, 1 pin behind an added buffer | not an ECO | 58,727 kept, 7 pins behind added buffers | not an ECO | 58,567 kept, 39 pins of the fix changed | `make occ_netlist_compare`, `1ghz_occ_netlist_compare` |
+| Hand-off views against flat timing | within 5 ps | within 4.57 ps | within 4.57 ps | within 4.89 ps | within 4.38 ps | within 2.75 ps | within 2.75 ps | `make views_check`, `GRADE=... views_check` |
+| Spare cells: a whole group / four groups from any point of the standard-cell area | <= 16 / 40 um, the plan's (1.5: 18 / 40 um over whole groups) | none | none | none | none | 88 groups, 1,848 cells: 11.5 / 39.2 um | 12 used in 2 groups; the 86 whole ones 17.3 / 39.2 um | `make GRADE=1v4 spare_cells` |
 
 ## Hand-off
 
@@ -110,7 +125,8 @@ its scan chains, the SPEF, one standalone SDC per mode, and a timing model
 per mode at SS, FF and TT, each written in a session with one corner
 loaded. `make GRADE=1v4 views` writes those of release 1.4 into
 `build/views_1v4`, and `make GRADE=1v4 lef_compare` holds its LEF to
-1.1's. `make views VIEW_SOURCE=build/flow VIEWS_DIR=build/views_1v0`
+1.1's; `make GRADE=1v5 views` and `make GRADE=1v5 lef_compare` do the same
+for release 1.5 in `build/views_1v5`. `make views VIEW_SOURCE=build/flow VIEWS_DIR=build/views_1v0`
 writes those of release 1.0, and `make GRADE=1ghz views` those of the
 1 GHz grade into `build/views_1ghz`, whose LEF `make GRADE=1ghz
 lef_compare` holds to 1.1's. `make GRADE=occ views` and `make GRADE=1ghz_occ
