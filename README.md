@@ -25,7 +25,7 @@ made in metal from 12 of 1.4's spare cells.
 | 1.3 at 900 MHz | ECO on the routed 1.1 layout: glitch-free controller selects, mode changes with the PLL clocks running | 900 MHz | r28, `SIGNOFF PASS` | 0344dc6 |
 | 1.3 at 1 GHz | the same ECO on the routed 1.2 layout | 1 GHz | r28, `SIGNOFF PASS` | 0344dc6 |
 | 1.4 | 1.3's function laid out again at 900 MHz in 1.1's slot (1.1's outline, pins and abstract), with clock gates and 88 spare-cell groups | 900 MHz | r34, `SIGNOFF PASS` | be30a1d |
-| 1.5 | metal-only ECO on the routed 1.4 layout: the APB clock select made glitch-free from 12 spare cells, no cell added, removed or moved | 900 MHz | RELEASE_PENDING | RELEASE_COMMIT |
+| 1.5 | metal-only ECO on the routed 1.4 layout: the APB clock select made glitch-free from 12 spare cells, no cell added, removed or moved | 900 MHz | not yet: whole sign-off r38 failed only the missing record | be69332 (layout) |
 
 All of them stay buildable. `make layout` rebuilds the 1.0 database and the
 ECO (`eco/epochs.patch` on a copy of the RTL, model and bench, and
@@ -80,7 +80,7 @@ digit, and those of release 1.3 from its whole sign-off runs r26 (commit
 and those of release 1.4 from its first whole sign-off run r31 (the layout
 of commit 17fbf14), which its recording run and its release run r34 (commit be30a1d) repeated,
 and those of release 1.5 from its first whole sign-off run r38 (the layout
-of commit be69332), RELEASE_REPEAT.
+of commit be69332).
 The project's own checks ran on the same layouts. Slack is extracted, with
 5% derates and the specification's uncertainties. The limits are the same
 for all, but for the core period.
@@ -105,7 +105,7 @@ for all, but for the core period.
 | Placed cells | about 50,000 | 58,037 routed | 58,059 routed | 58,737 routed | 58,765 routed | 58,553 routed, 1,848 of them spares | 58,553 routed, 12 spares used | sign-off placement |
 | Utilization | 52% at the floorplan | 55.4% routed | 55.4% routed | 55.7% routed | 55.7% routed | 55.7% routed | 55.7% routed | sign-off placement |
 | Die, pins, abstract | 1.2:1, at most 30,971 um2 | 192.78 x 160.65 um | 1.1's ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | 1.2's ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | 1.1's, 1.4's base layers ([frozen], 0 changes) | sign-off frozen, `lef_compare` |
-| DRC, LVS, routing | clean | 0 judged markers in 245 of 340 windows over 25 draws (r14), LVS clean, 0 router violations | 0 judged markers in 246 of 340 windows over 26 draws, all 13 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 245 of 340 windows over 25 draws (r20), LVS clean, 0 router violations | 0 judged markers in 256 of 340 windows over 40 draws, all 20 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 244 of 340 windows over 25 draws (r33), LVS clean, 0 router violations | DRC_PENDING | sign-off decks, routing, r27, r32, r33 |
+| DRC, LVS, routing | clean | 0 judged markers in 245 of 340 windows over 25 draws (r14), LVS clean, 0 router violations | 0 judged markers in 246 of 340 windows over 26 draws, all 13 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 245 of 340 windows over 25 draws (r20), LVS clean, 0 router violations | 0 judged markers in 256 of 340 windows over 40 draws, all 20 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 244 of 340 windows over 25 draws (r33), LVS clean, 0 router violations | default draw of the deck clean (r38); further draws running |  sign-off decks, routing, r27, r32, r33 |
 | Coverage, lines / branches | >= 90% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | sign-off coverage |
 | Mutants, all / control | >= 85% / 70% | 93.3% / 85% (1.0's draw, r11) | 93.3% / 85% | 90% / 80% (the grade's draw) | 90% / 80% | 93.3% / 85% | 93.3% / 85% | sign-off mutants |
 | ECO size: cells added / removed / moved, nets routed again | the plan's: 2,600 / 1,000 / 0 / 7,000 for 1.1, 60 / 40 / 0 / 150 for 1.3, 0 / 0 / 0 / 40 for 1.5 | 2,258 / 891 / 0 / 5,949 | 46 / 24 / 0 / 103 | not an ECO | 52 / 24 / 0 / 103 | not an ECO | 0 / 0 / 0 / 25 (metal only) | sign-off frozen, goals |
