@@ -810,11 +810,13 @@ mutant_proofs:
 	$(call formal_task,core_config,survivor,pass)
 	$(call formal_task,core_config,neighbour,fail)
 
-# What CI runs on every landing
+# What CI runs on every landing. Release 1.4 runs release 1.3's sources and
+# bench at the same period, so its bench run would repeat that of 1.3 at
+# 900 MHz and is left out.
 bench_signoff: eco_src occ_src v15_src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage
-	$(foreach grade,$(GRADES),signoff run signoff/$(TOP)_$(grade).toml --only lock,design,bench &&) true
+	$(foreach grade,$(filter-out 1v4,$(GRADES)),signoff run signoff/$(TOP)_$(grade).toml --only lock,design,bench &&) true
 	$(foreach layout,$(OCC_LAYOUTS),signoff run signoff/$(TOP)_$(layout).toml --only lock,design,bench &&) true
 
 # Feed points of the static drop check, from the final layout's M7 pins.
