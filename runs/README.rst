@@ -380,8 +380,8 @@ cells without tap cells. The record of each run is beside this page.
      - not a layout
      - not a layout
    * - r38
-     - be69332 (layout), a220ddb (constraints)
-     - release 1.5: the APB clock select in metal on release 1.4's spares (12 spares, 0 cells added, removed or moved, 25 nets rerouted), whole sign-off run (failed only record), own checks with the equivalence in parts, views
+     - be69332 (layout), a220ddb (constraints), 718dc07 (record)
+     - release 1.5: the APB clock select in metal on release 1.4's spares (12 spares, 0 cells added, removed or moved, 25 nets rerouted), whole sign-off run (failed only record), then SIGNOFF PASS with --record; own checks with the equivalence in parts, views
      - +35.7
      - 0
      - +16.4 (FF)

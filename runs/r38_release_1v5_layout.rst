@@ -70,6 +70,11 @@ plan's few picoseconds, which counted the pins and wire but not the slower
 edge of the buffer. The core and memory trees are release 1.4's (skew 21.7
 and 14.8 ps, insertion at most 317.2 ps).
 
+A second whole run with ``--record`` on the same layout (commit 718dc07)
+ended ``SIGNOFF PASS kimbolton_qm_1v5: 30 passed; not applicable: antenna,
+levels, faults, record`` with the same figures, and wrote the
+configuration's row of ``runs/signoff.csv``.
+
 Own checks
 ----------
 

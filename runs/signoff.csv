@@ -71,6 +71,24 @@ kimbolton_qm_1v4,setup_slack_ns,0.035676
 kimbolton_qm_1v4,synth_cells,46686
 kimbolton_qm_1v4,timed_endpoints,74920
 kimbolton_qm_1v4,wire_length_um,409749
+kimbolton_qm_1v5,bench_linerate_incast_pct,106.68
+kimbolton_qm_1v5,bench_linerate_pct,104.32
+kimbolton_qm_1v5,bench_linerate_uniform_pct,104.32
+kimbolton_qm_1v5,bench_throughput_pct,100
+kimbolton_qm_1v5,bench_verdict_latency_cycles,8
+kimbolton_qm_1v5,cell_area_um2,8520.01
+kimbolton_qm_1v5,core_area_um2,30211.4
+kimbolton_qm_1v5,die_area_um2,30970.1
+kimbolton_qm_1v5,excepted_endpoints,25854
+kimbolton_qm_1v5,exceptions,39
+kimbolton_qm_1v5,hold_slack_ns,0.016354
+kimbolton_qm_1v5,max_delays_ns,12.361
+kimbolton_qm_1v5,period_ns,1.111
+kimbolton_qm_1v5,power_mw,45.2169
+kimbolton_qm_1v5,setup_slack_ns,0.035676
+kimbolton_qm_1v5,synth_cells,46354
+kimbolton_qm_1v5,timed_endpoints,74935
+kimbolton_qm_1v5,wire_length_um,409917
 kimbolton_qm_eco,bench_linerate_incast_pct,106.68
 kimbolton_qm_eco,bench_linerate_pct,104.32
 kimbolton_qm_eco,bench_linerate_uniform_pct,104.32
