@@ -25,7 +25,7 @@ made in metal from 12 of 1.4's spare cells.
 | 1.3 at 900 MHz | ECO on the routed 1.1 layout: glitch-free controller selects, mode changes with the PLL clocks running | 900 MHz | r28, `SIGNOFF PASS` | 0344dc6 |
 | 1.3 at 1 GHz | the same ECO on the routed 1.2 layout | 1 GHz | r28, `SIGNOFF PASS` | 0344dc6 |
 | 1.4 | 1.3's function laid out again at 900 MHz in 1.1's slot (1.1's outline, pins and abstract), with clock gates and 88 spare-cell groups | 900 MHz | r34, `SIGNOFF PASS` | be30a1d |
-| 1.5 | metal-only ECO on the routed 1.4 layout: the APB clock select made glitch-free from 12 spare cells, no cell added, removed or moved | 900 MHz | not yet: whole sign-off r38 failed only the missing record | be69332 (layout) |
+| 1.5 | metal-only ECO on the routed 1.4 layout: the APB clock select made glitch-free from 12 spare cells, no cell added, removed or moved | 900 MHz | not yet: r38, `SIGNOFF PASS` with `--record`; release run to come | be69332 (layout) |
 
 All of them stay buildable. `make layout` rebuilds the 1.0 database and the
 ECO (`eco/epochs.patch` on a copy of the RTL, model and bench, and
