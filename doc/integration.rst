@@ -978,7 +978,8 @@ What the top level changes from release 1.4:
      ``scan_clk`` without the scan gate. A tester with a freely running
      scan clock stops it for those 40 ns.
   #. ``presetn`` stays released from 10 ns before an exit until 5 periods
-     after it, and the first shift comes at least 5 periods after an entry.
+     after it, the first shift comes at least 5 periods after an entry, and
+     the first APB access at least 5 periods after an exit.
 
   Under these rules the APB domain loses no shift edge. An entry opens its
   ``scan_clk`` path at most 4.5 ``pclk`` periods after the change, and an
