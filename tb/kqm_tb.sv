@@ -2137,6 +2137,76 @@ module kqm_tb;
     stop_eviction();
     check_fill("pick order");
     check_counters("pick order", 1);
+
+    every_word_and_bucket();
+    stop_eviction();
+    check_fill("every word and bucket");
+    check_counters("every word and bucket", 1);
+  endtask
+
+  // Every wheel word in every bucket once. A queue of 2,500 bytes alone in its
+  // word and bucket needs two picks, the second after the word is marked
+  // again when the first command has issued, and with every slot free it
+  // takes slot 0 both times. A younger queue of the same word, sent in the
+  // current bucket once the first is evicted, must then be evicted as well,
+  // while slot 0 still names the older word and bucket. A bucket is tried
+  // when its age is 1 to 28, so that neither queue meets the sweep.
+  task automatic every_word_and_bucket();
+    int pairs[$];
+    int pair;
+    int word;
+    int bucket;
+    int age;
+    int older;
+    int younger;
+    int waited;
+    arrival_t a;
+    for (int p = 0; p < 512; p++)
+      pairs.push_back(p);
+    set_eviction(1, 0);
+    while (pairs.size() > 0) begin
+      pair = pairs.pop_front();
+      word = pair % 16;
+      bucket = pair / 16;
+      age = (int'(ts_now() >> 11) - bucket + 32) % 32;
+      if (age < 1 || age > 28) begin
+        pairs.push_back(pair);
+        if (pairs.size() == 1)
+          wait_core(200);
+        continue;
+      end
+      older = 64 * word + bucket;
+      younger = older + 32;
+      a.voq = older;
+      a.cls = voq_class[older];
+      a.length = 2500;
+      a.ts = {5'(bucket), 11'(random_range(0, 2047))};
+      arr_list.push_back(pack_arrival(a));
+      arr_list_valid.push_back(1);
+      arr_mode = SRC_LIST;
+      waited = 0;
+      while (command_count[older] < 2 && waited < 3000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (command_count[older] < 2) begin
+        fail($sformatf("VOQ %0d, alone in word %0d of bucket %0d: %0d of its 2 commands in 3,000 cycles",
+                       older, word, bucket, command_count[older]));
+        continue;
+      end
+      wait_core(40);
+      send_arrival(younger, 100);
+      waited = 0;
+      while (command_count[younger] == 0 && waited < 3000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (command_count[younger] == 0)
+        fail($sformatf("VOQ %0d of the current bucket not evicted in 3,000 cycles after VOQ %0d of word %0d, bucket %0d",
+                       younger, older, word, bucket));
+      wait_core(40);
+    end
+    wait_all_evicted("every word and bucket", 20000.0);
   endtask
 
   // VOQ k of a pick order check, on every bank or on banks 0 and 4 alone
@@ -2302,6 +2372,40 @@ module kqm_tb;
     merged_pairs_on_evicted_queues();
     check_fill("merged pairs on evicted queues");
     check_counters("merged pairs on evicted queues", 1);
+
+    set_eviction(1, 0);
+    reads_meeting_merges();
+    stop_eviction();
+    check_fill("reads meeting merges");
+    check_counters("reads meeting merges", 1);
+  endtask
+
+  // Lane reads against the merge reads of the sweep. At ts_shift 0 in an idle
+  // block the merge reads a word of every macro 1,035, 1,039, 1,043 and 1,047
+  // cycles into a bucket period, and a lane read asked for in one of those
+  // cycles waits one cycle. In each of 16 periods one packet goes to an empty
+  // queue of each lane, one cycle later each period, so that the lanes' reads
+  // are asked for across those cycles, on all four macros. Every packet must
+  // be evicted within 1,500 cycles.
+  task automatic reads_meeting_merges();
+    int lane_voq[2];
+    int offset;
+    offset = 1020;
+    for (int i = 0; i < 16; i++) begin
+      lane_voq[0] = 256 * (i / 8) + 40 + i;
+      lane_voq[1] = 512 + lane_voq[0];
+      while ((ccycle - ts_base_cycle) % 2048 != offset + i)
+        @(negedge clk_core);
+      foreach (lane_voq[l])
+        send_arrival(lane_voq[l], 1000);
+      wait_core(1500);
+      foreach (lane_voq[l]) begin
+        if (command_count[lane_voq[l]] == 0)
+          fail($sformatf("VOQ %0d, sent %0d cycles into a bucket period, was not evicted in 1,500 cycles",
+                         lane_voq[l], offset + i + l));
+      end
+    end
+    wait_all_evicted("reads meeting merges", 20000.0);
   endtask
 
   // Merged pairs on queues whose bytes are all off-chip, in the slice of
