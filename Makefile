@@ -702,7 +702,7 @@ check_floorplan_fails: $(FLOW_DIR)/placed.odb
 	@grep 'fixed outline' $(FLOW_DIR)/check_floorplan_fails.log
 	@grep 'of the reserved M7 track' $(FLOW_DIR)/check_floorplan_fails.log
 
-# Proofs that two surviving mutants change no output. Each proof also runs
+# Proofs that surviving mutants change no output. Each proof also runs
 # on a neighbouring change that must fail, and the dequeue queue's fifth
 # entry is shown reachable under a sweep. About two minutes, outside CI.
 FORMAL_DIR := $(BUILD)/formal
@@ -752,6 +752,16 @@ mutant_proofs:
 	$(call formal_task,select_lane,neighbour,fail)
 	$(call formal_task,core_config,survivor,pass)
 	$(call formal_task,core_config,neighbour,fail)
+	$(MUTANT_COPY) rtl/qs_arbiter.sv 130 '(mnt_bank == arr_bank) ||' "1'b0 ||" \
+		qs_arbiter $(FORMAL_DIR)/src/qs_arbiter_meets_arr.sv
+	$(MUTANT_COPY) rtl/es_update_queue.sv 53 'push_clear_valid && !(cancel_valid && (cancel_index == push_index))' "1'b1" \
+		es_update_queue_changed $(FORMAL_DIR)/src/es_update_queue_clear_kept.sv
+	$(MUTANT_COPY) rtl/es_update_queue.sv 83 ' && !(cancel_valid && (cancel_index == index_q[read_ptr_q]))' '' \
+		es_update_queue_changed $(FORMAL_DIR)/src/es_update_queue_entry_clear_kept.sv
+	$(call formal_task,qstate_sets,proof,pass)
+	$(call formal_task,qstate_sets,neighbour,fail)
+	$(call formal_task,update_queue,survivor,pass)
+	$(call formal_task,update_queue,neighbour,fail)
 
 # What CI runs on every landing
 bench_signoff: eco_src occ_src
