@@ -762,6 +762,10 @@ mutant_proofs:
 	$(call formal_task,qstate_sets,neighbour,fail)
 	$(call formal_task,update_queue,survivor,pass)
 	$(call formal_task,update_queue,neighbour,fail)
+	$(MUTANT_COPY) rtl/es_wheel_bank.sv 295 'first_lane_q <= lane_index;' 'first_lane_q <= merge_read_go ? first_lane_q : lane_index;' \
+		es_wheel_bank $(FORMAL_DIR)/src/es_wheel_bank_lane_held.sv
+	$(call formal_task,merge_lane,proof,pass)
+	$(call formal_task,merge_lane,neighbour,fail)
 
 # What CI runs on every landing
 bench_signoff: eco_src occ_src
