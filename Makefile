@@ -748,6 +748,12 @@ mutant_proofs:
 	$(call formal_task,token_buckets,neighbour,fail)
 	$(call formal_task,wheel_bank,survivor,pass)
 	$(call formal_task,wheel_bank,neighbour,fail)
+	$(MUTANT_COPY) rtl/es_wheel_bank.sv 284 "first_valid_q <= 1'b0;" 'first_valid_q <= port_rd_en;' \
+		es_wheel_bank_changed $(FORMAL_DIR)/src/es_wheel_bank_read_reset_lost.sv
+	$(MUTANT_COPY) rtl/es_wheel_bank.sv 284 "first_valid_q <= 1'b0;" "first_valid_q <= 1'b1;" \
+		es_wheel_bank_changed $(FORMAL_DIR)/src/es_wheel_bank_read_reset_ones.sv
+	$(call formal_task,wheel_bank,reset_survivor,pass)
+	$(call formal_task,wheel_bank,reset_neighbour,fail)
 	$(call formal_task,select_lane,survivor,pass)
 	$(call formal_task,select_lane,neighbour,fail)
 	$(call formal_task,core_config,survivor,pass)

@@ -1,7 +1,12 @@
 // Wheel macro ports beside a changed copy, on the same requests and the
-// same macro read data
+// same macro read data. With RESET_EDGES set, every reset lasts that many
+// clock edges, as the core's reset synchronizer makes it, and the lanes drop
+// their requests at the first edge of it. Both copies start alike, and the
+// read-in-flight flag may differ between them until the reset has held that
+// long.
 
 module wheel_bank_same_ports #(
+  parameter int RESET_EDGES = 0,
   parameter int LANES = 2,
   parameter int UPDATE_DEPTH = 8,
   parameter int LANE_W = $clog2(LANES),
@@ -29,10 +34,20 @@ module wheel_bank_same_ports #(
 );
 
   logic started = 1'b0;
+  logic [1:0] reset_edges = 2'd0;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
+    if (rst_n) begin
+      reset_edges <= 2'd0;
+    end else if (reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
   end
+
+  logic settled;
+
+  assign settled = (RESET_EDGES == 0) || rst_n || (reset_edges >= 2'(RESET_EDGES));
 
   // Outputs of both copies
   logic [COUNT_W-1:0] update_count [2];
@@ -123,6 +138,21 @@ module wheel_bank_same_ports #(
     .wr_zero             (wr_zero[1])
   );
 
+  // After a reset the second read stage may hold what the changed copy
+  // loaded in it. It is read only with rd_valid, after a load in both.
+  logic loaded;
+  logic same_second;
+
+  always_comb begin
+    loaded = (RESET_EDGES == 0) || u_bank.rd_valid;
+    same_second = u_bank.second_merge_q == u_changed.second_merge_q
+               && u_bank.second_lane_q == u_changed.second_lane_q
+               && u_bank.second_first_bit_q == u_changed.second_first_bit_q
+               && u_bank.second_hit_q == u_changed.second_hit_q
+               && u_bank.second_bit_q == u_changed.second_bit_q
+               && u_bank.raw_q == u_changed.raw_q;
+  end
+
   // Registers without a reset start alike in both copies. Every register
   // but the two loaded from the read word stays equal, which makes the
   // proof inductive.
@@ -152,19 +182,14 @@ module wheel_bank_same_ports #(
               && u_bank.merge_state_q == u_changed.merge_state_q
               && u_bank.merge_word_q == u_changed.merge_word_q
               && u_bank.turn_q == u_changed.turn_q
-              && u_bank.first_valid_q == u_changed.first_valid_q
+              && (u_bank.first_valid_q == u_changed.first_valid_q || !settled)
               && u_bank.rd_valid == u_changed.rd_valid
               && u_bank.first_merge_q == u_changed.first_merge_q
               && u_bank.first_lane_q == u_changed.first_lane_q
               && u_bank.first_addr_q == u_changed.first_addr_q
               && u_bank.first_hit_q == u_changed.first_hit_q
               && u_bank.first_bit_q == u_changed.first_bit_q
-              && u_bank.second_merge_q == u_changed.second_merge_q
-              && u_bank.second_lane_q == u_changed.second_lane_q
-              && u_bank.second_first_bit_q == u_changed.second_first_bit_q
-              && u_bank.second_hit_q == u_changed.second_hit_q
-              && u_bank.second_bit_q == u_changed.second_bit_q
-              && u_bank.raw_q == u_changed.raw_q;
+              && (same_second || !loaded);
   end
 
   always_comb begin
@@ -173,6 +198,16 @@ module wheel_bank_same_ports #(
       assume (same_state);
       assume (u_bank.merge_data_q == u_changed.merge_data_q);
       assume (u_bank.second_first_hit_q == u_changed.second_first_hit_q);
+      assume (u_bank.first_valid_q == u_changed.first_valid_q);
+      assume (same_second);
+    end
+    if (RESET_EDGES != 0) begin
+      if (reset_edges != '0 && reset_edges < 2'(RESET_EDGES)) begin
+        assume (!rst_n);
+      end
+      if (!rst_n && reset_edges != '0) begin
+        assume (lane_req == '0);
+      end
     end
   end
 
@@ -180,7 +215,7 @@ module wheel_bank_same_ports #(
   // rd_valid. The macro's read data is free, the same for both copies, which
   // covers every content and read timing of the macro.
   always @(posedge clk) begin
-    if (started) begin
+    if (started && settled) begin
       a_count: assert (update_count[0] == update_count[1]);
       a_merge_busy: assert (merge_busy[0] == merge_busy[1]);
       a_lane_grant: assert (lane_grant[0] == lane_grant[1]);
