@@ -2142,6 +2142,57 @@ module kqm_tb;
     stop_eviction();
     check_fill("every word and bucket");
     check_counters("every word and bucket", 1);
+
+    for (int lane = 0; lane < 2; lane++) begin
+      older_than_busy_word(512 * lane);
+      stop_eviction();
+    end
+    check_fill("older than a busy word");
+    check_counters("older than a busy word", 1);
+  endtask
+
+  // A young word that keeps a lane busy must give way to an older queue.
+  // Forty queues of one word of the lane's slice, emptied first so that
+  // their heads are the new packets, are filed in the current bucket, and
+  // once selection has taken ten of them, a queue of another word of the
+  // slice is filed five buckets back. At most twelve more commands of the
+  // young word may go out before its first.
+  task automatic older_than_busy_word(int first_voq);
+    arrival_t a;
+    int older;
+    int mark;
+    int after;
+    older = first_voq + 200;
+    empty_voq(older);
+    for (int i = 0; i < 40; i++)
+      empty_voq(first_voq + 128 + i);
+    for (int i = 0; i < 40; i++)
+      send_arrival(first_voq + 128 + i, 1000);
+    wait_lists_empty();
+    command_log.delete();
+    log_commands = 1;
+    set_eviction(1, 0);
+    while (command_log.size() < 10)
+      @(negedge clk_core);
+    mark = command_log.size();
+    a.voq = older;
+    a.cls = voq_class[older];
+    a.length = 1000;
+    a.ts = ts_now() - 16'(5 * 2048);
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    arr_mode = SRC_LIST;
+    wait_fill_zero($sformatf("older than a busy word from VOQ %0d", first_voq), 20000.0);
+    log_commands = 0;
+    after = -1;
+    foreach (command_log[i]) begin
+      if (command_log[i] == older && after < 0)
+        after = i - mark;
+    end
+    if (after < 0 || after > 12)
+      fail($sformatf("VOQ %0d, five buckets back, came after %0d more commands of a younger word", older, after));
+    else
+      note($sformatf("VOQ %0d, five buckets back, came after %0d more commands of a younger word", older, after));
   endtask
 
   // Every wheel word in every bucket once. A queue of 2,500 bytes alone in its
@@ -2779,6 +2830,42 @@ module kqm_tb;
     free_pages_nearly_exhausted();
     check_fill("nearly every page in use");
     check_counters("nearly every page in use", 1);
+
+    one_free_page();
+    check_fill("one free page");
+    check_counters("one free page", 1);
+  endtask
+
+  // One free page after a core reset. A queue takes it with its first
+  // command and keeps it open, so every later command of the queue fits in
+  // that page and must issue although no page is free.
+  task automatic one_free_page();
+    int page;
+    int voq;
+    page = 777;
+    voq = 30;
+    while (completions.size() > 0)
+      @(negedge clk_mem);
+    for (int w = 0; w < 256; w++)
+      fakeram_256x64_access::preset[w] = '0;
+    fakeram_256x64_access::preset[page / 64][page % 64] = 1'b1;
+    fakeram_256x64_access::preset_armed = 1;
+    pulse_resets(1, 0, 0, RESET_MIN_NS);
+    wait_clear("reset with one free page");
+    foreach (page_held[p])
+      page_held[p] = 1;
+    page_held[page] = 0;
+
+    set_eviction(1, 0);
+    for (int i = 0; i < 12; i++) begin
+      send_arrival(voq, 1000);
+      wait_lists_empty();
+      wait_core(100);
+    end
+    wait_all_evicted("one free page", 20000.0);
+    stop_eviction();
+    if (command_count[voq] < 12)
+      fail($sformatf("VOQ %0d saw %0d commands in its one page", voq, command_count[voq]));
   endtask
 
   // A token depth of exactly one burst at one byte a cycle: every command
