@@ -759,7 +759,7 @@ check_floorplan_fails: $(FLOW_DIR)/placed.odb
 	@grep 'fixed outline' $(FLOW_DIR)/check_floorplan_fails.log
 	@grep 'of the reserved M7 track' $(FLOW_DIR)/check_floorplan_fails.log
 
-# Proofs that two surviving mutants change no output. Each proof also runs
+# Proofs that surviving mutants change no output. Each proof also runs
 # on a neighbouring change that must fail, and the dequeue queue's fifth
 # entry is shown reachable under a sweep. About two minutes, outside CI.
 FORMAL_DIR := $(BUILD)/formal
@@ -805,10 +805,30 @@ mutant_proofs:
 	$(call formal_task,token_buckets,neighbour,fail)
 	$(call formal_task,wheel_bank,survivor,pass)
 	$(call formal_task,wheel_bank,neighbour,fail)
+	$(MUTANT_COPY) rtl/es_wheel_bank.sv 284 "first_valid_q <= 1'b0;" 'first_valid_q <= port_rd_en;' \
+		es_wheel_bank_changed $(FORMAL_DIR)/src/es_wheel_bank_read_reset_lost.sv
+	$(MUTANT_COPY) rtl/es_wheel_bank.sv 284 "first_valid_q <= 1'b0;" "first_valid_q <= 1'b1;" \
+		es_wheel_bank_changed $(FORMAL_DIR)/src/es_wheel_bank_read_reset_ones.sv
+	$(call formal_task,wheel_bank,reset_survivor,pass)
+	$(call formal_task,wheel_bank,reset_neighbour,fail)
 	$(call formal_task,select_lane,survivor,pass)
 	$(call formal_task,select_lane,neighbour,fail)
 	$(call formal_task,core_config,survivor,pass)
 	$(call formal_task,core_config,neighbour,fail)
+	$(MUTANT_COPY) rtl/qs_arbiter.sv 130 '(mnt_bank == arr_bank) ||' "1'b0 ||" \
+		qs_arbiter $(FORMAL_DIR)/src/qs_arbiter_meets_arr.sv
+	$(MUTANT_COPY) rtl/es_update_queue.sv 53 'push_clear_valid && !(cancel_valid && (cancel_index == push_index))' "1'b1" \
+		es_update_queue_changed $(FORMAL_DIR)/src/es_update_queue_clear_kept.sv
+	$(MUTANT_COPY) rtl/es_update_queue.sv 83 ' && !(cancel_valid && (cancel_index == index_q[read_ptr_q]))' '' \
+		es_update_queue_changed $(FORMAL_DIR)/src/es_update_queue_entry_clear_kept.sv
+	$(call formal_task,qstate_sets,proof,pass)
+	$(call formal_task,qstate_sets,neighbour,fail)
+	$(call formal_task,update_queue,survivor,pass)
+	$(call formal_task,update_queue,neighbour,fail)
+	$(MUTANT_COPY) rtl/es_wheel_bank.sv 295 'first_lane_q <= lane_index;' 'first_lane_q <= merge_read_go ? first_lane_q : lane_index;' \
+		es_wheel_bank $(FORMAL_DIR)/src/es_wheel_bank_lane_held.sv
+	$(call formal_task,merge_lane,proof,pass)
+	$(call formal_task,merge_lane,neighbour,fail)
 
 # What CI runs on every landing. Release 1.4 runs release 1.3's sources and
 # bench at the same period, so its bench run would repeat that of 1.3 at
