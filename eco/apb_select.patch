@@ -91,3 +91,35 @@ diff -ruN a/rtl/kimbolton_qm.sv b/rtl/kimbolton_qm.sv
    );
  
    // Scan ports. Chains are stitched after placement; the two controller
+diff -ruN a/tb/kqm_tb.sv b/tb/kqm_tb.sv
+--- a/tb/kqm_tb.sv	2026-12-26 12:31:07.615880790 +0000
++++ b/tb/kqm_tb.sv	2026-12-26 12:31:07.763802737 +0000
+@@ -1995,10 +1995,16 @@
+     evict_ready = 0;
+     wait_clocks_low();
+     test_mode = 1;
++
++    // scan_clk stays low for five pclk periods after each change, while the
++    // APB clock select moves over, and the first shift comes after them
++    scan_clk_hold = 1;
+     #5.0;
+     rst_core_n = 0;
+     rst_mem_n = 0;
+     presetn = 0;
++    #55.0;
++    scan_clk_hold = 0;
+ 
+     // shift, then a capture with every reset low
+     @(negedge scan_clk);
+@@ -2056,6 +2062,11 @@
+     old_completions_sent += mem_edges;
+     scan_session = 0;
+     note($sformatf("capture session: %0d core edges and %0d memory edges counted", core_edges, mem_edges));
++
++    // The same five periods after the exit, before the first APB access
++    scan_clk_hold = 1;
++    #60.0;
++    scan_clk_hold = 0;
+   endtask
+ 
+   // With the threshold at zero and every queue empty, one arrival starts a
