@@ -359,6 +359,16 @@ cells without tap cells. The record of each run is beside this page.
      - 0 judged
      - the release layouts
      - the release layouts
+   * - r36
+     - 877ac0a and the proofs after it
+     - bench and mutant proofs against the survivors of nine draws; sign-off's function group on the six configurations
+     - the release layouts, gate simulation only
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - the release layouts
+     - the release layouts
    * - r32
      - 0344dc6, the r26 layouts
      - DRC over 26 and 40 draws, all clean: every window with a changed cell, 44 of 47 and 60 of 65 touched windows
