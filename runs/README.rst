@@ -399,3 +399,13 @@ cells without tap cells. The record of each run is beside this page.
      - 0 judged
      - 58,553 (12 spares used)
      - 55.7%
+   * - r40
+     - 49c8585
+     - release run of release 1.5, SIGNOFF PASS, 31 passed
+     - +35.7
+     - 0
+     - +16.4 (FF)
+     - 0
+     - 0 judged
+     - 58,553 (12 spares used)
+     - 55.7%

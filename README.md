@@ -25,7 +25,7 @@ made in metal from 12 of 1.4's spare cells.
 | 1.3 at 900 MHz | ECO on the routed 1.1 layout: glitch-free controller selects, mode changes with the PLL clocks running | 900 MHz | r28, `SIGNOFF PASS` | 0344dc6 |
 | 1.3 at 1 GHz | the same ECO on the routed 1.2 layout | 1 GHz | r28, `SIGNOFF PASS` | 0344dc6 |
 | 1.4 | 1.3's function laid out again at 900 MHz in 1.1's slot (1.1's outline, pins and abstract), with clock gates and 88 spare-cell groups | 900 MHz | r34, `SIGNOFF PASS` | be30a1d |
-| 1.5 | metal-only ECO on the routed 1.4 layout: the APB clock select made glitch-free from 12 spare cells, no cell added, removed or moved | 900 MHz | not yet: r38, `SIGNOFF PASS` with `--record`; release run to come | be69332 (layout) |
+| 1.5 | metal-only ECO on the routed 1.4 layout: the APB clock select made glitch-free from 12 spare cells, no cell added, removed or moved | 900 MHz | r40, `SIGNOFF PASS` | 49c8585 |
 
 All of them stay buildable. `make layout` rebuilds the 1.0 database and the
 ECO (`eco/epochs.patch` on a copy of the RTL, model and bench, and
@@ -80,7 +80,8 @@ digit, and those of release 1.3 from its whole sign-off runs r26 (commit
 and those of release 1.4 from its first whole sign-off run r31 (the layout
 of commit 17fbf14), which its recording run and its release run r34 (commit be30a1d) repeated,
 and those of release 1.5 from its first whole sign-off run r38 (the layout
-of commit be69332).
+of commit be69332), which its recording run and its release run r40 (commit
+49c8585) repeated.
 The project's own checks ran on the same layouts. Slack is extracted, with
 5% derates and the specification's uncertainties. The limits are the same
 for all, but for the core period.
