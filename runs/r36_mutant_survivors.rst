@@ -400,17 +400,17 @@ eco_src occ_src`` of this commit. The mutants check ran on the default draw.
      - 98.5% / 96.7%
    * - ``kimbolton_qm_eco``
      - design, bench, gatesim
-     - ECO_RESULT
+     - all pass; gatesim 24 of 24 items
      - not run
      - not run
    * - ``kimbolton_qm_1v4``
      - design, bench, gatesim
-     - V14_RESULT
+     - all pass; gatesim 24 of 24 items
      - not run
      - not run
    * - ``kimbolton_qm_1ghz_occ``
      - design, bench, gatesim
-     - GHZOCC_RESULT
+     - all pass; gatesim 24 of 24 items
      - not run
      - not run
 
@@ -422,15 +422,17 @@ eco_src occ_src`` of this commit. The mutants check ran on the default draw.
                       PASS  mutants      2 of 2 items passed, 2841 s
    kimbolton_qm_occ   PASS  gatesim      24 of 24 items passed, 1990 s
                       PASS  mutants      2 of 2 items passed, 2759 s
-EXTRA_LINES
+   kimbolton_qm_eco   PASS  gatesim      24 of 24 items passed, 1764 s
+   kimbolton_qm_1v4   PASS  gatesim      24 of 24 items passed, 1944 s
+   kimbolton_qm_1ghz_occ  PASS  gatesim  24 of 24 items passed, 1571 s
 
 The runs took longer than the bench's size explains, because the machine
 was shared with other layout and sign-off work throughout. For the same
 reason the mutants and coverage checks were left out on the last three
 configurations. Release 1.4's bench is release 1.3's at 900 MHz, as above,
 and those of release 1.1 and of 1.3 at 1 GHz differ from the 1 GHz and 1.3
-runs above only in the core period; their default draws stay those of r13,
-r26 and r31. No figure of ``runs/signoff.csv`` moves.
+runs above only in the core period; their default draws stay those of r13
+(1.1), r26 (1.3 at 1 GHz) and r31 (1.4). No figure of ``runs/signoff.csv`` moves.
 
 Not run: sign-off draws after the change on seeds 7, 11, 23, 41, 53 and
 the 1.3 seeds; their figures after rest on the reruns of the three changed
