@@ -85,8 +85,8 @@ same seeds and period as sign-off; the other nine runs are unchanged.
      - 16 / 20 (80%)
      - 16 / 20 (80%)
 
-Seeds 41 and 53 stay under the bar of all mutants, and seed 53 was under the
-control bar before. Most of their survivors change only the order or the
+Seed 41 now passes both bars in a sign-off run of its own (below). Seed 53
+stays under the bar of all mutants and reaches the control bar. Most of their survivors change only the order or the
 timing of picks, which the interface leaves free, or bits that no output
 reads; those are listed below with the reason.
 
@@ -370,10 +370,11 @@ both bars:
    1.3, 61   FAIL  mutants      1 of 2 items passed, 1288 s
                fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
 
-Sign-off's function group on the bench of commit 877ac0a, each
-configuration with its own output folder; the release 1.1, 1.2 and 1.3
-configurations take their patched sources from a copy made by ``make
-eco_src occ_src`` of this commit. The mutants check ran on the default draw.
+After the change, on the bench of commit 877ac0a, sign-off's mutants check
+ran on seed 41 and its function group on every configuration, each with its
+own output folder, the mutants check of the group on the default draw. The
+release 1.1, 1.2 and 1.3 configurations take their patched sources from a
+copy made by ``make eco_src occ_src`` of this commit.
 
 .. list-table::
    :header-rows: 1
@@ -416,6 +417,7 @@ eco_src occ_src`` of this commit. The mutants check ran on the default draw.
 
 .. code-block:: text
 
+   seed 41 after      PASS  mutants      2 of 2 items passed, 946 s   (26 of 30, 16 of 20)
    kimbolton_qm       PASS  gatesim      24 of 24 items passed, 1799 s
                       PASS  mutants      2 of 2 items passed, 2523 s
    kimbolton_qm_1ghz  PASS  gatesim      24 of 24 items passed, 2110 s
@@ -434,7 +436,7 @@ and those of release 1.1 and of 1.3 at 1 GHz differ from the 1 GHz and 1.3
 runs above only in the core period; their default draws stay those of r13
 (1.1), r26 (1.3 at 1 GHz) and r31 (1.4). No figure of ``runs/signoff.csv`` moves.
 
-Not run: sign-off draws after the change on seeds 7, 11, 23, 41, 53 and
+Not run: sign-off draws after the change on seeds 7, 11, 23 and 53 and
 the 1.3 seeds; their figures after rest on the reruns of the three changed
 runs described above. The release 1.5 configuration is not part of this
 branch and was not run.
