@@ -154,7 +154,12 @@ to R55), its power trials, the clock gates and spare cells in its flow, its
 layout with sign-off, recording and release runs, own checks and views, and
 CI measured on an idle machine (records r30 to r35), and further DRC draws
 of both release 1.3 layouts, which reached every window with a changed cell
-(r32). The controller simulation's listed miss of
+(r32); tests or proofs for the mutant survivors of nine draws, with two
+fresh draws of the main configuration and three of release 1.3's taken
+before any test (r36); release 1.5's plan and its review (rows R56 to R63),
+the controller bench with the APB select and its bad inputs on three seeds
+(r37), the RTL patch, the metal-only ECO on 1.4's spares with its sign-off,
+recording and release runs, own checks and views (r38, r40). The controller simulation's listed miss of
 release 1.2 (review row R40) is retired: release 1.3 changes mode with the
 PLL clocks running, and releases 1.0 to 1.2 keep the rule that stops every
 clock at a change, under which their controllers pass.
@@ -171,13 +176,23 @@ Open and weak points, with their records in `runs/`:
   path that touches a RAM, power and IR drop are estimates. lvs does not
   look inside the RAMs.
 - On the default draw of the mutants check, all five survivors are proved
-  equivalent (`make mutant_proofs`). On the draws of seeds 7, 11 and 23
-  the bench catches 90%, 87% and 87% of all mutants and 95%, 80% and
-  85% of control mutants, with 19 survivors left that have neither a test
-  nor a proof (`runs/r11_mutants.rst`). One of them, s7-11 (a wheel set no
-  longer cancels a clear pushed in the same cycle), is a real fault that no
-  test reaches yet. The dequeue queue's sizing stays a question (review
-  row R23).
+  equivalent (`make mutant_proofs`). r36 took the survivors of the draws of
+  seeds 7, 11, 23, 41 and 53 on the main configuration, of seeds 41, 53 and
+  61 on release 1.3 and of the 1 GHz draw: new tests catch the 1 GHz
+  draw's 5 and 95 at both periods and four more, and proofs settle s7-11
+  (the queue-state core never holds a wheel set and a validation of one
+  queue in the same cycle) and others. Of the fresh draws, seed 41 rises
+  from 83% / 75% to 87% / 80% (all / control), and seed 53 from 83% / 65%
+  to 83% / 70%, still under the bar of all mutants (85%). The survivors left
+  without a test or a proof are listed with their reasons in
+  `runs/r36_mutant_survivors.rst`. The dequeue queue's sizing stays a
+  question (review row R23).
+- A pick-order fault found by the bench (r36, *Found on the way*): a lane
+  whose clock gate closes while its search flag is set keeps that search,
+  and when selection starts again reads that bucket first, so an older
+  queue can be evicted after a younger one. The interface asks for the
+  oldest non-empty bucket. It is in every release's RTL, no RTL change was
+  made for it, and no test of the bench in its order reaches it; PICK_MISS
 - The kit's extraction rules hold one process model, so the hand-off SPEF
   at min RC is the max-RC extraction, and the timing models' delay arcs
   carry no on-chip variation, which the top level must add.
@@ -214,7 +229,8 @@ Open and weak points, with their records in `runs/`:
   what happens when it is broken beyond the case of review row R41. The
   APB clock mux still switches on `test_mode` alone (row R46), so the APB
   domain can see a short phase at a change unless `pclk` and `scan_clk` are
-  low; the integration notes say when that is harmless. The simulations run
+  low; the integration notes say when that is harmless. Release 1.5 fixes
+  this at 900 MHz; the 1 GHz line keeps the static mux and the rule. The simulations run
   without delays, so the synchronizers' metastability is not simulated, and
   the selects' delays rest on `make occ_select_timing`. The mutants of the
   select run on one seed each.
@@ -235,9 +251,29 @@ Open and weak points, with their records in `runs/`:
 - Sign-off's RTL comparison of release 1.4 leaves 50 of 31,491 compare
   points (the admission multiply's upper bits) to random simulation; the
   project's own equivalence proves the final netlist in full.
-- No metal-only fix has been tried on release 1.4's spare cells (review
-  row R53). The spares' fourth group is 39.2 um from the far corner of the
-  port strip, against the plan's 40 um.
+- Release 1.5's fix used 12 spares with 4 flops; a fix the size of release
+  1.3's (45 cells, 8 flops) in the spares is still not shown (review rows
+  R53, R61). With two groups used, the whole groups reach every point
+  within 17.3 um (16 um in 1.4), and the fourth group is 39.2 um from the
+  far corner of the port strip, against the plan's 40 um.
+- Release 1.5's final netlist is proved equal to its RTL in parts (the
+  fix's cells against the select, every other cell against 1.4's netlist,
+  1.4's own proof, and the patch's scope). A proof of the whole netlist
+  ended INCONCLUSIVE, since no synthesis stages match a netlist that no
+  synthesis made (r38). Sign-off's RTL comparison leaves 51 of 31,503
+  points to random runs, as in 1.4.
+- Release 1.5's APB registers are clocked 10.1 ps later than in 1.4 (the
+  select's loads on `pclk`'s input buffer), more than the plan's estimate;
+  the integration notes give the new arrival.
+- Release 1.5's protocol asks the tester to hold `scan_clk` low for five
+  `pclk` periods after each change and to run `pclk` around every change
+  and for five periods after power-up (review rows R56, R57). A block that
+  powers up in test mode without `pclk` can miss shift edges.
+- Release 1.4's worst setup path launches from a register behind a clock
+  gate, about 35 ps later than a free one; a later layout can take that
+  back by balancing the gated branches against the free tree.
+- The clean-checkout `make signoff` of all seven layouts (1.0 to 1.5) has
+  not been run since release 1.5; the last one (r35) covered six.
 - DRC of release 1.4 ran on 244 of the 340 windows over 25 draws, every one
   clean. Of the 96 never drawn, 74 lie mostly over RAM columns, and 22 along
   the west edge, the north end of the bank channel and around the memory
