@@ -192,7 +192,7 @@ Open and weak points, with their records in `runs/`:
   and when selection starts again reads that bucket first, so an older
   queue can be evicted after a younger one. The interface asks for the
   oldest non-empty bucket. It is in every release's RTL, no RTL change was
-  made for it, and no test of the bench in its order reaches it; PICK_MISS
+  made for it, and no test of the bench in its order reaches it.
 - The kit's extraction rules hold one process model, so the hand-off SPEF
   at min RC is the max-RC extraction, and the timing models' delay arcs
   carry no on-chip variation, which the top level must add.
