@@ -218,11 +218,11 @@ Open and weak points, with their records in `runs/`:
   one clean. Of the 95 never drawn, 63 lie mostly over RAM columns, and the
   others along the west edge, the north edge and beside the wheel and
   memory columns (`runs/r20_grade_drc_windows.rst`).
-- On the grade's draw of the mutants check, two mutants that the bench
-  catches at 900 MHz survive at 1 GHz (5 and 95, both in the lanes of
-  `select_lane`), besides the five of the 1.0 draw that are proved
-  equivalent. The bench is locked for this release, so they stay listed with
-  the test that would catch them (`runs/r19_grade_signoff.rst`).
+- On the grade's draw of the mutants check, two mutants that the bench of
+  its release caught at 900 MHz survived at 1 GHz (5 and 95, both in the
+  lanes of `select_lane`, r19). The bench now catches both at either period,
+  and the grade's draw reaches 93.3% / 85% (r36); the targets table keeps
+  the figures of the release runs.
 - Release 1.3's protocol asks the tester to keep `scan_clk` or `scan_en` low
   from 10 ns before a change of `test_mode` until 10 ns after it, and the
   resets released around a fall; the bench holds to it and does not show
