@@ -360,3 +360,13 @@ scan-sim:
 # Expected to fail: chain 3 is checked against one flip-flop more than listed.
 scan-sim-bad:
 	$(call scan_run,scan_bad,+longer_chain=3)
+
+# One run of the block's testbench, which the caller judges from the log
+# $(call kqm_bench_run,log,RTL list,model and bench,plusargs)
+define kqm_bench_run
+	@mkdir -p $(dir $(1))
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set, so the cell models cannot be found"; exit 1; }
+	@ls $(SIM_CELL_MODELS) > /dev/null
+	-poppy sim $(SIM_FLAGS) --top kqm_tb $(2) $(SIM_VIEWS) $(3) \
+		$(addprefix -v ,$(SIM_CELL_MODELS)) $(4) > $(1) 2>&1
+endef
