@@ -759,6 +759,31 @@ check_floorplan_fails: $(FLOW_DIR)/placed.odb
 	@grep 'fixed outline' $(FLOW_DIR)/check_floorplan_fails.log
 	@grep 'of the reserved M7 track' $(FLOW_DIR)/check_floorplan_fails.log
 
+# Listed miss: the pick order after selection stops and starts again, the
+# testbench's run pick_order_restart, which sign-off does not run. The target
+# passes while that run fails on the pick order alone. It fails once the run
+# passes, so that the miss is looked at again, and when the run fails for
+# another reason. Other sources can be given, such as a release's patched copy.
+PICK_MISS_RTL ?= $(SIM_RTL)
+PICK_MISS_BENCH ?= model/kqm_model.sv tb/kqm_tb.sv
+PICK_MISS_LOG ?= $(SIM_DIR)/pick_order_miss.log
+PICK_MISS_SHOWS := evicted after a VOQ of age [0-9]+, current bucket [0-9]+, selection stopped by a dequeue with gap [0-9]+$$
+
+.PHONY: pick_order_miss
+
+pick_order_miss:
+	$(call kqm_bench_run,$(PICK_MISS_LOG),$(PICK_MISS_RTL),$(PICK_MISS_BENCH),+test=pick_order_restart +seed=1)
+	@grep -E '^BENCH|^NOTE .*gap' $(PICK_MISS_LOG) || true
+	@if [ "$$(tail -n 1 $(PICK_MISS_LOG))" = "BENCH PASS" ]; then \
+		echo "pick_order_miss: the run passes, so the listed miss no longer holds"; exit 1; fi
+	@tail -n 1 $(PICK_MISS_LOG) | grep -E -q '^BENCH FAIL pick_order_restart: [0-9]+ errors$$' || \
+		{ echo "pick_order_miss: the run ended without its failure line"; exit 1; }
+	@if grep '^BENCH ERROR' $(PICK_MISS_LOG) | grep -E -v -q -e '$(PICK_MISS_SHOWS)'; then \
+		echo "pick_order_miss: the run fails for another reason"; exit 1; fi
+	@grep -E -q -e '$(PICK_MISS_SHOWS)' $(PICK_MISS_LOG) || \
+		{ echo "pick_order_miss: the run fails with no pick order error"; exit 1; }
+	@echo "pick_order_miss: fails as listed, $$(grep -c '^BENCH ERROR' $(PICK_MISS_LOG)) trials out of order"
+
 # Proofs that surviving mutants change no output. Each proof also runs
 # on a neighbouring change that must fail, and the dequeue queue's fifth
 # entry is shown reachable under a sweep. About two minutes, outside CI.

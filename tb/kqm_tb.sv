@@ -3366,4 +3366,129 @@ module kqm_tb;
     $finish;
   end
 
+  //--------------------------------------------------------------------------
+  // Listed miss, outside the sign-off runs
+
+  initial begin
+    wait (run_started);
+    if (test_name == "pick_order_restart") begin
+      run_known = 1;
+      test_pick_order_restart();
+      run_done = 1;
+    end
+  end
+
+  // Selection stopped and started again. A young queue of lane 0 is filed in
+  // the current bucket while selection is off. Selection then runs for a few
+  // cycles only: an arrival to a queue of lane 1 lifts FILL over the
+  // threshold, and a dequeue of as many bytes from a queue of lane 2, sent
+  // gap cycles later, takes it back. An old queue of lane 0 is filed five
+  // buckets back while selection is off, and selection starts again. The old
+  // queue must leave first, because its bucket is the oldest of the lane.
+  // The gap grows by one cycle a trial, so that selection stops in each cycle
+  // of lane 0's search and read of the young word.
+  task automatic restart_trial(int gap);
+    int young_voq;
+    int old_voq;
+    int lift_voq;
+    int lower_voq;
+    int flush_voq;
+    int now_bucket;
+    int restart_bucket;
+    int young_at;
+    int old_at;
+    logic [31:0] fill;
+    arrival_t a;
+    young_voq = 64 + gap;
+    old_voq = 128 + gap;
+    lift_voq = 300 + gap;
+    lower_voq = 600 + gap;
+    flush_voq = 800 + gap;
+
+    // Selection stops when the last queue is drained, so a lane can keep its
+    // last word, picked empty, until selection runs again. A queue of lane 3
+    // alone is drained first, which lets lane 0 drop that word and go idle.
+    send_arrival(flush_voq, 1000);
+    wait_lists_empty();
+    set_eviction(1, 0);
+    wait_fill_zero($sformatf("lane 0 idle before trial %0d", gap), 20000.0);
+    stop_eviction();
+
+    // early in a bucket period, with the young queue and the bytes to lower FILL
+    while ((ccycle - ts_base_cycle) % 2048 != 40)
+      @(negedge clk_core);
+    now_bucket = int'(ts_now() >> 11);
+    send_arrival(lower_voq, 2000);
+    send_arrival(young_voq, 500);
+    wait_lists_empty();
+    #(SETTLE_NS);
+    apb_read(REG_FILL, fill);
+    set_eviction(1, fill);
+    #(SETTLE_NS);
+
+    // selection on for a few cycles
+    send_arrival(lift_voq, 1000);
+    repeat (gap)
+      send_dequeue_gap();
+    send_dequeue(lower_voq, 1000);
+    wait_lists_empty();
+    #(SETTLE_NS);
+    if (command_count[young_voq] != 0) begin
+      note($sformatf("gap %0d: VOQ %0d picked while selection ran, no order to check", gap, young_voq));
+      set_eviction(1, 0);
+      wait_fill_zero($sformatf("restart trial with gap %0d", gap), 20000.0);
+      stop_eviction();
+      return;
+    end
+
+    // the older queue, then selection again
+    a.voq = old_voq;
+    a.cls = voq_class[a.voq];
+    a.length = 500;
+    a.ts = {5'(now_bucket - 5), 11'(random_range(0, 2047))};
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    arr_mode = SRC_LIST;
+    wait_lists_empty();
+    command_log.delete();
+    log_commands = 1;
+    restart_bucket = int'(ts_now() >> 11);
+    set_eviction(1, 0);
+    wait_fill_zero($sformatf("restart trial with gap %0d", gap), 20000.0);
+    log_commands = 0;
+    stop_eviction();
+
+    young_at = -1;
+    old_at = -1;
+    foreach (command_log[i]) begin
+      if (command_log[i] == young_voq && young_at < 0)
+        young_at = i;
+      if (command_log[i] == old_voq && old_at < 0)
+        old_at = i;
+    end
+    if (young_at < 0 || old_at < 0)
+      fail($sformatf("gap %0d: no command for VOQ %0d or VOQ %0d after selection started again", gap, young_voq, old_voq));
+    else if (young_at < old_at)
+      fail($sformatf("VOQ %0d of bucket %0d (age %0d) evicted after a VOQ of age %0d, current bucket %0d, selection stopped by a dequeue with gap %0d",
+                     old_voq, (now_bucket + 27) % 32, (restart_bucket - now_bucket + 5 + 32) % 32,
+                     (restart_bucket - now_bucket + 32) % 32, restart_bucket, gap));
+    else
+      note($sformatf("gap %0d: VOQ %0d of bucket %0d evicted before VOQ %0d of the current bucket", gap, old_voq,
+                     (now_bucket + 27) % 32, young_voq));
+  endtask
+
+  task automatic test_pick_order_restart();
+    int gaps;
+    base_config(0);
+    all_classes_capped();
+    set_tokens_all(16'h8000, 24'h040000);
+    stop_eviction();
+    gaps = 8;
+    void'($value$plusargs("restart_gaps=%d", gaps));
+    for (int gap = 0; gap < gaps; gap++)
+      restart_trial(gap);
+    check_fill("pick_order_restart");
+    check_counters("pick_order_restart", 1);
+  endtask
+
 endmodule
