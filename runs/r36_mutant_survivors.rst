@@ -338,7 +338,99 @@ filed VOQ 1002 in the meantime, before bucket 20, and the step failed on the
 RTL: ``VOQ 985 of bucket 20 (age 28) evicted after a VOQ of age 3, current
 bucket 16``. The interface asks for the oldest
 non-empty bucket. The probes now run after that step, so the bench passes as
-before; the fault stays in the RTL and no test covers it.
+before. The fault stays in the RTL, and the listed miss below shows it.
+
+Listed miss
+-----------
+
+With the two steps swapped back, today's ``stale_pick`` passes (seed 9), so
+the testbench's run ``pick_order_restart`` builds the case from the
+interface's rule. Sign-off does not run it, and the bench's 12 runs stay as they are.
+Each of its eight trials files a queue of lane 0 in the current bucket while
+selection is off. Selection then runs for a few cycles only: an arrival to a
+queue of lane 1 lifts ``FILL`` over the threshold, and a dequeue of as many
+bytes from a queue of lane 2, sent 0 to 7 cycles later (the gap), takes it
+back. A second queue of lane 0 is then filed five buckets back, and
+selection starts again. The older queue must be evicted first. Before each
+trial a queue of lane 3 alone is drained, so that lane 0 starts idle.
+Without that step the lane still held the last word of the trial before,
+picked empty, and the short run of selection only dropped it.
+
+On the RTL of release 1.0 and on the patched sources of releases 1.1, 1.3
+and 1.5 the trials with gaps 1 to 5 fail, the first one with:
+
+.. code-block:: text
+
+   BENCH ERROR at 26788.300 ns: VOQ 129 of bucket 5 (age 5) evicted after a VOQ of age 0, current bucket 10, selection stopped by a dequeue with gap 1
+   BENCH FAIL pick_order_restart: 5 errors
+
+With gap 0 the two changes of ``FILL`` cancel and selection never starts.
+With gaps 6 and 7 selection runs long enough to pick the young queue while
+it is the oldest, so those trials check nothing.
+
+The trials show the fault by two routes. With gap 1 selection runs for one
+cycle, lane 0 starts its search of the current bucket in that cycle, and its
+clock stops with the search pending, as described above. With gaps 2 to 5
+selection stops while the lane's read is requested or under way. The lane
+clock runs until the word arrives and then stops with the word held. When
+selection starts again, the lane offers a pick from that word in the same
+cycle in which it gives the word up for the older bucket, and the young
+queue is picked first.
+
+A copy of ``select_lane`` outside the repository, not committed, mends both.
+It registers ``select_on`` on the free-running clock and, in the first cycle
+of selection after a stop, ends a pending search without a read request and
+gives up a held word without offering a pick, marking its summary bit again.
+Each half alone mends only its own route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - Trials out of order
+     - ``make pick_order_miss``
+   * - release 1.0
+     - gaps 1 to 5
+     - passes, 2.0 s
+   * - release 1.1
+     - gaps 1 to 5
+     - passes, 2.2 s
+   * - release 1.3
+     - gaps 1 to 5
+     - passes, 1.8 s
+   * - release 1.5
+     - gaps 1 to 5
+     - passes, 2.7 s
+   * - 1.0, pending search ended at the restart
+     - gaps 2 to 5
+     - passes, 2.0 s
+   * - 1.0, held word given up at the restart
+     - gap 1
+     - passes, 2.0 s
+   * - 1.0, both
+     - none, ``BENCH PASS``
+     - fails, 2.0 s: ``the run passes, so the listed miss no longer holds``
+
+``make pick_order_miss`` runs the test on ``rtl/`` in about two seconds. It
+passes while the run ends in ``BENCH FAIL`` with pick order errors alone. It
+fails when the run passes, when the run ends without its failure line, and
+when any other error is reported. Other sources are given in
+``PICK_MISS_RTL`` and ``PICK_MISS_BENCH``, for release 1.3 for example:
+
+.. code-block:: text
+
+   make occ_src
+   make pick_order_miss PICK_MISS_RTL='$(OCC_RTL)' \
+       PICK_MISS_BENCH='$(OCC_SRC)/model/kqm_model.sv $(OCC_SRC)/tb/kqm_tb.sv'
+
+Besides the mended copy, two bad inputs were seen to fail the target: an RTL
+list without ``select_lane`` (``the run ended without its failure line``)
+and a bench copy that reports one more error at the end of the run (``the
+run fails for another reason``). Built with Verilator, as sign-off builds
+the bench, the run fails on release 1.0 with the same five lines, and
+``stale_pick`` (seed 9) and ``wheel_wrap`` (seed 8) still pass. The new code
+stands at the end of the testbench, after every hunk of the release patches,
+which still apply exactly. Sign-off's checks were not run again for it.
 
 Bench
 -----
