@@ -187,12 +187,17 @@ Open and weak points, with their records in `runs/`:
   without a test or a proof are listed with their reasons in
   `runs/r36_mutant_survivors.rst`. The dequeue queue's sizing stays a
   question (review row R23).
-- A pick-order fault found by the bench (r36, *Found on the way*): a lane
-  whose clock gate closes while its search flag is set keeps that search,
-  and when selection starts again reads that bucket first, so an older
-  queue can be evicted after a younger one. The interface asks for the
-  oldest non-empty bucket. It is in every release's RTL, no RTL change was
-  made for it, and no test of the bench in its order reaches it.
+- A pick-order fault found by the bench (r36, *Found on the way* and
+  *Listed miss*): when selection stops for a few cycles and starts again, a
+  lane keeps the search or the word that it had, and picks a queue of that
+  younger bucket before an older one filed in the meantime. The interface
+  asks for the oldest non-empty bucket. It is in every release's RTL, and no
+  RTL change was made for it. `make pick_order_miss` is its listed miss:
+  the test `pick_order_restart`, which sign-off's bench runs leave out,
+  fails on the RTL of 1.0, 1.1, 1.3 and 1.5 in 5 of its 8 trials, and the
+  target fails once the test passes. A scratch copy of `select_lane` that
+  ends the pending search and gives up the held word at a restart passes
+  it.
 - The kit's extraction rules hold one process model, so the hand-off SPEF
   at min RC is the max-RC extraction, and the timing models' delay arcs
   carry no on-chip variation, which the top level must add.
