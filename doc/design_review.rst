@@ -20,7 +20,8 @@ power*), worked the same way, and R56 to R62 from the review of the release
 1.5 plan (*Kimbolton-QM specification, Release 1.5: a metal-only fix of the
 APB clock select*), worked the same way with the architecture and a
 simulation of the select and of its spare cells, and R63 from the
-controller bench of release 1.5. The fixes
+controller bench of release 1.5, and R64 from the mutants round of release
+1.5. The fixes
 are those that *Kimbolton-QM interface* and *Kimbolton-QM microarchitecture*
 now state. Run names in the last column are the testbench's runs.
 
@@ -644,3 +645,13 @@ now state. Run names in the last column are the testbench's runs.
        25 ns after the ``scan_clk`` edge behind which ``scan_en`` fell, and
        the controller bench keeps to it. No RTL changes.
      - controller bench, seed 48 of the release 1.5 draws
+   * - R64
+     - When selection stops for one to five cycles and starts again, a lane
+       keeps its pending search or its held word and picks a queue of that
+       younger bucket first: VOQ 129 of bucket 5 (age 5) is evicted after a
+       VOQ of age 0, in the RTL of every release.
+     - moderate
+     - None in the RTL yet. A lane would end its pending search and give up
+       its held word in the first cycle after selection stops. The test
+       that shows the fault stays as a listed miss.
+     - ``make pick_order_miss`` (test ``pick_order_restart``)
