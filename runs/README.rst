@@ -409,3 +409,13 @@ cells without tap cells. The record of each run is beside this page.
      - 0 judged
      - 58,553 (12 spares used)
      - 55.7%
+   * - r39
+     - 49c8585 (r38 layout)
+     - DRC of release 1.5 over seeds 1 to 40: all clean, 257 of 340 windows over 39 placed draws, 20 of the 21 with a changed wire (the one left holds a rerouted piece of an old net)
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - 0 judged
+     - not a layout
+     - not a layout

@@ -23,3 +23,11 @@ r39 and the function-group runs of r36. The random part of the RTL
 comparison is the admission multiply's upper bits, as in release 1.4 (50 of
 31,491 points there); the fix itself is proved in full by the project's
 equivalence in parts (r38).
+
+CI, ``.ci/run`` on a fresh clone of commit 628c1ce with an empty home
+folder, passed in 1,181 s while four DRC draws of r39 ran beside it (load
+average about 10 on 15 cores). It now runs release 1.5's bench under its
+configuration, the controller bench on release 1.5's sources with its bad
+inputs and the four-state simulation (``make v15_draws`` on five seeds and
+two whole-block seeds), and leaves out release 1.4's bench run, which
+repeated release 1.3's. It was not timed on an idle machine.

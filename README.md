@@ -54,11 +54,15 @@ constraints of `constraints/1v5` and the settings of `flow/grade_1v5.tcl`
 over 1.4's. Its plan is the specification's section *Release 1.5: a
 metal-only fix of the APB clock select*.
 `make signoff` from a clean checkout of be30a1d (run r35, 3 hours 33
-minutes on a busy machine) built and signed off all six layouts (1.0, 1.1,
-1.2, both 1.3 layouts and 1.4), each ending `SIGNOFF PASS` with every own
+minutes on a busy machine) built and signed off all six layouts of that
+time (1.0, 1.1, 1.2, both 1.3 layouts and 1.4); `make signoff` now also
+builds and signs off release 1.5, which no clean checkout has run yet. In
+r35 each layout ended `SIGNOFF PASS` with every own
 check passing, and rebuilt each final DEF to the byte of the release runs'
 (digests in `runs/r35_clean_checkout.rst`). CI passed in 1,032 s on an idle
-machine (r35).
+machine (r35), and in 1,181 s on commit 628c1ce with DRC draws running
+beside it (r40); it has not been timed on an idle machine since release
+1.5's bench runs were added.
 
 ![Routed layout, release 1.1](doc/layout.png)
 ![Routed layout, release 1.2 at 1 GHz](doc/layout_1ghz.png)
@@ -106,7 +110,7 @@ for all, but for the core period.
 | Placed cells | about 50,000 | 58,037 routed | 58,059 routed | 58,737 routed | 58,765 routed | 58,553 routed, 1,848 of them spares | 58,553 routed, 12 spares used | sign-off placement |
 | Utilization | 52% at the floorplan | 55.4% routed | 55.4% routed | 55.7% routed | 55.7% routed | 55.7% routed | 55.7% routed | sign-off placement |
 | Die, pins, abstract | 1.2:1, at most 30,971 um2 | 192.78 x 160.65 um | 1.1's ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | 1.2's ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | 1.1's, 1.4's base layers ([frozen], 0 changes) | sign-off frozen, `lef_compare` |
-| DRC, LVS, routing | clean | 0 judged markers in 245 of 340 windows over 25 draws (r14), LVS clean, 0 router violations | 0 judged markers in 246 of 340 windows over 26 draws, all 13 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 245 of 340 windows over 25 draws (r20), LVS clean, 0 router violations | 0 judged markers in 256 of 340 windows over 40 draws, all 20 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 244 of 340 windows over 25 draws (r33), LVS clean, 0 router violations | default draw of the deck clean (r38); further draws running |  sign-off decks, routing, r27, r32, r33 |
+| DRC, LVS, routing | clean | 0 judged markers in 245 of 340 windows over 25 draws (r14), LVS clean, 0 router violations | 0 judged markers in 246 of 340 windows over 26 draws, all 13 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 245 of 340 windows over 25 draws (r20), LVS clean, 0 router violations | 0 judged markers in 256 of 340 windows over 40 draws, all 20 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 244 of 340 windows over 25 draws (r33), LVS clean, 0 router violations | 0 judged markers in 257 of 340 windows over 39 draws, 20 of the 21 with a changed wire and every one with a used spare (r39); LVS clean, 0 router violations | sign-off decks, routing, r27, r32, r33 |
 | Coverage, lines / branches | >= 90% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | sign-off coverage |
 | Mutants, all / control | >= 85% / 70% | 93.3% / 85% (1.0's draw, r11) | 93.3% / 85% | 90% / 80% (the grade's draw) | 90% / 80% | 93.3% / 85% | 93.3% / 85% | sign-off mutants |
 | ECO size: cells added / removed / moved, nets routed again | the plan's: 2,600 / 1,000 / 0 / 7,000 for 1.1, 60 / 40 / 0 / 150 for 1.3, 0 / 0 / 0 / 40 for 1.5 | 2,258 / 891 / 0 / 5,949 | 46 / 24 / 0 / 103 | not an ECO | 52 / 24 / 0 / 103 | not an ECO | 0 / 0 / 0 / 25 (metal only) | sign-off frozen, goals |
@@ -261,6 +265,11 @@ Open and weak points, with their records in `runs/`:
   R53, R61). With two groups used, the whole groups reach every point
   within 17.3 um (16 um in 1.4), and the fourth group is 39.2 um from the
   far corner of the port strip, against the plan's 40 um.
+- DRC of release 1.5 ran over 40 draws, every one clean, and reached 20 of
+  the 21 windows with a changed wire, both spare groups and every new net.
+  The one never drawn (column 9, row 3) holds a rerouted piece of the
+  inverted `test_mode` net. One draw is left out of the figures, since the
+  window script cannot place one of its windows (`runs/r39_release_1v5_drc_windows.rst`).
 - Release 1.5's final netlist is proved equal to its RTL in parts (the
   fix's cells against the select, every other cell against 1.4's netlist,
   1.4's own proof, and the patch's scope). A proof of the whole netlist
@@ -351,12 +360,12 @@ their versions and the steps they run.
 | `model/` | reference model |
 | `tb/` | top-level bench, controller simulation, four-state simulation, scan shift simulation |
 | `views/` | generated RAM views and the project's RAM models |
-| `constraints/` | SDC by mode; `1ghz/` sets the grade's core period and reads them; `occ/` and `1ghz_occ/` add release 1.3's select case analysis |
+| `constraints/` | SDC by mode; `1ghz/` sets the grade's core period and reads them; `occ/` and `1ghz_occ/` add release 1.3's select case analysis, `1v5/` release 1.5's APB select |
 | `flow/` | one script per stage of the layout flow and of the ECO, the hand-off views, settings by stage, the grade's settings |
 | `tools/` | everything that names the team's tools |
 | `scripts/` | view generator, own checks and reports |
-| `tests/cases/` | bad inputs of the own checks, the views check's top and its constraints (`1ghz/` for the grade) |
-| `eco/` | the release 1.1 and 1.3 patches, their lists of changed registers and pins, and their design descriptions for sign-off |
-| `signoff/` | sign-off configurations of 1.0, 1.1, the 1 GHz grade and both 1.3 layouts, and the locked limits |
+| `tests/` | formal proofs of the mutant survivors (`formal/`), bad inputs of the own checks, the views check's top and its constraints (`cases/`, with `1ghz/` for the grade) |
+| `eco/` | the release 1.1, 1.3 and 1.5 patches, their lists of changed registers and pins, release 1.5's spare-cell connections, and their design descriptions for sign-off |
+| `signoff/` | sign-off configurations of 1.0, 1.1, the 1 GHz grade, both 1.3 layouts, 1.4 and 1.5, and the locked limits |
 | `runs/` | table of runs and their records |
 | `design_1ghz.json` | design description of the 1 GHz grade for sign-off: release 1.1's sources, the bench at `+period_ns=1.0` |
