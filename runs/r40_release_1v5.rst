@@ -30,4 +30,6 @@ average about 10 on 15 cores). It now runs release 1.5's bench under its
 configuration, the controller bench on release 1.5's sources with its bad
 inputs and the four-state simulation (``make v15_draws`` on five seeds and
 two whole-block seeds), and leaves out release 1.4's bench run, which
-repeated release 1.3's. It was not timed on an idle machine.
+repeated release 1.3's. On commit e49233b, with nothing else running (load
+average 0.1 at its start), the same passed in 1,052 s, within the 20
+minutes that it aims at.

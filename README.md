@@ -60,9 +60,8 @@ builds and signs off release 1.5, which no clean checkout has run yet. In
 r35 each layout ended `SIGNOFF PASS` with every own
 check passing, and rebuilt each final DEF to the byte of the release runs'
 (digests in `runs/r35_clean_checkout.rst`). CI passed in 1,032 s on an idle
-machine (r35), and in 1,181 s on commit 628c1ce with DRC draws running
-beside it (r40); it has not been timed on an idle machine since release
-1.5's bench runs were added.
+machine (r35), and in 1,052 s on an idle machine on commit e49233b, with
+release 1.5's bench runs in (r40).
 
 ![Routed layout, release 1.1](doc/layout.png)
 ![Routed layout, release 1.2 at 1 GHz](doc/layout_1ghz.png)
