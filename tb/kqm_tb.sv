@@ -1419,8 +1419,7 @@ module kqm_tb;
   //                          then incast to one VOQ                      R11
   //   reset_core_alone       rst_core_n in mid-traffic, dequeues through
   //                          reset and clear, first access after it,
-  //                          the time base at ts_shift 6, a stamp of
-  //                          the next bucket with now in an odd one      R2
+  //                          the time base at ts_shift 6                 R2
   //   reset_mem_alone        rst_mem_n with commands outstanding, late
   //                          completions, exact rollback, live pages     R3
   //   reset_apb_alone        presetn during a division, reset values in
@@ -1456,11 +1455,8 @@ module kqm_tb;
   //                          the threshold compare, FILL above 2^26      R9
   //   deq_flood_phantom      five dequeues waiting behind an arrival
   //                          that a forced maintenance slot holds back,
-  //                          and four with the fourth leaving first,
   //                          dequeue flood on one bank with arrivals and
-  //                          evictions there, dequeues right after picks,
-  //                          dropped arrivals paired ahead of dequeues
-  //                          that underflow                              R11
+  //                          evictions there, dequeues right after picks R11
   //
   // R1 belongs to the controller simulation and R10 to the floorplan.
 
@@ -1620,8 +1616,6 @@ module kqm_tb;
     time_base_slow_ticks();
     check_fill("time base at ts_shift 6");
     check_counters("time base at ts_shift 6", 0);
-    next_bucket_stamp_odd_now();
-    check_counters("next-bucket stamp, odd bucket", 0);
   endtask
 
   // The time base at ts_shift 6, one tick every 64 cycles. About 70,000
@@ -3148,7 +3142,6 @@ module kqm_tb;
     int voq;
     dequeue_backlog_fifth_entry();
     check_counters("dequeue queue at five entries", 1);
-    dequeue_backlog_fourth_entry();
     base_config(4);
     for (int c = 0; c < CLASSES; c++)
       set_class(c, 1024, 32'hFFFFFFFF);
@@ -3208,167 +3201,8 @@ module kqm_tb;
       if (qm.queued[voqs[i]] != 0)
         fail($sformatf("VOQ %0d holds %0d bytes after its dequeue", voqs[i], qm.queued[voqs[i]]));
     end
-    dropped_arrival_before_underflow();
     check_fill("deq_flood_phantom");
     check_counters("deq_flood_phantom", 1);
-  endtask
-
-  // The dequeue queue at four entries, the three older ones waiting behind an
-  // arrival of their VOQ, so that the fourth leaves first. This is the
-  // fifth-entry schedule with one more dequeue of bank 0 ahead of held_voq,
-  // which lets the arrival of held_voq be taken a cycle before its dequeues.
-  // The fourth VOQ has bit 1 set, and its bank was last read for another
-  // VOQ, so a wrong read address shows in the probe. As for the fifth entry,
-  // the schedule was timed in a simulation that watched the queue.
-  task automatic dequeue_backlog_fourth_entry();
-    int held_voq;
-    int fourth_voq;
-    int arrivals[$];
-    int bank0_dequeues[$];
-    int limit;
-    held_voq = 13;
-    fourth_voq = 67;
-    arrivals = '{8, 16, 24, 40, 48};
-    bank0_dequeues = '{64, 72, 80, 88, 96, 104, 112};
-
-    while ((ccycle - ts_base_cycle) % 2048 != 40)
-      @(negedge clk_core);
-
-    foreach (bank0_dequeues[i])
-      send_arrival(bank0_dequeues[i], 3000);
-    send_arrival(fourth_voq, 3000);
-    send_arrival(68, 3000);
-    send_arrival(76, 3000);
-    send_arrival(held_voq, 3000);
-    send_arrival(fourth_voq + 8, 3000);
-    wait_lists_empty();
-
-    for (int i = 0; i < 100; i++)
-      send_arrival(512 + 8 * (i % 64), 100);
-    limit = 0;
-    while (smp_enq_ready && limit < 100) begin
-      @(negedge clk_core);
-      #0.05;
-      limit++;
-    end
-    if (smp_enq_ready) begin
-      fail("no maintenance operation took an arrival's slot within 100 cycles of bank-0 arrivals");
-      arr_list.delete();
-      arr_list_valid.delete();
-      return;
-    end
-
-    arr_list.delete();
-    arr_list_valid.delete();
-    for (int i = 0; i < 4; i++)
-      send_arrival(512 + 8 * i, 100);
-    send_arrival(arrivals[0], 500);
-    send_arrival(arrivals[1], 500);
-    send_arrival_gap();
-    send_arrival_gap();
-    send_arrival(arrivals[2], 500);
-    send_arrival(arrivals[3], 500);
-    send_arrival(arrivals[4], 500);
-    send_arrival(held_voq, 2000);
-    repeat (5)
-      send_dequeue_gap();
-    for (int i = 0; i < 3; i++)
-      send_dequeue(bank0_dequeues[i], 1000);
-    send_dequeue(68, 1000);
-    send_dequeue(76, 1000);
-    for (int i = 3; i < 7; i++)
-      send_dequeue(bank0_dequeues[i], 1000);
-    repeat (3)
-      send_dequeue(held_voq, 1200);
-    send_dequeue(fourth_voq, 1000);
-    wait_lists_empty();
-
-    arrivals.push_back(held_voq);
-    arrivals.push_back(fourth_voq);
-    arrivals.push_back(fourth_voq + 8);
-    arrivals.push_back(68);
-    arrivals.push_back(76);
-    foreach (bank0_dequeues[i])
-      arrivals.push_back(bank0_dequeues[i]);
-    probe(arrivals);
-  endtask
-
-  // Arrival-first pairs whose arrival is dropped and whose dequeue asks for
-  // more than the queue holds. The arrival waits one cycle behind a dequeue
-  // of another VOQ of its bank, so that the dequeue of its own VOQ, taken a
-  // cycle later, goes with it as a pair. Arrival and dequeue alternate on a
-  // bank conflict, so the case is built twice and one of the two pairs.
-  task automatic dropped_arrival_before_underflow();
-    int voqs[$];
-    int voq;
-    int other;
-    set_class(4, 1024, 2500 * 1024);
-    #(SETTLE_NS);
-    for (int i = 0; i < 2; i++) begin
-      voq = 36 + 64 * i;
-      other = voq + 8;
-      send_arrival(voq, 2000);
-      send_arrival(voq, 2000);
-      send_arrival(other, 3000);
-      wait_lists_empty();
-      send_arrival(voq, 100);
-      send_dequeue(other, 1000);
-      send_dequeue(voq, 5000);
-      wait_lists_empty();
-      avail[voq] = 0;
-      voqs.push_back(voq);
-      voqs.push_back(other);
-    end
-    probe(voqs);
-    foreach (voqs[i]) begin
-      if (i % 2 == 0 && qm.queued[voqs[i]] != 0)
-        fail($sformatf("VOQ %0d holds %0d bytes after a dequeue larger than the queue", voqs[i], qm.queued[voqs[i]]));
-    end
-  endtask
-
-  // A head stamped in the next bucket is from the last turn of the wheel and
-  // is stored two buckets ahead of now. With now in an odd bucket the store
-  // must not fall back into the next bucket, whose sweep has already run, or
-  // the oldest queue is filed as the youngest. After a core reset at
-  // ts_shift 0, now is in bucket 1 from cycle 2,048 and its sweep of bucket 2
-  // ends about 1,100 cycles later.
-  task automatic next_bucket_stamp_odd_now();
-    arrival_t a;
-    int oldest;
-    int younger;
-    oldest = 90;
-    younger = 95;
-    apb_write(REG_CTRL, 32'h0);
-    #(SETTLE_NS);
-    pulse_resets(1, 0, 0, RESET_MIN_NS);
-    wait_clear("core reset at ts_shift 0");
-    while (ccycle - ts_base_cycle < 2048 + 1600)
-      @(negedge clk_core);
-
-    a.voq = oldest;
-    a.cls = voq_class[a.voq];
-    a.length = 1000;
-    a.ts = {5'd2, 11'(random_range(0, 2047))};
-    arr_list.push_back(pack_arrival(a));
-    arr_list_valid.push_back(1);
-    a.voq = younger;
-    a.cls = voq_class[a.voq];
-    a.ts = ts_now();
-    arr_list.push_back(pack_arrival(a));
-    arr_list_valid.push_back(1);
-    arr_mode = SRC_LIST;
-    wait_lists_empty();
-
-    // selection once the sweep of bucket 3 is over
-    while (ccycle - ts_base_cycle < 4096 + 1400)
-      @(negedge clk_core);
-    first_command_voq = -1;
-    set_eviction(1, 0);
-    wait_all_evicted("next-bucket stamp with now in bucket 2", 20000.0);
-    stop_eviction();
-    if (first_command_voq != oldest)
-      fail($sformatf("first pick was VOQ %0d, expected VOQ %0d stamped in the next bucket while now was in bucket 1",
-                     first_command_voq, oldest));
   endtask
 
   // Each run stands in a process of its own, again to keep each one small.
@@ -3399,6 +3233,7 @@ module kqm_tb;
     if (test_name == "reset_core_alone") begin
       run_known = 1;
       test_reset_core_alone();
+      reset_core_added_steps();
       run_done = 1;
     end
   end
@@ -3480,6 +3315,7 @@ module kqm_tb;
     if (test_name == "deq_flood_phantom") begin
       run_known = 1;
       test_deq_flood_phantom();
+      deq_flood_added_steps();
       run_done = 1;
     end
   end
@@ -3655,6 +3491,226 @@ module kqm_tb;
       restart_trial(gap);
     check_fill("pick_order_restart");
     check_counters("pick_order_restart", 1);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Steps added to the sign-off runs, after the release patches' hunks
+
+  // Steps that follow a run's own. Each starts from a core reset of its own
+  // where it needs the time base in step with the bench.
+  task automatic reset_core_added_steps();
+    next_bucket_stamp_odd_now();
+    older_search_across_prefix();
+    check_counters("next-bucket stamp and older-bucket search", 0);
+  endtask
+
+  task automatic deq_flood_added_steps();
+    base_config(0);
+    pulse_resets(1, 0, 0, RESET_MIN_NS);
+    wait_clear("core reset before the fourth dequeue entry");
+    dequeue_backlog_fourth_entry();
+    check_counters("dequeue queue at four entries", 1);
+    dropped_arrival_before_underflow();
+    check_fill("dropped arrivals ahead of underflows");
+    check_counters("dropped arrivals ahead of underflows", 1);
+  endtask
+
+  // The dequeue queue at four entries, the three older ones waiting behind an
+  // arrival of their VOQ, so that the fourth leaves first. This is the
+  // fifth-entry schedule with one more dequeue of bank 0 ahead of held_voq,
+  // which lets the arrival of held_voq be taken a cycle before its dequeues.
+  // The fourth VOQ has bit 1 set, and its bank was last read for another
+  // VOQ, so a wrong read address shows in the probe. As for the fifth entry,
+  // the schedule was timed in a simulation that watched the queue.
+  task automatic dequeue_backlog_fourth_entry();
+    int held_voq;
+    int fourth_voq;
+    int arrivals[$];
+    int bank0_dequeues[$];
+    int limit;
+    held_voq = 13;
+    fourth_voq = 67;
+    arrivals = '{8, 16, 24, 40, 48};
+    bank0_dequeues = '{64, 72, 80, 88, 96, 104, 112};
+
+    while ((ccycle - ts_base_cycle) % 2048 != 40)
+      @(negedge clk_core);
+
+    foreach (bank0_dequeues[i])
+      send_arrival(bank0_dequeues[i], 3000);
+    send_arrival(fourth_voq, 3000);
+    send_arrival(68, 3000);
+    send_arrival(76, 3000);
+    send_arrival(held_voq, 3000);
+    send_arrival(fourth_voq + 8, 3000);
+    wait_lists_empty();
+
+    for (int i = 0; i < 100; i++)
+      send_arrival(512 + 8 * (i % 64), 100);
+    limit = 0;
+    while (smp_enq_ready && limit < 100) begin
+      @(negedge clk_core);
+      #0.05;
+      limit++;
+    end
+    if (smp_enq_ready) begin
+      fail("no maintenance operation took an arrival's slot within 100 cycles of bank-0 arrivals");
+      arr_list.delete();
+      arr_list_valid.delete();
+      return;
+    end
+
+    arr_list.delete();
+    arr_list_valid.delete();
+    for (int i = 0; i < 4; i++)
+      send_arrival(512 + 8 * i, 100);
+    send_arrival(arrivals[0], 500);
+    send_arrival(arrivals[1], 500);
+    send_arrival_gap();
+    send_arrival_gap();
+    send_arrival(arrivals[2], 500);
+    send_arrival(arrivals[3], 500);
+    send_arrival(arrivals[4], 500);
+    send_arrival(held_voq, 2000);
+    repeat (5)
+      send_dequeue_gap();
+    for (int i = 0; i < 3; i++)
+      send_dequeue(bank0_dequeues[i], 1000);
+    send_dequeue(68, 1000);
+    send_dequeue(76, 1000);
+    for (int i = 3; i < 7; i++)
+      send_dequeue(bank0_dequeues[i], 1000);
+    repeat (3)
+      send_dequeue(held_voq, 1200);
+    send_dequeue(fourth_voq, 1000);
+    wait_lists_empty();
+
+    arrivals.push_back(held_voq);
+    arrivals.push_back(fourth_voq);
+    arrivals.push_back(fourth_voq + 8);
+    arrivals.push_back(68);
+    arrivals.push_back(76);
+    foreach (bank0_dequeues[i])
+      arrivals.push_back(bank0_dequeues[i]);
+    probe(arrivals);
+  endtask
+
+  // Arrival-first pairs whose arrival is dropped and whose dequeue asks for
+  // more than the queue holds. The arrival waits one cycle behind a dequeue
+  // of another VOQ of its bank, so that the dequeue of its own VOQ, taken a
+  // cycle later, goes with it as a pair. Arrival and dequeue alternate on a
+  // bank conflict, so the case is built twice and one of the two pairs.
+  task automatic dropped_arrival_before_underflow();
+    int voqs[$];
+    int voq;
+    int other;
+    set_class(4, 1024, 2500 * 1024);
+    #(SETTLE_NS);
+    for (int i = 0; i < 2; i++) begin
+      voq = 36 + 64 * i;
+      other = voq + 8;
+      send_arrival(voq, 2000);
+      send_arrival(voq, 2000);
+      send_arrival(other, 3000);
+      wait_lists_empty();
+      send_arrival(voq, 100);
+      send_dequeue(other, 1000);
+      send_dequeue(voq, 5000);
+      wait_lists_empty();
+      avail[voq] = 0;
+      voqs.push_back(voq);
+      voqs.push_back(other);
+    end
+    probe(voqs);
+    foreach (voqs[i]) begin
+      if (i % 2 == 0 && qm.queued[voqs[i]] != 0)
+        fail($sformatf("VOQ %0d holds %0d bytes after a dequeue larger than the queue", voqs[i], qm.queued[voqs[i]]));
+    end
+  endtask
+
+  // A head stamped in the next bucket is from the last turn of the wheel and
+  // is stored two buckets ahead of now. With now in an odd bucket the store
+  // must not fall back into the next bucket, whose sweep has already run, or
+  // the oldest queue is filed as the youngest. After a core reset at
+  // ts_shift 0, now is in bucket 1 from cycle 2,048 and its sweep of bucket 2
+  // ends about 1,100 cycles later.
+  task automatic next_bucket_stamp_odd_now();
+    arrival_t a;
+    int oldest;
+    int younger;
+    oldest = 90;
+    younger = 95;
+    apb_write(REG_CTRL, 32'h0);
+    #(SETTLE_NS);
+    pulse_resets(1, 0, 0, RESET_MIN_NS);
+    wait_clear("core reset at ts_shift 0");
+    while (ccycle - ts_base_cycle < 2048 + 1600)
+      @(negedge clk_core);
+
+    a.voq = oldest;
+    a.cls = voq_class[a.voq];
+    a.length = 1000;
+    a.ts = {5'd2, 11'(random_range(0, 2047))};
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    a.voq = younger;
+    a.cls = voq_class[a.voq];
+    a.ts = ts_now();
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    arr_mode = SRC_LIST;
+    wait_lists_empty();
+
+    // selection once the sweep of bucket 3 is over
+    while (ccycle - ts_base_cycle < 4096 + 1400)
+      @(negedge clk_core);
+    first_command_voq = -1;
+    set_eviction(1, 0);
+    wait_all_evicted("next-bucket stamp with now in bucket 2", 20000.0);
+    stop_eviction();
+    if (first_command_voq != oldest)
+      fail($sformatf("first pick was VOQ %0d, expected VOQ %0d stamped in the next bucket while now was in bucket 1",
+                     first_command_voq, oldest));
+  endtask
+
+  // Lane 0 holds queues in buckets 13 and 27 only, both older than now, so
+  // its search for the oldest older bucket must carry bucket 13 past the
+  // middle of its prefix OR to bucket 27. Run with now in bucket 2 to 10,
+  // after a core reset at ts_shift 0 and with every queue evicted.
+  task automatic older_search_across_prefix();
+    arrival_t a;
+    int oldest;
+    int younger;
+    int now_bucket;
+    oldest = 100;
+    younger = 110;
+    now_bucket = int'(ts_now() >> 11);
+    if (now_bucket < 2 || now_bucket > 10) begin
+      fail($sformatf("older-bucket search step started with now in bucket %0d", now_bucket));
+      return;
+    end
+
+    a.voq = oldest;
+    a.cls = voq_class[a.voq];
+    a.length = 1000;
+    a.ts = {5'd13, 11'(random_range(0, 2047))};
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    a.voq = younger;
+    a.cls = voq_class[a.voq];
+    a.ts = {5'd27, 11'(random_range(0, 2047))};
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    arr_mode = SRC_LIST;
+    wait_lists_empty();
+
+    first_command_voq = -1;
+    set_eviction(1, 0);
+    wait_all_evicted("buckets 13 and 27 of lane 0", 20000.0);
+    stop_eviction();
+    if (first_command_voq != oldest)
+      fail($sformatf("first pick was VOQ %0d, expected VOQ %0d of bucket 13 before bucket 27, now in bucket %0d",
+                     first_command_voq, oldest, now_bucket));
   endtask
 
 endmodule
