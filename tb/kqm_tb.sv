@@ -3288,6 +3288,7 @@ module kqm_tb;
     if (test_name == "stale_pick") begin
       run_known = 1;
       test_stale_pick();
+      stale_pick_added_steps();
       run_done = 1;
     end
   end
@@ -3501,7 +3502,14 @@ module kqm_tb;
   task automatic reset_core_added_steps();
     next_bucket_stamp_odd_now();
     older_search_across_prefix();
+    quiet_between_sweeps();
     check_counters("next-bucket stamp and older-bucket search", 0);
+  endtask
+
+  task automatic stale_pick_added_steps();
+    swept_bucket_oldest();
+    check_fill("bucket being swept");
+    check_counters("bucket being swept", 1);
   endtask
 
   task automatic deq_flood_added_steps();
@@ -3513,6 +3521,80 @@ module kqm_tb;
     dropped_arrival_before_underflow();
     check_fill("dropped arrivals ahead of underflows");
     check_counters("dropped arrivals ahead of underflows", 1);
+  endtask
+
+  // Between sweeps the maintenance port must stay quiet. A queue stamped two
+  // buckets ahead of now, the bucket that the next sweep will move, is filed
+  // late in a period, after that period's sweep, and picked before the next
+  // sweep starts. Its head and its wheel bit are then in the same bucket, so
+  // the pick moves bytes and STALE_PICKS stays as it was.
+  task automatic quiet_between_sweeps();
+    arrival_t a;
+    logic [31:0] picks_before;
+    logic [31:0] picks_after;
+    int voq;
+    int bucket;
+    voq = 0;
+    while ((ccycle - ts_base_cycle) % 2048 != 1400)
+      @(negedge clk_core);
+    bucket = int'((ts_now() >> 11) + 2) % 32;
+    apb_read(REG_STALE_PICKS, picks_before);
+
+    a.voq = voq;
+    a.cls = voq_class[a.voq];
+    a.length = 1000;
+    a.ts = {5'(bucket), 11'(random_range(0, 2047))};
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    arr_mode = SRC_LIST;
+    wait_lists_empty();
+    set_eviction(1, 0);
+    wait_all_evicted("queue of the bucket that the next sweep moves", 20000.0);
+    stop_eviction();
+    apb_read(REG_STALE_PICKS, picks_after);
+    if (picks_after != picks_before)
+      fail($sformatf("STALE_PICKS went from %0d to %0d for VOQ %0d stamped in bucket %0d, between sweeps",
+                     picks_before, picks_after, voq, bucket));
+  endtask
+
+  // A queue in the bucket being swept is the oldest of all until the sweep
+  // reaches it. VOQ 1000 is filed in bucket 25 late in bucket 23, after that
+  // period's sweep, and VOQ 1010 in bucket 26. Selection is asked for 300
+  // cycles into bucket 24, while the sweep of bucket 25, which comes to VOQ
+  // 1000 about 1,000 cycles into the period, has neither moved its head nor
+  // merged its word, so VOQ 1000 must be picked first.
+  task automatic swept_bucket_oldest();
+    arrival_t a;
+    int oldest;
+    int younger;
+    oldest = 1000;
+    younger = 1010;
+    while (int'(ts_now()) != 23 * 2048 + 1800)
+      @(negedge clk_core);
+
+    a.voq = oldest;
+    a.cls = voq_class[a.voq];
+    a.length = 1000;
+    a.ts = {5'd25, 11'(random_range(0, 2047))};
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    a.voq = younger;
+    a.cls = voq_class[a.voq];
+    a.ts = {5'd26, 11'(random_range(0, 2047))};
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    arr_mode = SRC_LIST;
+    wait_lists_empty();
+
+    while (int'(ts_now()) != 24 * 2048 + 300)
+      @(negedge clk_core);
+    first_command_voq = -1;
+    set_eviction(1, 0);
+    wait_all_evicted("bucket being swept", 20000.0);
+    stop_eviction();
+    if (first_command_voq != oldest)
+      fail($sformatf("first pick was VOQ %0d, expected VOQ %0d of bucket 25 while now is in bucket 24",
+                     first_command_voq, oldest));
   endtask
 
   // The dequeue queue at four entries, the three older ones waiting behind an
