@@ -786,7 +786,7 @@ pick_order_miss:
 
 # Proofs that surviving mutants change no output. Each proof also runs
 # on a neighbouring change that must fail, and the dequeue queue's fifth
-# entry is shown reachable under a sweep. About two minutes, outside CI.
+# entry is shown reachable under a sweep. About seven minutes, outside CI.
 FORMAL_DIR := $(BUILD)/formal
 MUTANT_COPY := python3 scripts/mutant_copy.py
 
@@ -797,6 +797,25 @@ define formal_task
 	@sby -f -d $(FORMAL_DIR)/$(1)_$(2) tests/formal/$(1).sby $(2) > $(FORMAL_DIR)/$(1)_$(2).log 2>&1; \
 	status=$$?; tail -n 1 $(FORMAL_DIR)/$(1)_$(2).log; \
 	if [ "$(3)" = pass ]; then test $$status -eq 0; else test $$status -eq 2; fi
+endef
+
+# The arrival pipe beside a changed copy, as one miter proved from a start of
+# zeros by ABC's sequential equivalence, which merges the two copies'
+# multipliers. PDR and k-induction on the same pair had not finished after
+# 15 minutes.
+ENQ_MITER_SOURCES := rtl/kqm_pkg.sv rtl/qs_queue.sv rtl/qs_rmw.sv rtl/qs_ts_clamp.sv rtl/qs_update.sv rtl/enq_pipe.sv
+
+# $(call enq_miter_task,name,changed copy,pass or fail)
+define enq_miter_task
+	@echo "$(1), must $(3)"
+	@yosys -p "read_slang $(ENQ_MITER_SOURCES) $(2) --top enq_pipe --top enq_pipe_changed; \
+		proc; chformal -remove; miter -equiv -flatten enq_pipe enq_pipe_changed miter; hierarchy -top miter; flatten; \
+		async2sync; opt; techmap; opt -fast; dffunmap; setundef -zero -init; aigmap; opt_clean; \
+		write_aiger -zinit $(FORMAL_DIR)/$(1).aig" > $(FORMAL_DIR)/$(1).log 2>&1 || \
+		{ tail -20 $(FORMAL_DIR)/$(1).log; exit 1; }
+	@yosys-abc -c "read $(FORMAL_DIR)/$(1).aig; dprove" > $(FORMAL_DIR)/$(1)_abc.log 2>&1; \
+	result=$$(grep -E 'Networks are (not )?equivalent' $(FORMAL_DIR)/$(1)_abc.log); echo "$$result"; \
+	if [ "$(3)" = pass ]; then echo "$$result" | grep -q 'are equivalent'; else echo "$$result" | grep -q 'are not equivalent'; fi
 endef
 
 mutant_proofs:
@@ -854,6 +873,12 @@ mutant_proofs:
 		es_wheel_bank $(FORMAL_DIR)/src/es_wheel_bank_lane_held.sv
 	$(call formal_task,merge_lane,proof,pass)
 	$(call formal_task,merge_lane,neighbour,fail)
+	$(MUTANT_COPY) rtl/enq_pipe.sv 346 "{{(PART_W - 8){1'b0}}, s5_rate[7:0]};" "{{(PART_W - 8){1'b0}}, s5_rate[7:0]} & ~PART_W'(64);" \
+		enq_pipe_changed $(FORMAL_DIR)/src/enq_pipe_low_bit6.sv
+	$(MUTANT_COPY) rtl/enq_pipe.sv 346 "{{(PART_W - 8){1'b0}}, s5_rate[7:0]};" "{{(PART_W - 8){1'b0}}, s5_rate[7:0]} & ~PART_W'(256);" \
+		enq_pipe_changed $(FORMAL_DIR)/src/enq_pipe_low_bit8.sv
+	$(call enq_miter_task,enq_pipe_low_bit6,$(FORMAL_DIR)/src/enq_pipe_low_bit6.sv,pass)
+	$(call enq_miter_task,enq_pipe_low_bit8,$(FORMAL_DIR)/src/enq_pipe_low_bit8.sv,fail)
 
 # What CI runs on every landing. Release 1.4 runs release 1.3's sources and
 # bench at the same period, so its bench run would repeat that of 1.3 at
