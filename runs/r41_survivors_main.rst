@@ -67,11 +67,11 @@ The failure lines are those of the draws' own sign-off runs
   of their VOQ, so that the fourth (VOQ 67, bit 1 set) leaves first. It is
   the schedule of ``dequeue_backlog_fifth_entry`` with one more dequeue of
   bank 0 ahead of the held VOQ, which lets the held arrival be taken a cycle
-  before its dequeues. The schedule was timed in a simulation that watched the queue,
-  and it starts from a core reset at ``ts_shift`` 0, since the sweep that
-  supplies the forced maintenance slot must be in step with the bench. A
-  queue word of bank 3 read for another VOQ after VOQ 67's own makes a wrong
-  read address show in the probe. Seed 53's 0 fails it::
+  before its dequeues. The schedule was timed in a simulation that watched
+  the queue, and it starts from a core reset at ``ts_shift`` 0, since the
+  sweep that supplies the forced maintenance slot must be in step with the
+  bench. A queue word of bank 3 read for another VOQ after VOQ 67's own
+  makes a wrong read address show in the probe. Seed 53's 0 fails it::
 
      BENCH ERROR at 44573.408 ns: verdict 0000 for VOQ 67 class 0 length 0 accepted at edge 40076, expected 07d0 (queued 2000, limit 4194303)
 
@@ -130,14 +130,31 @@ changed as above.
 Proofs
 ------
 
-No proof was added. For seed 53's 4 (bit 6 of the sojourn's low partial
-product held at 0), a proof of ``enq_pipe`` against a copy with the change,
-with every register equal but that bit, ran for 15 minutes without an
-answer under k-induction with z3 and again under PDR. Both have to show
-that the two copies' multipliers give the same product, and the neighbour
-(bit 8 held at 0) failed at once. The argument of r36 stands: bits 0 to 7
-of the sum are those of the low partial product, so the bit borrows nothing,
-and the verdict drops bits 0 to 9.
+``make mutant_proofs`` now also holds a proof for seed 53's 4, paired with a
+neighbouring change that the same proof must fail on. The whole target took
+6 min 4 s, and every proof and neighbour ended as it must. Only the two new
+tasks ran again after their log output moved into files (commit c426b4b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Proof
+     - Neighbour, must fail
+   * - seed 53, 4: bit 6 of the sojourn's low partial product held at 0
+     - a miter of ``enq_pipe`` and its changed copy, every output compared,
+       from a start of zeros with free inputs, proved by ABC's sequential
+       equivalence (``dprove``) in 0.2 s: bits 0 to 7 of the sum are those
+       of the low partial product, so the bit borrows nothing, and the
+       verdict drops bits 0 to 9
+     - bit 8 held at 0: fails at frame 8
+
+The same pair ran first under SBY, with every register but that bit held
+equal, and gave no answer in 15 minutes under k-induction with z3 nor under
+PDR, since each had to show that the two copies' multipliers agree. By our
+reading ABC's equivalence finishes at once because it merges the two
+multipliers, which are alike gate for gate. Like sign-off's own proofs, it starts from zeros, so both copies begin
+in the same state.
 
 What stays open
 ---------------
@@ -148,9 +165,6 @@ What stays open
    * - Survivor
      - Change
      - Why it stays
-   * - seed 53, 4
-     - bit 6 of the sojourn's low partial product held at 0
-     - argued equivalent; the proofs above did not finish
    * - seed 53, 21; seed 7, 28
      - low bits of a stored head timestamp
      - only ``head_ts[15:11]`` is read, by the wheel filing, the validation
@@ -260,5 +274,6 @@ the file, gave the same 28 of 30 and 14 of 20.
 
 Not run: sign-off's gate simulation; the draws of seeds 7 and 11, whose
 survivors got no new step; release 1.3's draws; the configurations of
-releases 1.1, 1.4 and 1.5 and of 1.3 at 1 GHz. ``make mutant_proofs`` was
-not run again, since no proof changed.
+releases 1.1, 1.4 and 1.5 and of 1.3 at 1 GHz. Sign-off replaces only the
+survivors that its own proofs settle, so the proof of seed 53's 4 does not
+move the figures above.
