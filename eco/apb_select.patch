@@ -94,7 +94,7 @@ diff -ruN a/rtl/kimbolton_qm.sv b/rtl/kimbolton_qm.sv
 diff -ruN a/tb/kqm_tb.sv b/tb/kqm_tb.sv
 --- a/tb/kqm_tb.sv	2026-12-26 12:31:07.615880790 +0000
 +++ b/tb/kqm_tb.sv	2026-12-26 12:31:07.763802737 +0000
-@@ -1995,10 +1995,16 @@
+@@ -1999,10 +1999,16 @@
      evict_ready = 0;
      wait_clocks_low();
      test_mode = 1;
@@ -111,7 +111,7 @@ diff -ruN a/tb/kqm_tb.sv b/tb/kqm_tb.sv
  
      // shift, then a capture with every reset low
      @(negedge scan_clk);
-@@ -2056,6 +2062,11 @@
+@@ -2060,6 +2066,11 @@
      old_completions_sent += mem_edges;
      scan_session = 0;
      note($sformatf("capture session: %0d core edges and %0d memory edges counted", core_edges, mem_edges));

@@ -744,7 +744,7 @@ diff -ruN a/tb/kqm_tb.sv b/tb/kqm_tb.sv
      // Mid-traffic with dequeues
      cpl_delay_low = 20;
      cpl_delay_high = 300;
-@@ -1994,6 +2130,9 @@
+@@ -1998,6 +2134,9 @@
      stop_eviction();
      check_fill("reset_min_crossing");
      check_counters("reset_min_crossing", 0);
@@ -754,7 +754,7 @@ diff -ruN a/tb/kqm_tb.sv b/tb/kqm_tb.sv
    endtask
  
    // Fill a VOQ to exactly its new limit while the old, lower one is in force
-@@ -3205,6 +3344,465 @@
+@@ -3214,6 +3353,465 @@
      check_counters("deq_flood_phantom", 1);
    endtask
  

@@ -1726,6 +1726,10 @@ module kqm_tb;
     stop_eviction();
     check_fill("reset_mem_alone");
     check_counters("reset_mem_alone", 0);
+
+    tail_word_across_memory_reset();
+    check_fill("tail word across a memory reset");
+    check_counters("tail word across a memory reset", 0);
   endtask
 
   task automatic test_reset_apb_alone();
@@ -3046,6 +3050,11 @@ module kqm_tb;
     qm.underflow = 0;
     check_counters("after W1C", 1);
     check_fill("limit_cap_registers");
+
+    divider_after_another_operand();
+    tokens_at_each_depth();
+    check_fill("token depths");
+    check_counters("token depths", 1);
   endtask
 
   // The dequeue queue reaches its fifth entry only while an arrival waits
@@ -3365,6 +3374,164 @@ module kqm_tb;
     $display("BENCH FAIL %s: watchdog at %0.0f ns", test_name, watchdog_ns);
     $finish;
   end
+
+  //--------------------------------------------------------------------------
+  // Engine and register steps
+
+  // Full token buckets at every depth from one burst to 2^19 bytes. A full
+  // bucket holds exactly its depth, and a depth of 2^k bytes sets a single
+  // bit of the count that the 2,048-byte test reads, so each depth checks
+  // one bit of that test on every channel. After a core reset eight VOQs
+  // take pages 0 to 7, one on each channel. The depth then comes down one
+  // bit at a time, which cuts every full count to the new depth, and each
+  // VOQ gets a packet that must be evicted at once.
+  task automatic tokens_at_each_depth();
+    int voqs[CHANNELS];
+    int counts[CHANNELS];
+    bit channel_seen[CHANNELS];
+    int depth;
+    int waited;
+    int missing;
+    foreach (voqs[i])
+      voqs[i] = 64 + i;
+
+    while (completions.size() > 0)
+      @(negedge clk_mem);
+    pulse_resets(1, 0, 0, RESET_MIN_NS);
+    wait_clear("core reset before the token depths");
+    set_tokens_all(16'hFFFF, 24'(1 << 19));
+    set_eviction(1, 0);
+    foreach (voqs[i])
+      send_arrival(voqs[i], 1000);
+    wait_lists_empty();
+    wait_all_evicted("first pages of the token depths", 20000.0);
+    foreach (voqs[i])
+      channel_seen[hm.tail_page[voqs[i]] % CHANNELS] = 1;
+    foreach (channel_seen[p]) begin
+      if (!channel_seen[p])
+        fail($sformatf("no VOQ of the token depth step has its page on channel %0d", p));
+    end
+
+    for (int k = 19; k >= 11; k--) begin
+      depth = 1 << k;
+      if (k < 19) begin
+        for (int p = 0; p < CHANNELS; p++)
+          apb_write(reg_token_depth(p), 24'(depth));
+        #(SETTLE_NS);
+      end
+      foreach (hm.tokens[p]) begin
+        while (hm.tokens[p] < longint'(depth) * 256)
+          @(negedge clk_mem);
+      end
+      repeat (20)
+        @(negedge clk_mem);
+
+      foreach (voqs[i]) begin
+        counts[i] = command_count[voqs[i]];
+        send_arrival(voqs[i], 1000);
+      end
+      waited = 0;
+      missing = CHANNELS;
+      while (missing > 0 && waited < 2000) begin
+        @(negedge clk_core);
+        waited++;
+        missing = 0;
+        foreach (voqs[i])
+          missing += (command_count[voqs[i]] == counts[i]);
+      end
+      foreach (voqs[i]) begin
+        if (command_count[voqs[i]] == counts[i])
+          fail($sformatf("VOQ %0d: no command in 2,000 cycles with channel %0d full at a depth of %0d bytes",
+                         voqs[i], hm.tail_page[voqs[i]] % CHANNELS, depth));
+      end
+    end
+    note("every channel issued when full at depths of 2^19 down to 2^11 bytes");
+
+    set_tokens_all(16'h4000, 24'h040000);
+    wait_all_evicted("token depths", 20000.0);
+    stop_eviction();
+  endtask
+
+  // The divider takes its divisor at the start of a write. Until then the
+  // bus still holds the operand of the access before, here RATE[5] written
+  // as 1, while BOUND[6] is written with RATE[6] at 1,000.
+  task automatic divider_after_another_operand();
+    logic [31:0] value;
+    set_class(6, 1000, 5000);
+    apb_write(reg_rate(5), 1);
+    apb_write(reg_bound(6), 32'hFFFFFFFF);
+    apb_read(reg_limit(6), value);
+    if (value != regs.read(reg_limit(6)))
+      fail($sformatf("LIMIT[6] %0d after RATE[5] was written as 1, expected %0d", value, regs.read(reg_limit(6))));
+  endtask
+
+  // A tail word that a memory reset leaves behind. After a core reset VOQ
+  // 100 opens a page, which leaves its tail word in the engine. With no
+  // tokens VOQ 400's request is taken and waits, and VOQ 404's waits behind
+  // it, each in a tail word of its own. Selection stops, a memory reset
+  // rolls both back, and when selection runs again VOQ 404, filed five
+  // buckets back, goes first, so that VOQ 400 reads its tail word from the
+  // memory. Its first command must start a page of its own at offset 0.
+  task automatic tail_word_across_memory_reset();
+    int open_voq;
+    int waiting_voq;
+    int older_voq;
+    int waiting_at;
+    int older_at;
+    arrival_t a;
+    open_voq = 100;
+    waiting_voq = 400;
+    older_voq = 404;
+
+    while (completions.size() > 0)
+      @(negedge clk_mem);
+    pulse_resets(1, 0, 0, RESET_MIN_NS);
+    wait_clear("core reset before the tail word step");
+    set_tokens_all(16'h8000, 24'h040000);
+    set_eviction(1, 0);
+    send_arrival(open_voq, 1000);
+    wait_lists_empty();
+    wait_all_evicted("open page of VOQ 100", 20000.0);
+
+    // two requests held by empty token buckets
+    set_tokens_all(16'h0000, 24'h000000);
+    #(SETTLE_NS + 200.0);
+    send_arrival(waiting_voq, 1000);
+    wait_lists_empty();
+    wait_core(300);
+    a.voq = older_voq;
+    a.cls = voq_class[a.voq];
+    a.length = 1000;
+    a.ts = ts_now() - 16'(5 * 2048);
+    arr_list.push_back(pack_arrival(a));
+    arr_list_valid.push_back(1);
+    arr_mode = SRC_LIST;
+    wait_lists_empty();
+    wait_core(300);
+    apb_write(REG_FILL_THRESHOLD, 32'hFFFFFFFF);
+    #(SETTLE_NS);
+    pulse_resets(0, 1, 0, RESET_MIN_NS);
+    wait_core(200);
+
+    command_log.delete();
+    log_commands = 1;
+    set_tokens_all(16'h8000, 24'h040000);
+    set_eviction(1, 0);
+    wait_all_evicted("tail word across a memory reset", 20000.0);
+    log_commands = 0;
+    stop_eviction();
+    waiting_at = -1;
+    older_at = -1;
+    foreach (command_log[i]) begin
+      if (command_log[i] == waiting_voq && waiting_at < 0)
+        waiting_at = i;
+      if (command_log[i] == older_voq && older_at < 0)
+        older_at = i;
+    end
+    if (older_at < 0 || waiting_at < older_at)
+      fail($sformatf("VOQ %0d, five buckets older, was not evicted before VOQ %0d after the memory reset", older_voq,
+                     waiting_voq));
+  endtask
 
   //--------------------------------------------------------------------------
   // Listed miss, outside the sign-off runs
