@@ -812,6 +812,14 @@ mutant_proofs:
 	$(call formal_task,dequeue_queue,survivor,pass)
 	$(call formal_task,dequeue_queue,neighbour,fail)
 	$(call formal_task,dequeue_queue,fifth,pass)
+	$(MUTANT_COPY) rtl/qs_arbiter.sv 192 "older_ext[i + int'(grant_arr)][j + int'(deq_moves[j])]" \
+		"(((i == 0) && (j == 4)) ? 1'b0 : older_ext[i + int'(grant_arr)][j + int'(deq_moves[j])])" \
+		qs_arbiter_changed $(FORMAL_DIR)/src/qs_arbiter_order_fifth.sv
+	$(MUTANT_COPY) rtl/qs_arbiter.sv 192 "older_ext[i + int'(grant_arr)][j + int'(deq_moves[j])]" \
+		"(((i == 0) && (j == 1)) ? 1'b0 : older_ext[i + int'(grant_arr)][j + int'(deq_moves[j])])" \
+		qs_arbiter_changed $(FORMAL_DIR)/src/qs_arbiter_order_second.sv
+	$(call formal_task,dequeue_queue,order_survivor,pass)
+	$(call formal_task,dequeue_queue,order_neighbour,fail)
 	$(MUTANT_COPY) rtl/es_wheel_bank.sv 300 'if (first_valid_q) begin' 'second_first_hit_q <= first_hit_q; if (first_valid_q) begin' \
 		es_wheel_bank_changed $(FORMAL_DIR)/src/es_wheel_bank_second_hit_open.sv
 	$(MUTANT_COPY) rtl/es_wheel_bank.sv 303 'second_first_hit_q <= first_hit_q;' "second_first_hit_q <= 1'b0;" \
