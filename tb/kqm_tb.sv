@@ -2838,6 +2838,10 @@ module kqm_tb;
     one_free_page();
     check_fill("one free page");
     check_counters("one free page", 1);
+
+    set_meets_clear_in_head();
+    check_fill("sets meeting clears in the head");
+    check_counters("sets meeting clears in the head", 1);
   endtask
 
   // One free page after a core reset. A queue takes it with its first
@@ -3531,6 +3535,65 @@ module kqm_tb;
     if (older_at < 0 || waiting_at < older_at)
       fail($sformatf("VOQ %0d, five buckets older, was not evicted before VOQ %0d after the memory reset", older_voq,
                      waiting_voq));
+  endtask
+
+  // A set that meets the waiting clear of its own VOQ while that clear sits
+  // at the head of the update queue, in each wheel macro in turn. VOQ 1 of
+  // the macro is filed two buckets back with selection held off, and a
+  // stream of packets to empty queues of the macro then starts selection
+  // and takes its write port in every cycle. The arbiter gives the
+  // validation a free bank in each cycle, so the stream never pauses. VOQ 1
+  // is picked first and emptied, and its clear waits at the head. With no
+  // tokens the VOQ keeps its slot, so nothing marks its word again, and its
+  // second packet, stamped as before, files it again in the same cycle
+  // while the clear still waits. That set must cancel the clear.
+  task automatic set_meets_clear_in_head();
+    arrival_t a;
+    int waiting;
+    int fresh;
+    while (completions.size() > 0)
+      @(negedge clk_mem);
+    pulse_resets(1, 0, 0, RESET_MIN_NS);
+    wait_clear("core reset before the sets meeting clears");
+    set_tokens_all(16'h8000, 24'h040000);
+    for (int m = 0; m < 4; m++) begin
+      waiting = 256 * m + 1;
+      set_eviction(1, 1000);
+      for (int p = 0; p < CHANNELS; p++)
+        apb_write(reg_token_depth(p), 24'h000000);
+      #(SETTLE_NS);
+      a.voq = waiting;
+      a.cls = voq_class[waiting];
+      a.length = 1000;
+      a.ts = ts_now() - 16'(2 * 2048);
+      arr_list.push_back(pack_arrival(a));
+      arr_list_valid.push_back(1);
+      arr_mode = SRC_LIST;
+      wait_lists_empty();
+
+      // the stream skips bank 1, where the validation of VOQ 1 goes
+      fresh = 256 * m + 64;
+      for (int i = 0; i < 50; i++) begin
+        if (i == 40) begin
+          a.length = 500;
+          arr_list.push_back(pack_arrival(a));
+          arr_list_valid.push_back(1);
+        end else begin
+          if (fresh % 8 == 1)
+            fresh++;
+          send_arrival(fresh, 1000);
+          fresh++;
+        end
+      end
+      wait_lists_empty();
+      wait_core(300);
+      for (int p = 0; p < CHANNELS; p++)
+        apb_write(reg_token_depth(p), 24'h040000);
+      set_eviction(1, 0);
+      wait_fill_zero($sformatf("set meeting the clear of VOQ %0d at the head of macro %0d's update queue", waiting, m),
+                     20000.0);
+    end
+    stop_eviction();
   endtask
 
   //--------------------------------------------------------------------------
