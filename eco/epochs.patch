@@ -754,7 +754,7 @@ diff -ruN a/tb/kqm_tb.sv b/tb/kqm_tb.sv
    endtask
  
    // Fill a VOQ to exactly its new limit while the old, lower one is in force
-@@ -3218,6 +3357,465 @@
+@@ -3222,6 +3361,465 @@
      check_counters("deq_flood_phantom", 1);
    endtask
  

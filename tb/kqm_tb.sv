@@ -2842,6 +2842,10 @@ module kqm_tb;
     set_meets_clear_in_head();
     check_fill("sets meeting clears in the head");
     check_counters("sets meeting clears in the head", 1);
+
+    every_slot_in_use();
+    check_fill("every slot in use");
+    check_counters("every slot in use", 1);
   endtask
 
   // One free page after a core reset. A queue takes it with its first
@@ -3593,6 +3597,43 @@ module kqm_tb;
       wait_fill_zero($sformatf("set meeting the clear of VOQ %0d at the head of macro %0d's update queue", waiting, m),
                      20000.0);
     end
+    stop_eviction();
+  endtask
+
+  // All eight eviction slots in use, each for the first time since a core
+  // reset. With selection off, one queue of 2,500 bytes is filed alone in
+  // each of wheel words 0 to 7, two buckets back. With no tokens, selection
+  // then picks all eight, and each pick moves 2,048 bytes and keeps its
+  // slot. The rest of each queue is picked only after its slot is
+  // released, which marks its word again, so every queue is evicted whole
+  // only if every slot is released when its command has issued.
+  task automatic every_slot_in_use();
+    arrival_t a;
+    while (completions.size() > 0)
+      @(negedge clk_mem);
+    pulse_resets(1, 0, 0, RESET_MIN_NS);
+    wait_clear("core reset before every slot in use");
+    apb_write(REG_FILL_THRESHOLD, 32'hFFFFFFFF);
+    for (int p = 0; p < CHANNELS; p++)
+      apb_write(reg_token_depth(p), 24'h000000);
+    #(SETTLE_NS);
+    for (int w = 0; w < 8; w++) begin
+      a.voq = 64 * w + 5;
+      a.cls = voq_class[a.voq];
+      a.length = 2500;
+      a.ts = ts_now() - 16'(2 * 2048);
+      arr_list.push_back(pack_arrival(a));
+      arr_list_valid.push_back(1);
+    end
+    arr_mode = SRC_LIST;
+    wait_lists_empty();
+
+    set_eviction(1, 0);
+    wait_core(500);
+    for (int p = 0; p < CHANNELS; p++)
+      apb_write(reg_token_depth(p), 24'h040000);
+    wait_fill_zero("every slot in use", 20000.0);
+    wait_all_evicted("every slot in use", 20000.0);
     stop_eviction();
   endtask
 
