@@ -724,11 +724,13 @@ $(FLOW_DIR)/eq_placed.ok: $(FLOW_DIR)/eq_placed.hash
 # them low, and they are left out; the scan shift simulation covers them.
 # Release 1.5's netlist is release 1.4's with a fix that no synthesis made,
 # so no synthesis stages guide a proof of the whole netlist. It is proved
-# in parts instead (release15_fix_equivalence).
+# in parts instead (release15_fix_equivalence). The patched RTL is still
+# synthesized and proved against its netlist, which sign-off reads for its
+# size and equivalence checks.
 ifneq ($(GRADE),1v5)
 equivalence_final: $(FLOW_DIR)/eq_final.ok
 else
-equivalence_final: release15_fix_equivalence release15_netlist_compare
+equivalence_final: release15_fix_equivalence release15_netlist_compare $(FLOW_DIR)/eq_synth.ok
 	@$(MAKE) --no-print-directory GRADE=1v4 equivalence_final
 endif
 
