@@ -1,4 +1,4 @@
-r41: release 1.3's seed 61 survivors and the control-path ones of seeds 7, 11 and 23
+r42: release 1.3's seed 61 survivors and the control-path ones of seeds 7, 11 and 23
 ====================================================================================
 
 Sign-off's mutants check, ``--only design,bench,coverage,mutants --seed 61``,
