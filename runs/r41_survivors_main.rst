@@ -216,8 +216,8 @@ What stays open
      - as in r36: no step put a refile into entry 2 of macro 0
    * - seed 23, 98
      - eviction slot state after a stale pick or a result
-     - not analysed in this round either; its draw's netlist was not built
-       before the last bench change
+     - not analysed in this round; the step ``every_slot_in_use`` of r42
+       catches it, and the merged bench's run on seed 23 shows that
    * - seed 11, 15
      - bit 24 of the total held at 0
      - the byte cap keeps every total below 2^24; a proof needs an invariant

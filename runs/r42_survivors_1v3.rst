@@ -391,3 +391,55 @@ survivors described above, the design and bench checks on the release 1.1,
 1.3 at 1 GHz, 1.4 and 1.5 configurations, gate simulation on every
 configuration but the main one, and ``make pick_order_miss``, whose run
 this round does not change.
+
+Both rounds on one bench
+------------------------
+
+This round and r41 changed the bench side by side. Merged, at commit
+8c7ea21, the bench ran sign-off's ``--only design,bench,coverage,mutants``
+with ``-j 3`` on the draws whose figures either round moved, each run with
+its own output folder. The figures are those of the two rounds, except that
+seed 23 now takes r41's catch of its 27 and this round's of its 98.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Coverage, lines / branches
+   * - main, default
+     - 28 / 30 (93%)
+     - 17 / 20 (85%)
+     - 98.6% / 97.4%
+   * - main, seed 23
+     - 27 / 30 (90%)
+     - 18 / 20 (90%)
+     - 98.6% / 97.4%
+   * - main, seed 53
+     - 28 / 30 (93%)
+     - 14 / 20 (70%)
+     - 98.6% / 97.4%
+   * - main, seed 61
+     - 25 / 30 (83%)
+     - 18 / 20 (90%)
+     - 98.6% / 97.4%
+   * - 1.3, seed 61
+     - 27 / 30 (90%)
+     - 18 / 20 (90%)
+     - 98.6% / 97.1%
+
+.. code-block:: text
+
+   main, default  PASS  bench        18 of 18 items passed, 136 s
+                  PASS  mutants      2 of 2 items passed, 642 s
+   main, seed 23  PASS  mutants      2 of 2 items passed, 507 s
+   main, seed 53  PASS  mutants      2 of 2 items passed, 692 s
+   main, seed 61  FAIL  mutants      1 of 2 items passed, 616 s
+                    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   1.3, seed 61   PASS  mutants      2 of 2 items passed, 745 s
+
+Seed 61 of the main configuration stays under the bar of all mutants with
+the survivors 5, 8, 25, 26 and 30. Its 5 is the change that the proof of
+this round settles for release 1.3, and 26 and 30 are release 1.3's, kept
+for the reasons above.
