@@ -3260,6 +3260,7 @@ module kqm_tb;
     if (test_name == "reset_mem_alone") begin
       run_known = 1;
       test_reset_mem_alone();
+      reset_mem_added_steps();
       run_done = 1;
     end
   end
@@ -3794,6 +3795,12 @@ module kqm_tb;
     check_counters("dropped arrivals ahead of underflows", 1);
   endtask
 
+  task automatic reset_mem_added_steps();
+    single_old_completion();
+    check_fill("one old completion since the core reset");
+    check_counters("one old completion since the core reset", 0);
+  endtask
+
   // Between sweeps the maintenance port must stay quiet. A queue stamped two
   // buckets ahead of now, the bucket that the next sweep will move, is filed
   // late in a period, after that period's sweep, and picked before the next
@@ -4064,6 +4071,53 @@ module kqm_tb;
     if (first_command_voq != oldest)
       fail($sformatf("first pick was VOQ %0d, expected VOQ %0d of bucket 13 before bucket 27, now in bucket %0d",
                      first_command_voq, oldest, now_bucket));
+  endtask
+
+  // An odd OLD_COMPLETIONS count. After a core reset a single command is
+  // issued and its completion held back over a memory reset, so the one
+  // slot return of an earlier epoch must read as exactly 1. The other
+  // steps leave even counts since the core reset, which would hide a lost
+  // bit 0 of the count.
+  task automatic single_old_completion();
+    logic [31:0] value;
+    longint expected;
+    int voq;
+    int limit;
+    voq = 300;
+
+    while (completions.size() > 0)
+      @(negedge clk_mem);
+    pulse_resets(1, 0, 0, RESET_MIN_NS);
+    wait_clear("core reset before the single old completion");
+    cpl_delay_low = 1000;
+    cpl_delay_high = 1000;
+    set_tokens_all(16'h8000, 24'h040000);
+    set_eviction(1, 0);
+    send_arrival(voq, 1000);
+    wait_lists_empty();
+    wait_all_evicted("single command before a memory reset", 20000.0);
+    if (completions.size() != 1)
+      fail($sformatf("%0d completions owed before the memory reset, expected 1", completions.size()));
+
+    pulse_resets(0, 1, 0, RESET_MIN_NS);
+    cpl_delay_low = 20;
+    cpl_delay_high = 300;
+    stop_eviction();
+    limit = 0;
+    while (completions.size() > 0 && limit < 5000) begin
+      @(negedge clk_mem);
+      limit++;
+    end
+    if (completions.size() > 0)
+      fail("the completion held over the memory reset was never returned");
+    #(SETTLE_NS);
+    expected = old_completions_sent - old_at_core_reset;
+    if (expected != 1)
+      fail($sformatf("%0d old completions returned since the core reset, expected 1", expected));
+    apb_read(REG_OLD_COMPLETIONS, value);
+    if (value != 32'(expected))
+      fail($sformatf("OLD_COMPLETIONS %0d after one slot return of an earlier epoch since the core reset, expected %0d",
+                     value, expected));
   endtask
 
 endmodule
