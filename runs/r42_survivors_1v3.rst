@@ -244,9 +244,9 @@ What stays open
        or the last engine reset, and the mutant survived every run, so no
        such check met an odd count that the other two did not match. The
        counts that the runs give, such as 20 in ``reset_mem_alone`` and the
-       four or eight edges of each capture session, are even. A step that
-       leaves an odd count would catch it, and was not written in this
-       round
+       four or eight edges of each capture session, are even. The step
+       ``single_old_completion``, which leaves an odd count, now catches
+       it (see *Seed 61 of the main configuration* below)
    * - main seed 61, 25
      - ``op != MNT_VALIDATE`` held at 0 in the maintenance pipe's result
        kind
@@ -443,3 +443,137 @@ Seed 61 of the main configuration stays under the bar of all mutants with
 the survivors 5, 8, 25, 26 and 30. Its 5 is the change that the proof of
 this round settles for release 1.3, and 26 and 30 are release 1.3's, kept
 for the reasons above.
+
+Seed 61 of the main configuration
+---------------------------------
+
+The merged bench left the main configuration's seed 61 draw at 25 of 30,
+under the bar of all mutants, with the survivors 5, 8, 25, 26 and 30 and
+the control survivors 104 and 105 (run ``main_s61_before`` on commit
+8c7ea21). One new step catches 8, which lifts the draw to 26 of 30, over
+the bar of 85%. The other survivors stay, for the reasons below. The
+figures after come from sign-off runs on commit 309e149.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All, before
+     - All, after
+     - Control, before
+     - Control, after
+   * - main, seed 61
+     - 25 / 30 (83%)
+     - 26 / 30 (87%)
+     - 18 / 20 (90%)
+     - 18 / 20 (90%)
+   * - main, default
+     - 28 / 30 (93%)
+     - 28 / 30 (93%)
+     - 17 / 20 (85%)
+     - 17 / 20 (85%)
+
+New check
+~~~~~~~~~
+
+``single_old_completion`` (``reset_mem_alone``) starts from a core reset
+and lets one packet of VOQ 300 issue a single command, whose completion
+the HBM side holds back for 1,000 ``clk_mem`` cycles. A memory reset comes
+while that completion is owed, so it returns with an earlier epoch and is
+dropped and counted. ``OLD_COMPLETIONS`` must then read exactly 1, the
+count since the last core reset that the interface gives. The bench's
+other reads of the counter accept the count from power-up, from the last
+core reset or from the last engine reset, and no run met an odd count that
+the other two did not match. Survivor 8 holds bit 0 of the count at 0 in
+the held copy of the memory status crossing, so the register reads 0:
+
+.. code-block:: text
+
+   BENCH ERROR at 46998.300 ns: OLD_COMPLETIONS 0 after one slot return of an earlier epoch since the core reset, expected 1
+
+The step failed with this line first on a bench built from the draw's
+``mutated.v`` with ``+signoff_mutant=8``, and passed on the same bench
+without a mutant. The run calls it from its own process after its own
+steps (``reset_mem_added_steps``), so ``make eco_src occ_src v15_src``
+still applies the release patches exactly, and it passes on the sources
+of releases 1.1, 1.3 and 1.5 and of the 1 GHz grade.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Why it stays
+   * - 5
+     - the taken order of the arrival head against the fifth dequeue
+       entry cleared whenever it is carried over
+     - proved by ``make mutant_proofs`` as release 1.3's 5 (above);
+       sign-off counts only the survivors that its own proofs settle
+   * - 25
+     - ``op != MNT_VALIDATE`` held at 0, so that a sweep or rollback
+       result carries the kind (stale, refile or moved) of a validation
+       instead of done
+     - the kind is read only with a validation result: the pick logic
+       drops or moves a pick only under ``res_check``, a valid result of a
+       validation, and its set flag reaches the update queue only with the
+       push that those two make. No output can show it. Sign-off proved it
+       equivalent on release 1.3's draw, but on this one its proof gave no
+       answer within its limit in both runs (``proofs/proof25.log`` is
+       empty), and no proof of our own was written
+   * - 26
+     - the lane arbiter of the picks without its reset
+     - as release 1.3's 26: the interface leaves free which lane's pick
+       goes first after a reset
+   * - 30
+     - the second stage of the core reset's synchronizer clocked on the
+       falling edge
+     - as release 1.3's 30: the core leaves reset one ``clk_core`` edge
+       earlier, a latency that the interface does not fix
+   * - 104 and 105
+     - lane 0's clock gate always open, and the write port of wheel macro
+       1 always giving waiting clears the turn
+     - as release 1.3's 106 and 107
+
+Bench
+~~~~~
+
+The step adds 5 us to ``reset_mem_alone``, from 44 to 49 us on the main
+configuration (1,009 to 1,014 us over the 12 runs) and from 96 to 101 us
+on release 1.3's sources, and 101 us on those of 1.1 and 1.5 and 99 us on
+the 1 GHz grade's. That is about 0.1 s of wall time. In sign-off's bench
+check the 12 runs took 22.5 s together on seed 61's run after the change
+and 22.2 s on the default draw's, against 25.1 s in ``main_s61_before``,
+a difference that comes from the machine's load. Coverage stays at 98.6%
+of lines (1,287 of 1,305) and 97.4% of branches (590 of 606). No workload
+or line-rate figure moved.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+All on commit 309e149 with ``-j 3``, each with its own output folder under
+``build/surv/``, the release configurations on the patched sources that
+``make eco_src occ_src v15_src`` made from that commit:
+
+.. code-block:: text
+
+   main_s61_after      kimbolton_qm --seed 61  PASS design 14/14, bench 18/18, coverage 3/3
+                       PASS  mutants      2 of 2 items passed, 568 s
+                         all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+                         control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   main_default_after  kimbolton_qm            PASS design 14/14, bench 18/18, coverage 3/3
+                       PASS  mutants      2 of 2 items passed, 543 s
+                         all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+                         control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+   eco_after           kimbolton_qm_eco        PASS design 14 of 14, bench 18 of 18
+   occ_after           kimbolton_qm_occ        PASS design 14 of 14, bench 18 of 18
+   v15_after           kimbolton_qm_1v5        PASS design 14 of 14, bench 18 of 18
+   g1ghz_after         kimbolton_qm_1ghz       PASS design 14 of 14, bench 18 of 18
+
+Not run: sign-off's gate simulation, the mutants check on every other draw
+(release 1.3's seed 61 among them, whose bench already caught its 8), the
+design and bench checks of the 1.3 at 1 GHz and 1.4 configurations,
+``make mutant_proofs``, which this change does not touch, and ``make
+pick_order_miss``.
