@@ -419,3 +419,23 @@ cells without tap cells. The record of each run is beside this page.
      - 0 judged
      - not a layout
      - not a layout
+   * - r41
+     - 88b1012, c426b4b; merged in 8c7ea21
+     - bench steps and a proof against the main configuration's survivors: seed 53 from 25 to 28 of 30, seed 41 to 28, seed 23 to 27
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+   * - r42
+     - 392d9e4, 309e149, 2bf8e0d
+     - bench steps and a proof against release 1.3's seed 61 survivors (25 to 27 of 30, 16 to 18 of 20) and the control ones of seeds 11 and 23; the merged bench on seven draws, every one over both bars
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout

@@ -577,3 +577,43 @@ Not run: sign-off's gate simulation, the mutants check on every other draw
 design and bench checks of the 1.3 at 1 GHz and 1.4 configurations,
 ``make mutant_proofs``, which this change does not touch, and ``make
 pick_order_miss``.
+
+Release 1.3's seeds 41 and 53
+-----------------------------
+
+Release 1.3's draws of seeds 41 and 53 hold many of the main
+configuration's changes of the same seeds, which r41's steps catch. On
+commit 2bf8e0d, with its patched sources from ``make occ_src``, sign-off's
+``--only design,bench,coverage,mutants -j 3`` ran on both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All, before (r36)
+     - All, after
+     - Control, before (r36)
+     - Control, after
+   * - 1.3, seed 41
+     - 26 / 30 (87%)
+     - 28 / 30 (93%)
+     - 17 / 20 (85%)
+     - 17 / 20 (85%)
+   * - 1.3, seed 53
+     - 25 / 30 (83%)
+     - 28 / 30 (93%)
+     - 14 / 20 (70%)
+     - 14 / 20 (70%)
+
+.. code-block:: text
+
+   1.3, seed 53   PASS  bench        18 of 18 items passed, 151 s
+                  PASS  mutants      2 of 2 items passed, 756 s
+   1.3, seed 41   PASS  bench        18 of 18 items passed, 136 s
+                  PASS  mutants      2 of 2 items passed, 661 s
+
+Seed 53 keeps the survivors 4 and 21 of all mutants, the same changes as
+the main configuration's 4 (proved by ``make mutant_proofs``) and 21 (the
+low bits of a stored head timestamp), and seed 41 keeps 2 and 14, as on
+the main configuration. Coverage on release 1.3's sources reads 98.6% of
+lines and 97.1% of branches.

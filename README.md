@@ -162,7 +162,9 @@ fresh draws of the main configuration and three of release 1.3's taken
 before any test (r36); release 1.5's plan and its review (rows R56 to R63),
 the controller bench with the APB select and its bad inputs on three seeds
 (r37), the RTL patch, the metal-only ECO on 1.4's spares with its sign-off,
-recording and release runs, own checks and views (r38, r40). The controller simulation's listed miss of
+recording and release runs, own checks and views (r38, r40). Bench steps and proofs for
+15 more mutant survivors, after which every draw taken passes both bars
+(r41, r42). The controller simulation's listed miss of
 release 1.2 (review row R40) is retired: release 1.3 changes mode with the
 PLL clocks running, and releases 1.0 to 1.2 keep the rule that stops every
 clock at a change, under which their controllers pass.
@@ -184,12 +186,20 @@ Open and weak points, with their records in `runs/`:
   61 on release 1.3 and of the 1 GHz draw: new tests catch the 1 GHz
   draw's 5 and 95 at both periods and four more, and proofs settle s7-11
   (the queue-state core never holds a wheel set and a validation of one
-  queue in the same cycle) and others. Of the fresh draws, seed 41 rises
-  from 83% / 75% to 87% / 80% (all / control), and seed 53 from 83% / 65%
-  to 83% / 70%, still under the bar of all mutants (85%). The survivors left
-  without a test or a proof are listed with their reasons in
-  `runs/r36_mutant_survivors.rst`. The dequeue queue's sizing stays a
-  question (review row R23).
+  queue in the same cycle) and others. r41 and r42 added bench steps that
+  catch 13 more survivors and proofs for two. Every draw taken so far now
+  passes both bars: on the main configuration seed 53 went from 83% / 70%
+  (all / control) to 93% / 70%, seed 41 to 93% / 80%, seed 23 to 90% / 90%
+  and the first seed 61 draw from 83% / 90% to 87% / 90%; on release 1.3
+  seed 53 went from 83% / 70% to 93% / 70%, seed 41 to 93% / 85% and seed
+  61 from 83% / 80% to 90% / 90%. The survivors left are listed with their
+  reasons in `runs/r41_survivors_main.rst` and `runs/r42_survivors_1v3.rst`.
+  Most change only orders or timing that the interface leaves free. Some
+  are argued from the RTL without a proof (the low bits of a stored head
+  timestamp, a maintenance result kind, the memory settings resent after
+  every transfer), and a few have no step that reaches them (a wheel
+  macro's write-port order, a sweep more than 16 buckets late). The
+  dequeue queue's sizing stays a question (review row R23).
 - A pick-order fault found by the bench (r36, *Found on the way* and
   *Listed miss*): when selection stops for a few cycles and starts again, a
   lane keeps the search or the word that it had, and picks a queue of that
