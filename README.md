@@ -56,7 +56,10 @@ metal-only fix of the APB clock select*.
 `make signoff` from a clean checkout of be30a1d (run r35, 3 hours 33
 minutes on a busy machine) built and signed off all six layouts of that
 time (1.0, 1.1, 1.2, both 1.3 layouts and 1.4); `make signoff` now also
-builds and signs off release 1.5, which no clean checkout has run yet. In
+builds and signs off release 1.5. A clean checkout of 3ca62e2 (r43)
+rebuilt 1.0, 1.1, 1.2, 1.4 and 1.5 to the byte and signed off the first
+four, but 1.5's sign-off found no synthesized netlist of its RTL, which
+commit 84b70ea now builds. In
 r35 each layout ended `SIGNOFF PASS` with every own
 check passing, and rebuilt each final DEF to the byte of the release runs'
 (digests in `runs/r35_clean_checkout.rst`). CI passed in 1,032 s on an idle
@@ -295,8 +298,10 @@ Open and weak points, with their records in `runs/`:
 - Release 1.4's worst setup path launches from a register behind a clock
   gate, about 35 ps later than a free one; a later layout can take that
   back by balancing the gated branches against the free tree.
-- The clean-checkout `make signoff` of all seven layouts (1.0 to 1.5) has
-  not been run since release 1.5; the last one (r35) covered six.
+- No clean-checkout `make signoff` of all seven layouts (1.0 to 1.5) has
+  passed yet. The first attempt (r43) stopped at release 1.5 for the
+  missing synthesized netlist, and the two release 1.3 layouts were not
+  reached in it; the last whole pass (r35) covered six layouts.
 - DRC of release 1.4 ran on 244 of the 340 windows over 25 draws, every one
   clean. Of the 96 never drawn, 74 lie mostly over RAM columns, and 22 along
   the west edge, the north end of the bank channel and around the memory
