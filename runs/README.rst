@@ -439,3 +439,13 @@ cells without tap cells. The record of each run is beside this page.
      - not a layout
      - not a layout
      - not a layout
+   * - r43
+     - 3ca62e2, then 8df474d
+     - make signoff from clean checkouts: the first stopped at 1.5 (no synthesized netlist, fixed in 84b70ea); the second built and signed off all seven layouts, each final DEF byte-identical to its release run's
+     - the release layouts
+     - the release layouts
+     - the release layouts
+     - the release layouts
+     - the release layouts
+     - the release layouts
+     - the release layouts

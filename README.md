@@ -30,7 +30,7 @@ made in metal from 12 of 1.4's spare cells.
 All of them stay buildable. `make layout` rebuilds the 1.0 database and the
 ECO (`eco/epochs.patch` on a copy of the RTL, model and bench, and
 `flow/eco.tcl` on the routed 1.0 database) rebuilds 1.1, each to the byte
-(final DEF digests in `runs/r35_clean_checkout.rst`). `make GRADE=1ghz layout`
+(final DEF digests in `runs/r43_clean_checkout.rst`). `make GRADE=1ghz layout`
 builds the speed grade in `build/flow_1ghz` with the constraints of
 `constraints/1ghz` (the release's, with the core period at 1,000 ps), the
 settings of `flow/grade_1ghz.tcl` and the pins of 1.1's final layout. The
@@ -53,18 +53,15 @@ stage (`flow/spare_eco.tcl`) connects the spare cells that
 constraints of `constraints/1v5` and the settings of `flow/grade_1v5.tcl`
 over 1.4's. Its plan is the specification's section *Release 1.5: a
 metal-only fix of the APB clock select*.
-`make signoff` from a clean checkout of be30a1d (run r35, 3 hours 33
-minutes on a busy machine) built and signed off all six layouts of that
-time (1.0, 1.1, 1.2, both 1.3 layouts and 1.4); `make signoff` now also
-builds and signs off release 1.5. A clean checkout of 3ca62e2 (r43)
-rebuilt 1.0, 1.1, 1.2, 1.4 and 1.5 to the byte and signed off the first
-four, but 1.5's sign-off found no synthesized netlist of its RTL, which
-commit 84b70ea now builds. In
-r35 each layout ended `SIGNOFF PASS` with every own
-check passing, and rebuilt each final DEF to the byte of the release runs'
-(digests in `runs/r35_clean_checkout.rst`). CI passed in 1,032 s on an idle
-machine (r35), and in 1,052 s on an idle machine on commit e49233b, with
-release 1.5's bench runs in (r40).
+`make signoff` from a clean checkout of 8df474d (run r43, 3 hours 50
+minutes on a busy machine) built and signed off all seven layouts (1.0,
+1.1, 1.2, both 1.3 layouts, 1.4 and 1.5), each `SIGNOFF PASS` with every
+own check passing, and rebuilt every final DEF to the byte of its release
+run's (digests in `runs/r43_clean_checkout.rst`). An earlier attempt on
+3ca62e2 stopped at 1.5, whose sign-off found no synthesized netlist of its
+RTL; commit 84b70ea builds it. CI passed in 1,052 s on an idle machine on
+commit e49233b (r40), and in 1,093 s and 1,159 s on 8c7ea21 and b17a0ef
+beside the clean-checkout run (r43).
 
 ![Routed layout, release 1.1](doc/layout.png)
 ![Routed layout, release 1.2 at 1 GHz](doc/layout_1ghz.png)
@@ -167,7 +164,8 @@ the controller bench with the APB select and its bad inputs on three seeds
 (r37), the RTL patch, the metal-only ECO on 1.4's spares with its sign-off,
 recording and release runs, own checks and views (r38, r40). Bench steps and proofs for
 15 more mutant survivors, after which every draw taken passes both bars
-(r41, r42). The controller simulation's listed miss of
+(r41, r42), and a clean-checkout `make signoff` of all seven layouts,
+each rebuilt to the byte (r43). The controller simulation's listed miss of
 release 1.2 (review row R40) is retired: release 1.3 changes mode with the
 PLL clocks running, and releases 1.0 to 1.2 keep the rule that stops every
 clock at a change, under which their controllers pass.
@@ -298,10 +296,6 @@ Open and weak points, with their records in `runs/`:
 - Release 1.4's worst setup path launches from a register behind a clock
   gate, about 35 ps later than a free one; a later layout can take that
   back by balancing the gated branches against the free tree.
-- No clean-checkout `make signoff` of all seven layouts (1.0 to 1.5) has
-  passed yet. The first attempt (r43) stopped at release 1.5 for the
-  missing synthesized netlist, and the two release 1.3 layouts were not
-  reached in it; the last whole pass (r35) covered six layouts.
 - DRC of release 1.4 ran on 244 of the 340 windows over 25 draws, every one
   clean. Of the 96 never drawn, 74 lie mostly over RAM columns, and 22 along
   the west edge, the north end of the bank channel and around the memory
