@@ -33,6 +33,13 @@ V15_SRC := $(BUILD)/v15_src
 V15_RTL := $(V15_SRC)/rtl/kqm_pkg.sv $(sort $(filter-out $(V15_SRC)/rtl/kqm_pkg.sv $(V15_SRC)/rtl/clk_mux.sv,\
 	$(patsubst rtl/%,$(V15_SRC)/rtl/%,$(RTL)) $(V15_SRC)/rtl/clk_select.sv $(V15_SRC)/rtl/apb_clk_select.sv))
 
+# Release 1.6's sources: its patch applied after release 1.5's
+V16_PATCH := eco/mends.patch
+V16_SRC := $(BUILD)/v16_src
+V16_RTL := $(V16_SRC)/rtl/kqm_pkg.sv $(sort $(filter-out $(V16_SRC)/rtl/kqm_pkg.sv $(V16_SRC)/rtl/clk_mux.sv,\
+	$(patsubst rtl/%,$(V16_SRC)/rtl/%,$(RTL)) $(V16_SRC)/rtl/clk_select.sv $(V16_SRC)/rtl/apb_clk_select.sv \
+	$(V16_SRC)/rtl/rst_sync_clocked.sv))
+
 # Speed grade. Left empty, the flow builds release 1.0 in build/flow, on
 # which the ECO builds release 1.1. GRADE=1ghz lays out release 1.1's
 # function again with the core clock at 1 GHz, in build/flow_1ghz, with the
@@ -41,7 +48,9 @@ V15_RTL := $(V15_SRC)/rtl/kqm_pkg.sv $(sort $(filter-out $(V15_SRC)/rtl/kqm_pkg.
 # release 1.3's function again at 900 MHz, with spare cells and clock
 # gating, in build/1v4. GRADE=1v5 makes release 1.5's APB clock select in
 # metal from those spare cells, on release 1.4's final database, in
-# build/1v5; its settings add to release 1.4's.
+# build/1v5; its settings add to release 1.4's. GRADE=1v6 lays out release
+# 1.6's RTL again at 900 MHz in build/1v6, with release 1.4's settings and
+# release 1.5's constraints.
 GRADE ?=
 ifeq ($(GRADE),)
 FLOW_DIR := $(RELEASE_DIR)
@@ -50,10 +59,11 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 GRADE_SETTINGS :=
 PIN_SOURCE :=
 else
-FLOW_DIR := $(BUILD)/$(if $(filter 1v4 1v5,$(GRADE)),$(GRADE),flow_$(GRADE))
-FLOW_RTL := $(if $(filter 1v5,$(GRADE)),$(V15_RTL),$(if $(filter 1v4,$(GRADE)),$(OCC_RTL),$(ECO_RTL)))
+FLOW_DIR := $(BUILD)/$(if $(filter 1v4 1v5 1v6,$(GRADE)),$(GRADE),flow_$(GRADE))
+FLOW_RTL := $(if $(filter 1v6,$(GRADE)),$(V16_RTL),$(if $(filter 1v5,$(GRADE)),$(V15_RTL),\
+	$(if $(filter 1v4,$(GRADE)),$(OCC_RTL),$(ECO_RTL))))
 SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE).toml
-GRADE_SETTINGS := $(if $(filter 1v5,$(GRADE)),flow/grade_1v4.tcl) flow/grade_$(GRADE).tcl
+GRADE_SETTINGS := $(if $(filter 1v5 1v6,$(GRADE)),flow/grade_1v4.tcl) flow/grade_$(GRADE).tcl
 PIN_SOURCE := $(ECO_DIR)/final.def
 # Release 1.3's layouts are ECOs, whose databases stand in build/<layout>
 VIEW_SOURCE := $(if $(filter occ 1ghz_occ,$(GRADE)),$(BUILD)/$(GRADE),$(FLOW_DIR))
@@ -71,7 +81,7 @@ MACRO_LIBS := views/sram2p_128x64.lib views/sram2pm_128x64.lib \
 MACRO_LEFS := views/sram2p_128x64.lef views/sram2pm_128x64.lef \
 	views/fakeram_256x64.lef views/fakeram_256x128.lef
 FLOW_SETTINGS := flow/settings.tcl flow/common.tcl $(GRADE_SETTINGS) \
-	$(if $(filter 1v5,$(GRADE)),$(wildcard constraints/occ/*.sdc constraints/1v5/*.sdc))
+	$(if $(filter 1v5 1v6,$(GRADE)),$(wildcard constraints/occ/*.sdc constraints/1v5/*.sdc))
 
 RTL_FILES = $(FLOW_RTL)
 export FLOW_HOME FLOW_DIR PLATFORM_DIR SIGNOFF_DIR THREADS RTL_FILES
@@ -761,30 +771,32 @@ check_floorplan_fails: $(FLOW_DIR)/placed.odb
 	@grep 'fixed outline' $(FLOW_DIR)/check_floorplan_fails.log
 	@grep 'of the reserved M7 track' $(FLOW_DIR)/check_floorplan_fails.log
 
-# Listed miss: the pick order after selection stops and starts again, the
-# testbench's run pick_order_restart, which sign-off does not run. The target
-# passes while that run fails on the pick order alone. It fails once the run
-# passes, so that the miss is looked at again, and when the run fails for
-# another reason. Other sources can be given, such as a release's patched copy.
-PICK_MISS_RTL ?= $(SIM_RTL)
-PICK_MISS_BENCH ?= model/kqm_model.sv tb/kqm_tb.sv
-PICK_MISS_LOG ?= $(SIM_DIR)/pick_order_miss.log
-PICK_MISS_SHOWS := evicted after a VOQ of age [0-9]+, current bucket [0-9]+, selection stopped by a dequeue with gap [0-9]+$$
+# Reset edges of release 1.6: the request crossing's write ready and the
+# core's memory-in-reset flag change only at clk_core edges, so a memory
+# reset that falls between edges never reaches the core's slot state
+# halfway. A probe bound into the block checks it during the bench runs that
+# assert resets at any phase. Sign-off's crossing search stops at the reset
+# synchronizers, and its bench may not look inside the block. The check must
+# fail on release 1.5's RTL, whose memory reset reaches both between edges.
+RESET_PROBE_RUNS := reset_any_phase reset_mem_alone reset_min_crossing
+RESET_PROBE_DIR := $(V16_SRC)/sim
+RESET_PROBE_BENCH = $(V16_SRC)/model/kqm_model.sv $(V16_SRC)/tb/kqm_tb.sv $(V16_SRC)/tb/reset_edge_probe.sv
 
-.PHONY: pick_order_miss
+.PHONY: reset_edge_probe
 
-pick_order_miss:
-	$(call kqm_bench_run,$(PICK_MISS_LOG),$(PICK_MISS_RTL),$(PICK_MISS_BENCH),+test=pick_order_restart +seed=1)
-	@grep -E '^BENCH|^NOTE .*gap' $(PICK_MISS_LOG) || true
-	@if [ "$$(tail -n 1 $(PICK_MISS_LOG))" = "BENCH PASS" ]; then \
-		echo "pick_order_miss: the run passes, so the listed miss no longer holds"; exit 1; fi
-	@tail -n 1 $(PICK_MISS_LOG) | grep -E -q '^BENCH FAIL pick_order_restart: [0-9]+ errors$$' || \
-		{ echo "pick_order_miss: the run ended without its failure line"; exit 1; }
-	@if grep '^BENCH ERROR' $(PICK_MISS_LOG) | grep -E -v -q -e '$(PICK_MISS_SHOWS)'; then \
-		echo "pick_order_miss: the run fails for another reason"; exit 1; fi
-	@grep -E -q -e '$(PICK_MISS_SHOWS)' $(PICK_MISS_LOG) || \
-		{ echo "pick_order_miss: the run fails with no pick order error"; exit 1; }
-	@echo "pick_order_miss: fails as listed, $$(grep -c '^BENCH ERROR' $(PICK_MISS_LOG)) trials out of order"
+reset_edge_probe: $(V16_SRC)/patched $(V15_SRC)/patched
+	$(call kqm_bench_run,$(RESET_PROBE_DIR)/probe_reset_any_phase.log,$(V16_RTL),$(RESET_PROBE_BENCH),+test=reset_any_phase +seed=17)
+	$(call kqm_bench_run,$(RESET_PROBE_DIR)/probe_reset_mem_alone.log,$(V16_RTL),$(RESET_PROBE_BENCH),+test=reset_mem_alone +seed=4)
+	$(call kqm_bench_run,$(RESET_PROBE_DIR)/probe_reset_min_crossing.log,$(V16_RTL),$(RESET_PROBE_BENCH),+test=reset_min_crossing +seed=6)
+	@for run in $(RESET_PROBE_RUNS); do \
+		log=$(RESET_PROBE_DIR)/probe_$$run.log; \
+		grep -q '^PROBE PASS' $$log && grep -q '^BENCH PASS$$' $$log || \
+			{ grep -E '^(PROBE|BENCH)' $$log | head -5; echo "reset_edge_probe: $$run fails"; exit 1; }; \
+		echo "reset_edge_probe: $$run, $$(grep '^PROBE PASS' $$log)"; done
+	$(call kqm_bench_run,$(RESET_PROBE_DIR)/probe_release15.log,$(V15_RTL),$(RESET_PROBE_BENCH),+test=reset_any_phase +seed=17)
+	@grep -q '^PROBE FAIL' $(RESET_PROBE_DIR)/probe_release15.log || \
+		{ echo "reset_edge_probe passed release 1.5's RTL"; exit 1; }
+	@echo "reset_edge_probe fails on release 1.5's RTL as it must: $$(grep '^PROBE FAIL' $(RESET_PROBE_DIR)/probe_release15.log)"
 
 # Proofs that surviving mutants change no output. Each proof also runs
 # on a neighbouring change that must fail, and the dequeue queue's fifth
@@ -893,7 +905,7 @@ mutant_proofs:
 # What CI runs on every landing. Release 1.4 runs release 1.3's sources and
 # bench at the same period, so its bench run would repeat that of 1.3 at
 # 900 MHz and is left out.
-bench_signoff: eco_src occ_src v15_src
+bench_signoff: eco_src occ_src v15_src v16_src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage
 	$(foreach grade,$(filter-out 1v4,$(GRADES)),signoff run signoff/$(TOP)_$(grade).toml --only lock,design,bench &&) true
@@ -927,7 +939,7 @@ signoff: layout equivalence_final power_sources clock_report slvt_share $(VIEW_S
 # Layouts from synthesis on release 1.1's pins, each with its core period
 # for the controller simulation, the sources of its simulations, the rule
 # under which its controllers change mode, and checks of its own
-GRADES := 1ghz 1v4 1v5
+GRADES := 1ghz 1v4 1v5 1v6
 GRADE_PERIOD_NS_1ghz := 1.0
 GRADE_SRC_1ghz := $(ECO_SRC)
 GRADE_OCC_RULE_1ghz = $(OCC_STATIC)
@@ -939,6 +951,10 @@ GRADE_PERIOD_NS_1v5 := 1.111
 GRADE_SRC_1v5 := $(V15_SRC)
 GRADE_OCC_RULE_1v5 :=
 GRADE_CHECKS_1v5 := release15_checks
+GRADE_PERIOD_NS_1v6 := 1.111
+GRADE_SRC_1v6 := $(V16_SRC)
+GRADE_OCC_RULE_1v6 :=
+GRADE_CHECKS_1v6 := release16_checks
 
 # A grade's whole sign-off, on release 1.1's final layout for its pins: its
 # layout from synthesis to GDS, its own checks, its sign-off run, and its
@@ -1014,15 +1030,18 @@ ci: bench_signoff timing equivalence early check_floorplan check_floorplan_fails
 	$(MAKE) --no-print-directory sim_checks sim_checks_fail OCC_BENCH_PLUSARGS=$(OCC_STATIC)
 	$(MAKE) --no-print-directory occ_draws OCC_SEEDS_RUN='$(OCC_CI_SEEDS)'
 	$(MAKE) --no-print-directory v15_draws V15_SEEDS_RUN='$(OCC_CI_SEEDS)' V15_BLOCK_SEEDS_RUN='$(V15_CI_BLOCK_SEEDS)'
+	$(MAKE) --no-print-directory reset_edge_probe
 
 # Each grade's early check, on its placed and stitched design: its
 # synthesis, placement and timing in every mode, sign-off's early checks,
-# and the floorplan and scan check.
+# and the floorplan and scan check. Release 1.4's flow runs inside release
+# 1.6's, whose settings add only the constraints and the APB select's
+# plain flops, so 1.4 is left out; release 1.5 has no flow of its own.
 # CI builds no release 1.1 layout, so the pins come from release 1.0's
 # stitched design, which has the same pins (release 1.1's sign-off holds
 # them to 1.0's), and the grade's floorplan then equals that of its release.
 grade_early: $(RELEASE_DIR)/stitched.odb
-	$(foreach grade,$(filter-out 1v5,$(GRADES)),$(MAKE) --no-print-directory GRADE=$(grade) PIN_SOURCE=$(RELEASE_DIR)/stitched.def timing early check_floorplan &&) true
+	$(foreach grade,$(filter-out 1v4 1v5,$(GRADES)),$(MAKE) --no-print-directory GRADE=$(grade) PIN_SOURCE=$(RELEASE_DIR)/stitched.def timing early check_floorplan &&) true
 
 # README picture: the placed (later the routed) layout without supply wiring
 PICTURE_SOURCE ?= $(FLOW_DIR)/placed.def
@@ -1123,6 +1142,28 @@ $(V15_SRC)/patched: $(V15_SRC)/src.hash
 	@touch $@
 
 $(V15_RTL): $(V15_SRC)/patched ;
+
+# Release 1.6's sources: release 1.5's patches, then its own
+.PHONY: v16_src
+
+v16_src: $(V16_SRC)/patched
+
+$(V16_SRC)/src.hash: $(ECO_PATCH) $(OCC_PATCH) $(V15_PATCH) $(V16_PATCH) $(ECO_SOURCES) FORCE
+	@mkdir -p $(V16_SRC)
+	$(call input_hash)
+
+$(V16_SRC)/patched: $(V16_SRC)/src.hash
+	@rm -rf $(V16_SRC)/rtl $(V16_SRC)/model $(V16_SRC)/tb
+	@cp -r rtl model tb $(V16_SRC)/
+	@for patch in $(ECO_PATCH) $(OCC_PATCH) $(V15_PATCH) $(V16_PATCH); do \
+		patch -p1 -d $(V16_SRC) --fuzz=0 --no-backup-if-mismatch < $$patch > $(V16_SRC)/patch.log 2>&1 || \
+			{ cat $(V16_SRC)/patch.log; exit 1; }; \
+		if grep -q 'offset\|fuzz\|FAILED' $(V16_SRC)/patch.log; then cat $(V16_SRC)/patch.log; \
+			echo "v16_src: $$patch does not apply exactly"; exit 1; fi; \
+		cat $(V16_SRC)/patch.log; done
+	@touch $@
+
+$(V16_RTL): $(V16_SRC)/patched ;
 
 # Controller simulation of release 1.5's RTL at 900 MHz: the bench on the
 # controllers and the APB select alone, and on the whole block for the APB
@@ -1326,12 +1367,12 @@ release14_checks: release14_select_timing spare_cells spare_cells_fails
 
 release14_select_timing: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef scripts/select_timing.tcl
 	@for corner in slow fast; do \
-		SELECT_APB=$(if $(filter 1v5,$(GRADE)),1,0) SELECT_SDC_DIR=constraints CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final.spef \
+		SELECT_APB=$(if $(filter 1v5 1v6,$(GRADE)),1,0) SELECT_SDC_DIR=constraints CHECK_DB=$(FLOW_DIR)/final.odb CHECK_SPEF=$(FLOW_DIR)/final.spef \
 		CHECK_CORNER=$$corner CHECK_REPORT=$(FLOW_DIR)/select_timing_$$corner.txt \
 		$(call ROUTER_CHECK,scripts/select_timing.tcl) > $(FLOW_DIR)/select_timing_$$corner.log 2>&1 || \
 		{ tail -20 $(FLOW_DIR)/select_timing_$$corner.log; exit 1; }; \
 		cat $(FLOW_DIR)/select_timing_$$corner.txt; done
-	@if SELECT_APB=$(if $(filter 1v5,$(GRADE)),1,0) SELECT_SDC_DIR=constraints CHECK_DB=$(FLOW_DIR)/final.odb \
+	@if SELECT_APB=$(if $(filter 1v5 1v6,$(GRADE)),1,0) SELECT_SDC_DIR=constraints CHECK_DB=$(FLOW_DIR)/final.odb \
 		CHECK_SPEF=$(FLOW_DIR)/final.spef CHECK_CORNER=slow CHECK_REPORT=$(FLOW_DIR)/select_timing_tight.txt SELECT_MARGIN=1000 \
 		$(call ROUTER_CHECK,scripts/select_timing.tcl) > $(FLOW_DIR)/select_timing_fails.log 2>&1; then \
 		echo "select_timing passed a margin of 1000 ps"; exit 1; fi
@@ -1382,6 +1423,18 @@ release15_checks: release14_select_timing spare_cells spare_cells_fails release1
 		SIM_DIR=$(FLOW_DIR)/sim OCC_SEEDS='$(V15_POWER_UP_NETLIST_SEEDS)' OCC_CORE_PERIOD_NS=$(V15_PERIOD_NS) \
 		OCC_BENCH_PLUSARGS=$(OCC_POWER_UP_TEST)
 
+# Release 1.6's own checks beside those of every grade: release 1.4's, with
+# the APB select in the select timing, and the controller bench on the final
+# netlist under release 1.5's rule, also from a power-up in test mode
+.PHONY: release16_checks
+
+release16_checks: release14_select_timing spare_cells spare_cells_fails reset_edge_probe
+	$(MAKE) --no-print-directory occ-netlist-draw OCC_NETLIST=$(FLOW_DIR)/final.v SIM_TB=$(V16_SRC)/tb \
+		SIM_DIR=$(FLOW_DIR)/sim OCC_SEEDS='$(OCC_LAYOUT_SEEDS)' OCC_CORE_PERIOD_NS=$(GRADE_PERIOD_NS_$(GRADE))
+	$(MAKE) --no-print-directory occ-netlist-draw OCC_NETLIST=$(FLOW_DIR)/final.v SIM_TB=$(V16_SRC)/tb \
+		SIM_DIR=$(FLOW_DIR)/sim OCC_SEEDS='$(V15_POWER_UP_NETLIST_SEEDS)' OCC_CORE_PERIOD_NS=$(GRADE_PERIOD_NS_$(GRADE)) \
+		OCC_BENCH_PLUSARGS=$(OCC_POWER_UP_TEST)
+
 release15_netlist_compare: $(FLOW_DIR)/final.v $(V15_BASE)/final.odb scripts/netlist_compare.py
 	@: > $(FLOW_DIR)/eco_removed.txt
 	python3 scripts/netlist_compare.py $(V15_BASE)/final.v $(FLOW_DIR)/final.v $(V15_SPARES) \
@@ -1403,8 +1456,10 @@ release15_netlist_compare: $(FLOW_DIR)/final.v $(V15_BASE)/final.odb scripts/net
 SPARE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 SPARE_TABLE_1v4 := doc/spare_cells_1v4.rst
 SPARE_TABLE_1v5 := doc/spare_cells.rst
+SPARE_TABLE_1v6 := doc/spare_cells_1v6.rst
 SPARE_BAD_GROUP_1v4 := centre
 SPARE_BAD_GROUP_1v5 := g06
+SPARE_BAD_GROUP_1v6 := centre
 SPARE_USED_1v5 := eco/apb_select_spares.txt
 SPARE_CHECK = python3 scripts/spare_cells.py $(1) $(GRADE_SETTINGS) $(addprefix --lef ,$(SPARE_LEFS)) \
 	$(addprefix --used ,$(SPARE_USED_$(GRADE)))
