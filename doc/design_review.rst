@@ -21,7 +21,9 @@ power*), worked the same way, and R56 to R62 from the review of the release
 APB clock select*), worked the same way with the architecture and a
 simulation of the select and of its spare cells, and R63 from the
 controller bench of release 1.5, and R64 from the mutants round of release
-1.5. The fixes
+1.5, and R65 to R71 from checks of release 1.5 at its ports, all fixed in
+release 1.6, and R72 to R74 from the review of release 1.6's changes, worked
+the same way with the changed RTL and simulations of its cases. The fixes
 are those that *Kimbolton-QM interface* and *Kimbolton-QM microarchitecture*
 now state. Run names in the last column are the testbench's runs.
 
@@ -651,7 +653,111 @@ now state. Run names in the last column are the testbench's runs.
        younger bucket first: VOQ 129 of bucket 5 (age 5) is evicted after a
        VOQ of age 0, in the RTL of every release.
      - moderate
-     - None in the RTL yet. A lane would end its pending search and give up
-       its held word in the first cycle after selection stops. The test
-       that shows the fault stays as a listed miss.
-     - ``make pick_order_miss`` (test ``pick_order_restart``)
+     - Release 1.6: the lane's clock runs for one edge after selection
+       stops, and that edge ends the search, drops a read in flight and
+       gives up the held word. Releases 1.0 to 1.5 keep the fault.
+     - ``stale_pick`` (the ``pick_order_restart`` trials, also stopped by
+       ``evict_enable``)
+   * - R65
+     - A VOQ filed again while the request that emptied it still holds a
+       slot: the lane reads the VOQ's new word, masks the VOQ out and drops
+       the word's summary bit, and the slot's release marks only the bucket
+       of the pick. With 150 bytes left on chip, no command for about 24
+       bucket periods.
+     - serious
+     - Release 1.6: a lane parks the bucket of any word that loses a set bit
+       to the slot mask or to a pick, and marks it again when a slot of a
+       VOQ in that word is freed, whatever the result.
+     - ``stale_pick`` (``refile_under_request``, offsets 4 to 40 cycles)
+   * - R66
+     - After a run of bank conflicts the dequeue queue holds four, and with
+       a dequeue in every cycle it never drains, so ``enq_ready`` stays low
+       with no conflict left.
+     - serious
+     - Release 1.6: while the queue holds four, ``enq_ready`` falls only in
+       cycles in which the arrival at the head of the buffer would wait for
+       its bank or for a dequeue of its VOQ. No dequeue can be lost, since
+       a cycle without a release needs two buffered arrivals, which can
+       only start with three entries or fewer.
+     - ``deq_flood_phantom`` (``bank_conflict_recovery``)
+   * - R67
+     - ``presetn`` alone sends ``ts_shift`` 0 to the core, and the time base
+       then runs at one tick a cycle until ``CTRL`` is written again, so
+       ``now`` leaves the packet pipeline's copy and a younger VOQ is
+       evicted first.
+     - serious
+     - Release 1.6: the core takes ``ts_shift`` through a core reset and
+       from every written ``CTRL``, never from the value that ``presetn``
+       sends, and the time base takes a ``ts_shift`` that arrives late in a
+       core reset as if it had held from the release.
+     - ``reset_apb_alone`` (``settings_across_resets``, 28 VOQs of ages 1 to
+       28 after a 90 us ``presetn``)
+   * - R68
+     - Token settings written during a memory or core reset are not in
+       force at the first commands after it: the memory settings transfer
+       was loaded as the reset began and delivered after it, ahead of the
+       writes.
+     - moderate
+     - Release 1.6: the transfer is held in reset while the register block
+       sees the engine in reset, and the memory shadow resets to no tokens
+       until the whole set arrives.
+     - ``reset_apb_alone`` (``settings_across_resets``)
+   * - R69
+     - ``presetn`` brings back ``STATUS`` bits that writing 1 had cleared,
+       because the counts seen were reset while the core's counts were not.
+     - minor
+     - Release 1.6: the counts seen have no reset and follow every snapshot.
+     - ``reset_apb_alone`` (``settings_across_resets``)
+   * - R70
+     - A memory reset asserted within a setup time of the ``clk_core`` edge
+       at which a slot is pushed can tear the slot's state, credit and done
+       toggle, since the crossing's ``wr_ready`` and ``mem_in_reset`` follow
+       the asynchronous assertion. Not visible in a zero-delay simulation.
+     - serious
+     - Release 1.6: the core side of the crossing takes the reset through
+       ``rst_sync_clocked``, whose assertion, like its release, comes at a
+       clock edge.
+     - ``make reset_edge_probe`` (a probe bound into the block), which
+       fails on release 1.5
+   * - R71
+     - ``evict_valid`` falls with the memory reset's asynchronous assertion,
+       so the issue that the HBM side sees and the engine's issue register,
+       slot toggle and issued bytes can disagree, and a rollback or a burst
+       can be wrong.
+     - serious
+     - Release 1.6: ``evict_valid`` comes from its register, the engine
+       takes its reset through ``rst_sync_clocked``, and the core rolls
+       back only six cycles after it sees the reset, after the engine's last
+       possible issue.
+     - every run (the east port changes only at ``clk_mem`` edges),
+       ``reset_mem_alone`` (``reset_any_phase``)
+   * - R72
+     - A request split over a page end and cut by a memory reset after its
+       first command leaves that command's 1,048 bytes in the slot's issued
+       count. The re-picked 1,000 bytes take the same slot, and a second
+       memory reset rolls back 1,000 - 1,048 mod 4,096 = 4,048 bytes, so
+       3,048 bytes that were never admitted go to HBM. Also in releases 1.0
+       to 1.5.
+     - serious
+     - Release 1.6: the engine clears a slot's issued count when it takes
+       the slot's request.
+     - ``reset_mem_alone`` (``split_request_across_resets``)
+   * - R73
+     - After 3,000 cycles of bank conflicts, an arrival and a dequeue of one
+       VOQ of another bank in every cycle: the pairs conflict with nothing,
+       but the dequeue queue, which lost one entry and gained one each
+       cycle, stayed at four, so each arrival waited for the older dequeues
+       of its VOQ and only 80 arrivals were taken in 400 cycles.
+     - serious
+     - Release 1.6: a dequeue of the VOQ of the queue's last entry, with no
+       arrival of that VOQ taken since, is added into that entry, and the
+       dequeue pipe takes a dequeue of another bank beside a pair, so the
+       queue drains.
+     - ``deq_flood_phantom`` (``same_voq_after_conflicts``,
+       ``dequeue_merge_order``, ``dequeue_mix_on_two_banks``)
+   * - R74
+     - The interface and the specification give the dequeue queue four
+       places, while it has five, wins at three and stops admission at four.
+     - minor
+     - Both now say five.
+     - document text

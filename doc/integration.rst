@@ -411,8 +411,8 @@ Resets
 low. They may be asserted and released at any time, since the block
 synchronizes them, and each must stay low for at least 100 ns with its clocks
 running (*Kimbolton-QM interface, Resets*). The specification (Resets,
-Minimum lengths) derives that figure from the needs of 5 ns for each of the
-core and memory resets and 40 ns for ``presetn``, and the interface page
+Minimum lengths) derives that figure from the need of 40 ns for each reset,
+four ``pclk`` periods, and the interface page
 says what each reset does alone. The block needs no order among the three,
 because each is released through a synchronizer in every domain that it
 reaches.
@@ -501,10 +501,16 @@ but a stamp that is ahead at a bucket change is filed as the oldest queue.
 
 The setting of ``ts_shift`` reaches the core at a cycle that the pipeline
 can't see. It is changed only with traffic stopped and is followed by a core
-reset, so that both copies restart together. ``ts_shift`` must also be large
+reset, so that both copies restart together. ``presetn`` alone leaves the
+block's ``ts_shift`` as it was. ``ts_shift`` must also be large
 enough that the wheel, 2^(16 + ts_shift) core cycles, spans the longest time
 a packet can wait, because a dequeue event whose new head is older than that
 is taken for a young head.
+
+VOQ ``v`` lives in bank ``v[2:0]``, and each bank takes one access a cycle.
+The VOQ numbering should spread busy queues over ``v[2:0]``, because
+arrivals concentrated on one bank lose admission cycles to that bank's
+dequeues and sweep operations, and then fall below line rate.
 
 Every VOQ must keep one traffic class. The dequeue event's ``bytes`` must not
 exceed what the VOQ holds, or ``deq_underflow`` is set and the counts stop at
@@ -1004,6 +1010,53 @@ area within 17.3 um of one and 39.2 um of four
 that a fix uses.
 
 .. include:: spare_cells.rst
+
+Release 1.6 at 900 MHz
+----------------------
+
+Release 1.6 mends ten faults of the RTL that every earlier release shares
+(*Kimbolton-QM specification, Release 1.6: mends of faults found at the
+ports*). It is laid out again from its RTL with release 1.4's settings and
+release 1.5's constraints, in release 1.1's slot: ports, pins, pin order,
+outline and abstract are release 1.1's. ``make GRADE=1v6 views`` writes
+its views into ``build/views_1v6``.
+
+What the top level and its neighbours see change from release 1.5:
+
+- The HBM side. ``evict_valid`` and ``evict_cmd`` now change only at
+  ``clk_mem`` edges. At a reset of the engine the command stays offered
+  until the second rising edge of ``clk_mem`` after the assertion (the third
+  when the assertion comes within a setup time of an edge), and a command
+  taken before then has issued: its completion is of the epoch before the
+  reset. A completion presented at the first edge after the assertion is
+  still taken. The HBM side keeps its completions back from the assertion,
+  as before.
+- The token buckets stay empty after a reset of the engine until the
+  register set has reached the memory domain again, within five ``pclk``
+  cycles, so the first command after a reset comes a little later than in
+  release 1.5. Settings written during the reset are in force for it.
+- ``presetn`` alone leaves the block's ``ts_shift``, so the packet
+  pipeline's copy of the time base stays in step. ``STATUS`` bits cleared by
+  writing 1 stay clear over ``presetn``.
+- The minimum length of each reset is still 100 ns. Its need is now 40 ns
+  for every reset, because the register block must see a reset of the
+  engine on ``pclk``.
+- Admission. After a run of bank conflicts, ``enq_ready`` is high again
+  within 32 cycles once the conflicts stop, also under a dequeue in every
+  cycle, where release 1.5 could hold it low for as long as the dequeues
+  went on.
+- Clock arrival. The layout's own trees put the mean arrival of the
+  registers in func at SS at 232.7 ps (core), 191.3 ps (memory) and
+  197.3 ps (APB) from the clock ports, and at 152.8, 127.6 and 130.0 ps at
+  FF (``make GRADE=1v6 clock_arrival``). The hand-off timing models carry
+  them.
+- Nothing else: ports, pins, power, the scan protocol and the clock
+  controllers are release 1.5's. The scan chains are the layout's own.
+
+Releases 1.0 to 1.5 keep these faults. The spare groups of release 1.6 lie
+where release 1.4's do, and none is used:
+
+.. include:: spare_cells_1v6.rst
 
 Open items
 ----------

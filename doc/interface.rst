@@ -171,8 +171,10 @@ Ports
      - scan chain outputs
 
 A valid/ready transfer takes place at a rising edge at which both are high.
-``deq_valid`` and ``cpl_valid`` have no ready: every event presented is taken,
-except as stated under resets below.
+``enq_valid`` and ``enq_desc`` may change at any edge at which ``enq_ready``
+is low, and only a descriptor that is taken is judged. ``deq_valid`` and
+``cpl_valid`` have no ready: every event presented is taken, except as stated
+under resets below.
 
 Enqueue descriptor
 ------------------
@@ -299,7 +301,9 @@ Eviction command
      - the engine's reset epoch when the command issues, 0 to 31, returned
        by the completion with the slot (see Resets for how it changes)
 
-``evict_cmd`` holds no defined value while ``evict_valid`` is low.
+``evict_cmd`` holds no defined value while ``evict_valid`` is low. Once
+offered, ``evict_valid`` and ``evict_cmd`` hold until ``evict_ready`` takes
+the command, and only a reset of the engine withdraws it.
 
 A command never crosses a 64 KB page: ``offset + length`` is at most 65,536.
 The commands of one VOQ go out in order, and each continues where the last one
@@ -370,14 +374,16 @@ average. A free that finds the queue full is lost without being counted, and
 its page stays taken until the next core reset. Only a core reset empties
 the queue and sets all pages free again, so a memory reset neither clears
 nor stops the queue. Completions presented while the engine is in reset are
-not taken.
+not taken, except at the first edge after the reset's assertion (see
+*Requests that meet*).
 
 Registers
 ---------
 
 The APB interface is APB4 without ``pprot`` and ``pstrb``. Accesses are 32-bit
-words, ``paddr[1:0]`` are ignored, and an address that no register uses reads
-zero and returns ``pslverr`` high. Writes to read-only registers are ignored
+words and ``paddr[1:0]`` are ignored. Any access to an address that no
+register uses returns ``pslverr`` high, and a read of it returns zero. Bits
+that no field uses read as zero. Writes to read-only registers are ignored
 without an error. ``pready`` is high in the access phase except during a
 write to ``RATE`` or ``BOUND``, which holds it low for 40 cycles or less while
 the byte limit is computed.
@@ -476,6 +482,18 @@ The byte limit of a class is ``floor(BOUND / RATE)``, capped at
 16,760,832 (2^24 - 1 - 16,383, so that an admitted arrival never saturates a
 count). With ``RATE`` zero the limit is the cap. Counters are 32-bit
 snapshots of the core and memory domains, at most 64 pclk cycles old.
+During a reset of the engine, ``COMMANDS``, ``OLD_COMPLETIONS`` and
+``OLD_PAGE_FREES`` read their values from before it until 64 pclk cycles
+after the engine runs again. A read of ``DROPS`` during a core reset may
+include arrivals that the reset flushed.
+``STATUS.core_clearing`` reads 1 while the core clears its memories after a
+core reset, and ``mem_init`` while the memory domain sets up its pages. Each
+may also read 1 while the reset that starts it is asserted.
+
+A pseudo-channel with ``TOKEN_DEPTH`` below 2,048 or ``TOKEN_RATE`` 0 never
+earns the 2,048 tokens of a command, so it issues none. The engine then waits
+at the first command for that channel, and selection stops once all eight
+requests are outstanding.
 
 ``CTRL``, ``FILL_THRESHOLD``, the limits and the token settings reach the core
 and memory domains as one set after each APB write, at most 64 pclk cycles
@@ -488,13 +506,22 @@ Age wheel and eviction
 ----------------------
 
 The time base ``now`` is a 16-bit counter in the core domain that advances by
-one every ``2^ts_shift`` core cycles. The current bucket is ``now[15:11]``.
+one every ``2^ts_shift`` core cycles. It takes ``ts_shift`` from every write
+of ``CTRL``, and during a core reset from the register set as it stands, but
+not from the reset value that ``presetn`` sends. A ``ts_shift`` written late
+in a core reset can reach the core shortly after the release, so at the
+2,048th core cycle after the release ``now`` is set to the value that the
+``ts_shift`` then in force gives for 2,048 cycles. Until then ``now`` is in
+bucket 0 at any ``ts_shift``. The current bucket is ``now[15:11]``.
 The age of bucket ``b`` is ``(now[15:11] - b) mod 32``. The packet pipeline
 stamps descriptors and dequeue events with the same time base.
 
 Selection runs while ``evict_enable`` is 1 and ``FILL`` is above
-``FILL_THRESHOLD``. It picks a VOQ from the oldest non-empty bucket of some
-lane. Which lane's pick goes first is free. A pick is checked against the
+``FILL_THRESHOLD``. Selection compares the unsaturated on-chip sum with
+``FILL_THRESHOLD``, so it runs also while ``FILL`` reads its saturated value
+of 2^32 - 1. It picks a VOQ from the oldest non-empty bucket of some lane.
+There are two lanes, one for VOQs 0 to 511 and one for VOQs 512 to 1,023.
+Which lane's pick goes first is free. A pick is checked against the
 queue word:
 
 - no on-chip bytes: the pick is stale, its wheel bit is cleared and nothing
@@ -510,8 +537,21 @@ moved to ``{k + 1, 11'b0}`` and the wheel's bits of bucket ``k`` are merged
 into bucket ``k + 1``, so that a head older than the wheel stays the oldest.
 If this is not finished when ``now`` enters the bucket, ``sweep_late`` is set.
 
+Picks, validations, rollbacks and the sweep use the banks through one
+maintenance port. Dequeues always go first, and arrivals give way to a
+maintenance operation after it has lost to them four times. Maintenance of a
+bank therefore waits while every cycle brings a dequeue to that bank. A pick
+taken before selection stops is validated once its bank is free, and a sweep
+held off past the bucket change sets ``sweep_late``. The sweep needs 1,024
+operations per bucket period, 128 on each bank, so it keeps up while each
+bank has a cycle without a dequeue at least once in 16 cycles at
+``ts_shift`` 0 (once in 32 at 1, and so on), with room left for the
+validations.
+
 At most eight eviction requests are outstanding. A request stays outstanding
-until its last command has issued on the east port.
+until its last command has issued on the east port. With no free page, the
+engine waits for a page free before a command that needs a new page, and
+eviction stops meanwhile.
 
 Resets
 ------
@@ -539,12 +579,20 @@ the reset must clear, given per reset below.
        counted. The page frees waiting in the free queue are discarded
        without being counted. After the reset the memory domain initializes
        the free pages (all free) and tail pages (all empty), and takes no
-       request until that is done (256 clk_mem cycles).
+       request until that is done (256 clk_mem cycles). ``enq_ready`` rises
+       at the 130th rising edge of ``clk_core`` after ``rst_core_n`` rises,
+       so the first arrival can be taken at the 131st, or one edge later
+       when the synchronizer takes an extra edge. A core reset leaves
+       ``STATUS.deq_underflow`` and ``sweep_late`` as they are.
    * - ``rst_mem_n``
      - 100 ns
      - Clears the engine's request in progress, its command slots and token
        buckets, and the request crossing from both sides. ``evict_valid`` is
-       low from the assertion until the engine runs again. The free pages,
+       low from the second rising edge of ``clk_mem`` after the assertion
+       until the engine runs again, or from the third when the assertion
+       comes within a setup time of an edge. A command that ``evict_ready``
+       takes before then has issued, and the block counts and records it as
+       usual. The same holds at the assertion of ``rst_core_n``. The free pages,
        the tail pages and the free queue are kept, and the queue goes on
        applying its page frees during the reset. The epoch advances, so slot
        returns of commands issued before the reset are dropped and counted.
@@ -556,16 +604,20 @@ the reset must clear, given per reset below.
      - 100 ns
      - Sets every register to its reset value, clears ``DEQ_DISCARDS``, and
        sends the register set to the core and memory domains as after a
-       write.
+       write. The time base keeps its ``ts_shift`` until ``CTRL`` is written
+       or a core reset comes.
 
 ``enq_ready`` and ``verdict_valid`` are low from the first ``clk_core`` edge
-after ``rst_core_n`` falls. A dequeue is discarded and counted when its edge
+after ``rst_core_n`` falls, and no arrival is taken at an edge at which
+``rst_core_n`` is low. A dequeue is discarded and counted when its edge
 falls in the core reset, or in the clear while ``enq_ready`` is low; the
 cycle in which ``enq_ready`` first rises takes both an arrival and a
 dequeue. ``DROPS``, ``STALE_PICKS``, ``COMMANDS``, ``OLD_COMPLETIONS`` and
 ``OLD_PAGE_FREES`` are cleared by ``rst_core_n`` alone, so the last three
 survive a memory reset.
-The token buckets are empty after every engine reset. After a core reset the
+The token buckets are empty after every engine reset, and stay empty until
+the register set has reached the memory domain again, within five ``pclk``
+cycles after the engine leaves its reset. After a core reset the
 first command of each VOQ starts a free page at offset 0. The limit and the
 rate used for one verdict always come from the same register set.
 
@@ -650,13 +702,25 @@ one after the other in that order.
        on-chip bytes.
    * - An arrival and a dequeue to different VOQs of one bank, taken at one
        edge
-     - One of them waits. Arrival and dequeue take turns, and the dequeue
-       goes first whenever three of the four places of the dequeue queue are
-       in use. A waiting arrival adds one cycle to its verdict for each cycle
-       it waits and can take ``enq_ready`` low. Waiting never changes the
+     - VOQ ``v`` is in bank ``v[2:0]``. One of them waits. Arrival and
+       dequeue take turns, and the dequeue goes first whenever three of the
+       five places of the dequeue queue are in use. A waiting arrival adds
+       one cycle to its verdict for each cycle it waits. While the dequeue
+       queue holds four entries, ``enq_ready`` is low in the cycles in which
+       the arrival at the head of the block's buffer would wait for its bank
+       or for a dequeue of its VOQ. Once arrivals and dequeues no longer
+       meet on a bank, also when an arrival and a dequeue of one VOQ come in
+       every cycle, ``enq_ready`` is high again within 32 cycles, and no
+       dequeue is lost. Waiting never changes the
        order of the updates of one VOQ. An arrival is judged after every
        dequeue of its VOQ taken before it and before every one taken after
        it, also when one of the two has waited.
+   * - Dequeues of one VOQ with no arrival of that VOQ taken between them
+     - They may be applied as one update, with their bytes summed and the
+       head timestamp of the last. The result is that of applying them in
+       turn, an underflow included (both counts zero and
+       ``STATUS.deq_underflow`` set), and no access sees the VOQ between
+       them.
    * - Back-to-back arrivals to one VOQ
      - Each is judged on a ``Q`` that includes every earlier admitted
        arrival, with no stall. For example, with ``L`` = 10,000 and 9,000
@@ -668,6 +732,12 @@ one after the other in that order.
      - The set wins and the clear is cancelled, also when both would be
        written in the same cycle. The set also reaches any lane that holds a
        copy of the word, so the VOQ can be picked.
+   * - A VOQ filed in a bucket older than the word that its lane is picking
+       from
+     - The lane gives up its word and searches again from the older bucket.
+       A pick from the younger word in the cycle in which the lane sees the
+       older bucket still goes out, so at most one pick of the younger
+       bucket follows the set.
    * - A pick and a dequeue that empties the queue
      - The order is free. If the dequeue is applied first, the pick is
        stale. ``STALE_PICKS`` counts it, its wheel bit is cleared, nothing
@@ -684,9 +754,12 @@ one after the other in that order.
        every on-chip byte, the arrival files the VOQ again under its head's
        bucket, and that set cancels the clear that the validation queued.
    * - A completion and a memory reset
-     - A completion presented from the assertion of ``rst_mem_n`` (or
-       ``rst_core_n``) until the engine runs again is not taken. Its slot
-       return and its page free are both lost, and it is not counted. A
+     - A completion presented at the first rising edge of ``clk_mem`` after
+       the assertion of ``rst_mem_n`` (or ``rst_core_n``) is taken and judged
+       as usual, and so is one at the second edge when the assertion comes
+       within a setup time of the first. From the next edge until the engine
+       runs again, no completion is taken. Its slot return and its page free
+       are both lost, and it is not counted. A
        completion presented at the fourth rising edge of ``clk_mem`` after
        the later of the two resets rises, or later, is taken. The HBM side
        holds its completions back until then. A completion taken at the last

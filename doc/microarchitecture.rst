@@ -25,7 +25,7 @@ Hierarchy
      - pclk, scan_clk
      - test clock mux of the APB domain
    * - ``u_rst_*``
-     - ``rst_sync``
+     - ``rst_sync``, ``rst_sync_clocked``
      - each
      - reset synchronizers, bypassed in test mode
    * - ``u_apb_regs``
@@ -51,12 +51,23 @@ Hierarchy
 
 Every SRAM, clock gate, clock mux, latch and synchronizer stands behind one of
 the wrappers ``sram_*``, ``clk_gate``, ``clk_mux``, ``clk_latch``,
-``sync_bit`` and ``rst_sync``. No other module instantiates a cell of the kit.
+``sync_bit``, ``rst_sync`` and ``rst_sync_clocked``. No other module
+instantiates a cell of the kit.
 
 Resets inside the block
 -----------------------
 
 Each domain's logic uses a synchronized reset as a synchronous reset.
+``rst_sync`` clears both of its stages asynchronously, so its output falls
+as soon as its reset input does. ``rst_sync_clocked`` clears only its first
+stage, so its output falls at the next clock edge, like its release. The
+two resets of the engine and of the core's side of the request crossing
+(``core_xrst_n``, ``mem_rst_n``) use ``rst_sync_clocked``, because flops
+that a memory reset does not clear sit behind them: the core's slot state
+behind the crossing's ``wr_ready`` and ``mem_in_reset``, and the engine's
+issue register and slot records behind ``evict_valid``, which comes straight
+from its register. A reset that changed between edges could leave those
+flops half updated.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +82,7 @@ Each domain's logic uses a synchronized reset as a synchronous reset.
      - queue state, pipelines, wheel, lanes, picks
    * - ``core_xrst_n``
      - core
-     - either ``rst_core_n`` or ``rst_mem_n`` low
+     - either ``rst_core_n`` or ``rst_mem_n`` low, from the next core edge
      - the core side of the request crossing
    * - ``core_apb_rst_n``
      - core
@@ -79,10 +90,11 @@ Each domain's logic uses a synchronized reset as a synchronous reset.
      - ``DEQ_DISCARDS``
    * - ``mem_rst_n``
      - mem
-     - either ``rst_core_n`` or ``rst_mem_n`` low
+     - either ``rst_core_n`` or ``rst_mem_n`` low, from the next memory edge
      - the engine's request state, command register valid, command slots,
        token buckets and completion valid, the mem side of the crossing and
-       of the memory status snapshot, the shadow of the token settings
+       of the memory status snapshot, the shadow of the token settings to no
+       tokens
    * - ``mem_core_rst_n``
      - mem
      - ``rst_core_n`` low
@@ -97,7 +109,8 @@ Each domain's logic uses a synchronized reset as a synchronous reset.
    * - ``apb_rst_n``
      - pclk
      - ``presetn`` low
-     - registers
+     - registers, and, while ``mem_rst_n`` is seen low, the source side of
+       the memory settings transfer
 
 ``mem_in_reset`` (core domain) is high while the core is out of reset and the
 memory domain is in reset, as seen through ``core_xrst_n``.
@@ -140,14 +153,30 @@ dequeue at the head of the dequeue queue and the maintenance operation:
 
 - no conflict: all go;
 - the dequeue queue is nearly full (3 of its 5 entries): the dequeue wins
-  against everything;
+  against a lone arrival and against maintenance, and beside a pair it takes
+  the oldest entry of another bank that may go;
 - a maintenance operation that has lost four times to an arrival wins against
   the arrival;
 - otherwise arrival and dequeue alternate, and maintenance goes last.
 
 A losing arrival waits in a two-entry buffer (the port register and one skid
-register), and ``enq_ready`` falls when it is full or while the dequeue queue
-holds four or more entries. ``enq_ready`` is a register output.
+register), and ``enq_ready`` falls when it is full. While the dequeue queue
+holds four or more entries, it also falls unless ``bank_xbar`` sees that the
+arrival at the head of the buffer after this edge is granted in the next
+cycle (``arr_leaves_next``): the queue's first entry is on another bank, no
+dequeue of the arrival's VOQ waits, and no maintenance operation that has
+lost four times meets it. ``enq_ready`` is a register output. Falling for as
+long as the queue holds four would stop admission for good under a dequeue
+in every cycle, since the queue then never drains.
+
+A dequeue of the same VOQ as the queue's last entry, with no arrival of that
+VOQ taken since, is added into that entry (bytes summed, the later head
+timestamp kept) while both byte counts are below 8,192. If that entry leaves
+alone in the same cycle while an arrival waits, the new dequeue goes with it
+to S2. Beside an arrival and dequeue pair, the dequeue pipe takes a queued
+dequeue of another bank, so two entries can leave in one cycle. A run of
+dequeues of one VOQ thus costs one access, and the queue drains after a run
+of bank conflicts even when a dequeue comes in every cycle.
 
 The dequeue queue has five entries, not the four of the plan, because a
 dequeue may have to wait for an older arrival of its VOQ. With no new
@@ -162,7 +191,9 @@ Updates of one VOQ are applied in the order taken, whatever waited:
   dequeue first when taken at the same edge);
 - an arrival is held while the dequeue queue holds an older dequeue of its
   VOQ behind the head, and a dequeue is held while the skid buffer holds an
-  older arrival of its VOQ behind the head.
+  older arrival of its VOQ behind the head;
+- dequeues of one VOQ with no arrival of that VOQ taken between them may be
+  applied as one.
 
 A head timestamp that an arrival or a dequeue writes with
 ``head_ts[15:11] == now_bucket + 1`` (the bucket that the sweep is clearing)
@@ -241,7 +272,14 @@ Holds the time base ``now`` (advancing every ``2^cfg_ts_shift`` cycles,
   bucket, reads that word into a register and picks one VOQ a cycle with a
   find-first-set and clear. A re-read word is masked with the lane's picks
   that are not yet validated. A set is ORed into a lane register that holds
-  its word.
+  its word. When the word loses a set bit to that mask or to a pick, the lane
+  parks the word's bucket, and when any slot of a VOQ in the word is freed,
+  whatever the result, it marks the summary bits of the parked buckets
+  again, so that no set bit of its slice stays without its summary bit. The
+  lane's clock runs one edge after ``select_on`` falls, and that edge ends
+  the search, drops a read in flight (marking its summary bit again) and
+  gives up the held word, so that selection starts again from the summary
+  bits alone.
 - ``evict_pick``: eight slots (credits). A pick takes a free slot and goes to
   the maintenance port as ``MNT_VALIDATE``. ``RES_STALE`` and ``RES_REFILE``
   free the slot at once and clear the wheel bit (and set it under the head's
@@ -249,10 +287,12 @@ Holds the time base ``now`` (advancing every ``2^cfg_ts_shift`` cycles,
   ``{slot, voq, m}`` into the crossing and clears the wheel bit if
   ``res_empty``. A slot is free again when its bit of ``slot_done_toggle``,
   synchronized, differs from the value recorded when the request was pushed.
-- After ``mem_in_reset`` has been high for four cycles, every pushed slot that
+- After ``mem_in_reset`` has been high for six cycles, every pushed slot that
   is not done is rolled back by ``MNT_ROLLBACK(voq, m - issued)``, with
-  ``issued`` read from ``slot_issued_bytes``, which are static while the
-  memory domain is in reset, and the slot is freed.
+  ``issued`` read from ``slot_issued_bytes``, and the slot is freed. The
+  engine's last issue comes at the latest at the second ``clk_mem`` edge
+  after the reset's assertion (2.5 ns), and its done toggle then takes two
+  core stages, so six cycles (6.7 ns) leave the records settled.
 - The sweeper: when ``now`` enters bucket ``k - 1`` it issues ``MNT_SWEEP``
   for all 1,024 VOQs with bucket ``k``, then merges the wheel's bucket ``k``
   into ``k + 1``. Late completion counts in ``st_sweep_lates``.
