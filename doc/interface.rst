@@ -661,8 +661,9 @@ Test modes
 
 With ``test_mode`` 1 and ``scan_en`` 1, every flip-flop shifts on
 ``scan_clk`` along one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``,
-except the first stages of synchronizers, the reset synchronizers and the
-clock controllers' own counters and synchronizers.
+except the first stages of synchronizers, the reset synchronizers, the
+clock controllers' own counters and synchronizers, and the flops of the APB
+clock select.
 Each clock controller has a control register clocked by ``scan_clk``: bit 0
 set asks for two capture pulses, clear for one. It shifts only in shift mode
 and holds otherwise, and it is the first element of chain 0 (controller A)

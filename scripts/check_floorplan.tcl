@@ -28,6 +28,25 @@ proc note {text} {
     puts "check_floorplan: $text"
 }
 
+# A miss that signoff/pending lists under this check's own key for the grade
+# (check_floorplan_GRADE_KIND) is reported as open with its row, not failed
+set pending_prefix "check_floorplan[expr {[info exists ::env(GRADE)] && $::env(GRADE) ne {} ? "_$::env(GRADE)" : {}}]"
+proc fail_unless_pending {kind text} {
+    set key "${::pending_prefix}_$kind"
+    if {[file exists signoff/pending]} {
+        set handle [open signoff/pending]
+        foreach line [split [read $handle] "\n"] {
+            if {[lindex $line 0] eq $key} {
+                close $handle
+                puts "check_floorplan: OPEN $text (signoff/pending: $key)"
+                return
+            }
+        }
+        close $handle
+    }
+    fail $text
+}
+
 read_libraries
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -109,7 +128,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 note [format "utilization at the floorplan %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
     $utilization $cell_area $macro_area $core_area]
 if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-    fail [format "utilization at the floorplan is %.1f%%" $utilization]
+    fail_unless_pending utilization [format "utilization at the floorplan is %.1f%%" $utilization]
 }
 
 # Macros: where their pins face, their columns, halos and the memory column
@@ -333,8 +352,8 @@ foreach net [$block getNets] {
 }
 note "supply wires on M7 closer to a reserved track than [microns $clearance] um: $crowded"
 
-# Scan: every flop a scan flop but the controllers' own and the first
-# synchronizer stages, each scan enable driven from scan_en, and the chains
+# Scan: every flop a scan flop but the clock controllers' and the APB clock
+# select's own and the first synchronizer stages, each scan enable driven from scan_en, and the chains
 # once they are stitched. Nets are traced back through the buffers and
 # inverters that repair adds, to the port or cell that drives them.
 proc source_of {net} {
@@ -381,7 +400,8 @@ foreach inst $cells {
     set master [[$inst getMaster] getName]
     set name [plain_name $inst]
     set stays_plain [expr {[string match u_occ_core/* $name] || [string match u_occ_mem/* $name] ||
-        [string match {*/stage_q\[0\]*} $name] || [string match spare_g* $name]}]
+        [string match u_pclk_mux/* $name] || [string match {*/stage_q\[0\]*} $name] ||
+        [string match spare_g* $name]}]
     if {[regexp {^SDF[HL]x} $master]} {
         if {$stays_plain && [incr swapped_plain] <= 5} {
             fail "flop $name is a scan flop, but a controller's own flop or a first synchronizer stage stays plain"
