@@ -607,6 +607,8 @@ the reset must clear, given per reset below.
        write. The time base keeps its ``ts_shift`` until ``CTRL`` is written
        or a core reset comes.
 
+At power-up the resets count as asserted from the start, so ``evict_valid``
+may hold any value until the second rising edge of ``clk_mem``.
 ``enq_ready`` and ``verdict_valid`` are low from the first ``clk_core`` edge
 after ``rst_core_n`` falls, and no arrival is taken at an edge at which
 ``rst_core_n`` is low. A dequeue is discarded and counted when its edge

@@ -89,6 +89,24 @@ kimbolton_qm_1v5,setup_slack_ns,0.035676
 kimbolton_qm_1v5,synth_cells,46354
 kimbolton_qm_1v5,timed_endpoints,74935
 kimbolton_qm_1v5,wire_length_um,409917
+kimbolton_qm_1v6,bench_linerate_incast_pct,106.68
+kimbolton_qm_1v6,bench_linerate_pct,104.16
+kimbolton_qm_1v6,bench_linerate_uniform_pct,104.16
+kimbolton_qm_1v6,bench_throughput_pct,100
+kimbolton_qm_1v6,bench_verdict_latency_cycles,8
+kimbolton_qm_1v6,cell_area_um2,9029.63
+kimbolton_qm_1v6,core_area_um2,30211.4
+kimbolton_qm_1v6,die_area_um2,30970.1
+kimbolton_qm_1v6,excepted_endpoints,28265
+kimbolton_qm_1v6,exceptions,39
+kimbolton_qm_1v6,hold_slack_ns,0.016095
+kimbolton_qm_1v6,max_delays_ns,12.361
+kimbolton_qm_1v6,period_ns,1.111
+kimbolton_qm_1v6,power_mw,46.15
+kimbolton_qm_1v6,setup_slack_ns,0.041475
+kimbolton_qm_1v6,synth_cells,48654
+kimbolton_qm_1v6,timed_endpoints,78723
+kimbolton_qm_1v6,wire_length_um,443776
 kimbolton_qm_eco,bench_linerate_incast_pct,106.68
 kimbolton_qm_eco,bench_linerate_pct,104.32
 kimbolton_qm_eco,bench_linerate_uniform_pct,104.32
