@@ -922,7 +922,8 @@ power_sources: $(SOURCES_DEF)
 
 # The whole sign-off: release 1.0 rebuilt to GDS and the 1.1 ECO on it, the
 # project's own checks on both layouts, the hand-off views of 1.1 and their
-# check, and the sign-off command on each
+# check, and the sign-off command on each, then each layout from synthesis
+# (the 1 GHz grade, releases 1.4 and 1.6) with its own
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 
 signoff: layout equivalence_final power_sources clock_report slvt_share $(VIEW_SRAMS)
@@ -933,8 +934,13 @@ signoff: layout equivalence_final power_sources clock_report slvt_share $(VIEW_S
 	$(MAKE) --no-print-directory eco eco_checks views
 	signoff run $(ECO_CONFIG)
 	$(MAKE) --no-print-directory views_check views_check_fails
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) grade_signoff &&) true
-	$(MAKE) --no-print-directory modes_signoff
+	$(foreach grade,$(filter-out $(ECO_GRADES),$(GRADES)),$(MAKE) --no-print-directory GRADE=$(grade) grade_signoff &&) true
+
+# ECOs that release 1.6 does not build on: release 1.3's two layouts and
+# release 1.5's metal-only fix. Release 1.6 takes their patches as sources,
+# but not their layouts, so they stay out of make signoff and run alone
+# with make modes_signoff and make GRADE=1v5 grade_signoff.
+ECO_GRADES := 1v5
 
 # Layouts from synthesis on release 1.1's pins, each with its core period
 # for the controller simulation, the sources of its simulations, the rule
