@@ -449,3 +449,43 @@ cells without tap cells. The record of each run is beside this page.
      - the release layouts
      - the release layouts
      - the release layouts
+   * - r44
+     - 1535271, faee0f8
+     - release 1.6 RTL: mends of R64 to R73, each with a directed test that fails on release 1.5's RTL, folded into the twelve sign-off runs; the review of the mends (R72 to R74)
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+   * - r45
+     - e480eca (layout), faee0f8 (bench), fd56c84 (release run)
+     - release 1.6 laid out again on release 1.1's pins; three layouts signed off on the way (power 46.864 mW over 46.8, then the power-up check of the bench), then SIGNOFF PASS with --record, 30 passed; own checks, views
+     - +41.5
+     - 0
+     - +16.1 (FF)
+     - 0 (7,734 tracks over after the first routes)
+     - 0 judged, 0 router violations
+     - 61,008 (1,848 spares)
+     - 57.4%
+   * - r46
+     - 72c6c2d
+     - crossing entries narrowed to their reasons; releases 1.0 to 1.5 give 1,248 unlisted crossings of the issued byte counts in func and in capture, now open rows
+     - the release layouts
+     - the release layouts
+     - the release layouts
+     - the release layouts
+     - the release layouts
+     - the release layouts
+     - the release layouts
+   * - r47
+     - fd56c84 (r45 layout)
+     - DRC of release 1.6 over the default draw and seeds 1 to 4: all clean, 181 of 340 windows over 5 draws
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - 0 judged
+     - not a layout
+     - not a layout

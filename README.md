@@ -13,7 +13,10 @@ PLL clocks running, as an ECO on 1.1 and on 1.2. Release 1.4 lays 1.3's
 function out again at 900 MHz, with clock gates on the registers' enables,
 22% less power in the cells and spare cells for metal-only fixes. Release
 1.5 gives the APB domain a glitch-free clock select like the controllers',
-made in metal from 12 of 1.4's spare cells.
+made in metal from 12 of 1.4's spare cells. Release 1.6 mends ten faults of
+the RTL that every earlier release shares (resets that reached state between
+clock edges, admission, selection order, the register transfers) and is laid
+out again at 900 MHz in 1.1's slot.
 
 ## Releases
 
@@ -26,6 +29,7 @@ made in metal from 12 of 1.4's spare cells.
 | 1.3 at 1 GHz | the same ECO on the routed 1.2 layout | 1 GHz | r28, `SIGNOFF PASS` | 0344dc6 |
 | 1.4 | 1.3's function laid out again at 900 MHz in 1.1's slot (1.1's outline, pins and abstract), with clock gates and 88 spare-cell groups | 900 MHz | r34, `SIGNOFF PASS` | be30a1d |
 | 1.5 | metal-only ECO on the routed 1.4 layout: the APB clock select made glitch-free from 12 spare cells, no cell added, removed or moved | 900 MHz | r40, `SIGNOFF PASS` | 49c8585 |
+| 1.6 | 1.5's function with the mends of ten RTL faults, laid out again at 900 MHz in 1.1's slot with 1.4's settings | 900 MHz | r45, `SIGNOFF PASS` | fd56c84 |
 
 All of them stay buildable. `make layout` rebuilds the 1.0 database and the
 ECO (`eco/epochs.patch` on a copy of the RTL, model and bench, and
@@ -53,6 +57,17 @@ stage (`flow/spare_eco.tcl`) connects the spare cells that
 constraints of `constraints/1v5` and the settings of `flow/grade_1v5.tcl`
 over 1.4's. Its plan is the specification's section *Release 1.5: a
 metal-only fix of the APB clock select*.
+`make GRADE=1v6 layout` builds release 1.6 in `build/1v6` from synthesis of
+its RTL, `eco/mends.patch` applied after the patches of 1.1, 1.3 and 1.5,
+with the constraints of `constraints/1v5`, the settings of
+`flow/grade_1v6.tcl` over 1.4's and the pins of 1.1's final layout. Its plan
+is the specification's section *Release 1.6: mends of faults found at the
+ports*.
+Releases 1.0 to 1.5 keep the ten faults that 1.6 mends (design review rows
+R64 to R73). Their sign-off configurations now list the slot records'
+crossing, which their engine can write at a memory reset's assertion, as an
+open row, so their sign-off reads `SIGNOFF OPEN` from commit 72c6c2d on;
+their release runs above passed under the entry that 72c6c2d takes away.
 `make signoff` from a clean checkout of 8df474d (run r43, 3 hours 50
 minutes on a busy machine) built and signed off all seven layouts (1.0,
 1.1, 1.2, both 1.3 layouts, 1.4 and 1.5), each `SIGNOFF PASS` with every
@@ -61,12 +76,15 @@ run's (digests in `runs/r43_clean_checkout.rst`). An earlier attempt on
 3ca62e2 stopped at 1.5, whose sign-off found no synthesized netlist of its
 RTL; commit 84b70ea builds it. CI passed in 1,052 s on an idle machine on
 commit e49233b (r40), and in 1,093 s and 1,159 s on 8c7ea21 and b17a0ef
-beside the clean-checkout run (r43).
+beside the clean-checkout run (r43). With release 1.6's bench, early check
+and probe, it passed in 1,544 s on commit faee0f8 beside a whole sign-off
+run (r45).
 
 ![Routed layout, release 1.1](doc/layout.png)
 ![Routed layout, release 1.2 at 1 GHz](doc/layout_1ghz.png)
 ![Routed layout, release 1.4](doc/layout_1v4.png)
 ![Release 1.5's fix: the two spare groups, the APB clock cell between them and the fix's nets](doc/layout_1v5_fix.png)
+![Routed layout, release 1.6](doc/layout_1v6.png)
 
 The two release 1.3 layouts differ from these by 46 and 52 cells beside the
 two controllers, and look the same at this scale. Release 1.5 is 1.4's
@@ -84,39 +102,41 @@ and those of release 1.4 from its first whole sign-off run r31 (the layout
 of commit 17fbf14), which its recording run and its release run r34 (commit be30a1d) repeated,
 and those of release 1.5 from its first whole sign-off run r38 (the layout
 of commit be69332), which its recording run and its release run r40 (commit
-49c8585) repeated.
+49c8585) repeated, and those of release 1.6 from its recording run r45 (the
+layout of commit e480eca, the bench of commit faee0f8), which its release
+run, on the sources of commit fd56c84, repeated to the digit (r45).
 The project's own checks ran on the same layouts. Slack is extracted, with
 5% derates and the specification's uncertainties. The limits are the same
 for all, but for the core period.
 
-| Target | Limit | 1.1 at 900 MHz | 1.3 at 900 MHz | 1.2 at 1 GHz | 1.3 at 1 GHz | 1.4 at 900 MHz | 1.5 at 900 MHz | Where |
-|---|---|---|---|---|---|---|---|---|
-| Core clock period | 1.111 / 1.000 ns | 1.111 ns | 1.111 ns | 1.000 ns | 1.000 ns | 1.111 ns | 1.111 ns | constraints |
-| Setup, SS 0.63 V 100 C, func / shift / capture | >= 0 | +44.3 / +95.6 / +44.3 ps | +44.4 / +95.5 / +44.4 ps | +36.8 / +58.5 / +36.8 ps | +36.8 / +58.2 / +36.8 ps | +35.7 / +88.7 / +35.7 ps | +35.7 / +88.7 / +35.7 ps | sign-off slack |
-| Hold, SS, every mode | >= 0 | +46.2 ps | +46.2 ps | +43.0 ps | +43.0 ps | +39.3 ps | +39.3 ps | sign-off slack |
-| Hold, FF, every mode | >= 0 | +18.8 ps | +18.8 ps | +18.0 ps | +18.0 ps | +16.2 ps | +16.4 ps | sign-off slack (estimate: RAM views typical only) |
-| Skew, clk_core / clk_mem, every mode | <= 80 ps | 20.0 / 25.1 ps | 20.0 / 25.1 ps | 18.3 / 6.5 ps | 18.3 / 6.6 ps | 21.7 / 15.0 ps | 21.7 / 14.8 ps | `make eco_checks`, `GRADE=1ghz layout`, `occ_checks`, `1ghz_occ_checks`, `GRADE=1v4 layout` (worst corner) |
-| Insertion delay from the port, clk_core / clk_mem | <= 350 ps | 299.9 / 279.3 ps | 300.3 / 279.6 ps | 320.7 / 291.2 ps | 320.7 / 291.2 ps | 317.2 / 293.0 ps | 317.2 / 293.0 ps | same (shift, SS) |
-| Controller selects against their clocks (A2 after the fall / before the next rise) | >= 50 ps each | static mux | 76.6 / 289.2 ps | static mux | 78.6 / 240.2 ps | 140.1 / 206.7 ps | 140.1 / 206.7 ps; APB select 65.5 / 4,803.2 ps | `make occ_select_timing`, `1ghz_occ_select_timing`, `GRADE=1v4 release14_select_timing` (worst corner) |
-| SLVT share | <= 32% of cells | 5.2% (3,006 of 58,037) | 5.2% (3,006 of 58,059) | 5.3% (3,099 of 58,737) | 5.3% (3,099 of 58,765) | 4.0% (2,348 of 58,553) | 4.0% (2,348 of 58,553) | own checks |
-| Static IR drop per rail, VSS / VDD | <= 3% | 1.76% / 1.40% | 1.76% / 1.40% | 1.77% / 1.33% | 1.77% / 1.33% | 1.76% / 1.36% | 1.76% / 1.36% | sign-off ir (estimate, RAM power as stated) |
-| Power at TT, workload | <= 46.8 mW for 1.4 | 48.1 mW | 48.1 mW | 48.4 mW | 48.4 mW | 45.2 mW (cells 10.1 mW) | 45.2 mW | sign-off power |
-| Verdict latency | <= 10 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | bench, workload |
-| Throughput, arrival and dequeue every cycle | >= 100% | 100.0% | 100.0% | 100.0% | 100.0% | 100.0% | 100.0% | bench, workload |
-| Line rate, 160-byte packets, uniform / incast | >= 100% | 104.3% / 106.7% | 104.3% / 106.7% | 104.2% / 106.7% | 104.2% / 106.7% | 104.3% / 106.7% | 104.3% / 106.7% | bench, linerate (25 of 27 cycles at either clock) |
-| Controller simulation | exact pulses, no short phase at any mode change | passes under the rule of 1.0 to 1.2 (`+static_mode`); fails with the clocks running | passes, 50 seeds at each core period on the RTL and on the final netlist | as 1.1 | passes, as at 900 MHz | passes, 50 seeds at 1.111 ns on the RTL and on the final netlist | passes with the APB select, 50 seeds at 1.111 ns on the RTL and on the final netlist (r37) | `make occ_draws`, `occ_checks`, `1ghz_occ_checks`, `GRADE=1v4 grade_checks` (r25, r26, r31) |
-| Scan shift through all 16 chains | every chain | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | own checks |
-| Placed cells | about 50,000 | 58,037 routed | 58,059 routed | 58,737 routed | 58,765 routed | 58,553 routed, 1,848 of them spares | 58,553 routed, 12 spares used | sign-off placement |
-| Utilization | 52% at the floorplan | 55.4% routed | 55.4% routed | 55.7% routed | 55.7% routed | 55.7% routed | 55.7% routed | sign-off placement |
-| Die, pins, abstract | 1.2:1, at most 30,971 um2 | 192.78 x 160.65 um | 1.1's ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | 1.2's ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | 1.1's, 1.4's base layers ([frozen], 0 changes) | sign-off frozen, `lef_compare` |
-| DRC, LVS, routing | clean | 0 judged markers in 245 of 340 windows over 25 draws (r14), LVS clean, 0 router violations | 0 judged markers in 246 of 340 windows over 26 draws, all 13 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 245 of 340 windows over 25 draws (r20), LVS clean, 0 router violations | 0 judged markers in 256 of 340 windows over 40 draws, all 20 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 244 of 340 windows over 25 draws (r33), LVS clean, 0 router violations | 0 judged markers in 257 of 340 windows over 39 draws, 20 of the 21 with a changed wire and every one with a used spare (r39); LVS clean, 0 router violations | sign-off decks, routing, r27, r32, r33 |
-| Coverage, lines / branches | >= 90% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | sign-off coverage |
-| Mutants, all / control | >= 85% / 70% | 93.3% / 85% (1.0's draw, r11) | 93.3% / 85% | 90% / 80% (the grade's draw) | 90% / 80% | 93.3% / 85% | 93.3% / 85% | sign-off mutants |
-| ECO size: cells added / removed / moved, nets routed again | the plan's: 2,600 / 1,000 / 0 / 7,000 for 1.1, 60 / 40 / 0 / 150 for 1.3, 0 / 0 / 0 / 40 for 1.5 | 2,258 / 891 / 0 / 5,949 | 46 / 24 / 0 / 103 | not an ECO | 52 / 24 / 0 / 103 | not an ECO | 0 / 0 / 0 / 25 (metal only) | sign-off frozen, goals |
-| Equivalence of the final netlist with its RTL | proved | proved (1.1's RTL) | proved (1.3's RTL) | proved (1.1's RTL) | proved (1.3's RTL) | proved (1.3's RTL) | proved in parts (1.5's RTL): the fix's cells, the rest against 1.4 (r38) | own equivalence targets |
-| Cells outside the ECO against the base netlist | same master, same nets | not checked | 58,027 kept, 1 pin behind an added buffer | not an ECO | 58,727 kept, 7 pins behind added buffers | not an ECO | 58,567 kept, 39 pins of the fix changed | `make occ_netlist_compare`, `1ghz_occ_netlist_compare` |
-| Hand-off views against flat timing | within 5 ps | within 4.57 ps | within 4.57 ps | within 4.89 ps | within 4.38 ps | within 2.75 ps | within 2.75 ps | `make views_check`, `GRADE=... views_check` |
-| Spare cells: a whole group / four groups from any point of the standard-cell area | <= 16 / 40 um, the plan's (1.5: 18 / 40 um over whole groups) | none | none | none | none | 88 groups, 1,848 cells: 11.5 / 39.2 um | 12 used in 2 groups; the 86 whole ones 17.3 / 39.2 um | `make GRADE=1v4 spare_cells` |
+| Target | Limit | 1.1 at 900 MHz | 1.3 at 900 MHz | 1.2 at 1 GHz | 1.3 at 1 GHz | 1.4 at 900 MHz | 1.5 at 900 MHz | 1.6 at 900 MHz | Where |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock period | 1.111 / 1.000 ns | 1.111 ns | 1.111 ns | 1.000 ns | 1.000 ns | 1.111 ns | 1.111 ns | 1.111 ns | constraints |
+| Setup, SS 0.63 V 100 C, func / shift / capture | >= 0 | +44.3 / +95.6 / +44.3 ps | +44.4 / +95.5 / +44.4 ps | +36.8 / +58.5 / +36.8 ps | +36.8 / +58.2 / +36.8 ps | +35.7 / +88.7 / +35.7 ps | +35.7 / +88.7 / +35.7 ps | +41.5 / +127.6 / +41.5 ps | sign-off slack |
+| Hold, SS, every mode | >= 0 | +46.2 ps | +46.2 ps | +43.0 ps | +43.0 ps | +39.3 ps | +39.3 ps | +40.7 ps | sign-off slack |
+| Hold, FF, every mode | >= 0 | +18.8 ps | +18.8 ps | +18.0 ps | +18.0 ps | +16.2 ps | +16.4 ps | +16.1 ps | sign-off slack (estimate: RAM views typical only) |
+| Skew, clk_core / clk_mem, every mode | <= 80 ps | 20.0 / 25.1 ps | 20.0 / 25.1 ps | 18.3 / 6.5 ps | 18.3 / 6.6 ps | 21.7 / 15.0 ps | 21.7 / 14.8 ps | 23.4 / 13.3 ps | `make eco_checks`, `GRADE=1ghz layout`, `occ_checks`, `1ghz_occ_checks`, `GRADE=1v4 layout`, `GRADE=1v6 layout` (worst corner) |
+| Insertion delay from the port, clk_core / clk_mem | <= 350 ps | 299.9 / 279.3 ps | 300.3 / 279.6 ps | 320.7 / 291.2 ps | 320.7 / 291.2 ps | 317.2 / 293.0 ps | 317.2 / 293.0 ps | 317.0 / 275.1 ps | same (shift, SS) |
+| Controller selects against their clocks (A2 after the fall / before the next rise) | >= 50 ps each | static mux | 76.6 / 289.2 ps | static mux | 78.6 / 240.2 ps | 140.1 / 206.7 ps | 140.1 / 206.7 ps; APB select 65.5 / 4,803.2 ps | 131.2 / 174.6 ps; APB select 137.7 / 4,658.9 ps | `make occ_select_timing`, `1ghz_occ_select_timing`, `GRADE=1v4 release14_select_timing`, `GRADE=1v6 release14_select_timing` (worst corner) |
+| SLVT share | <= 32% of cells | 5.2% (3,006 of 58,037) | 5.2% (3,006 of 58,059) | 5.3% (3,099 of 58,737) | 5.3% (3,099 of 58,765) | 4.0% (2,348 of 58,553) | 4.0% (2,348 of 58,553) | 4.8% (2,935 of 61,008) | own checks |
+| Static IR drop per rail, VSS / VDD | <= 3% | 1.76% / 1.40% | 1.76% / 1.40% | 1.77% / 1.33% | 1.77% / 1.33% | 1.76% / 1.36% | 1.76% / 1.36% | 1.75% / 1.37% | sign-off ir (estimate, RAM power as stated) |
+| Power at TT, workload | <= 46.8 mW for 1.4 | 48.1 mW | 48.1 mW | 48.4 mW | 48.4 mW | 45.2 mW (cells 10.1 mW) | 45.2 mW | 46.15 mW | sign-off power |
+| Verdict latency | <= 10 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | bench, workload |
+| Throughput, arrival and dequeue every cycle | >= 100% | 100.0% | 100.0% | 100.0% | 100.0% | 100.0% | 100.0% | 100.0% | bench, workload |
+| Line rate, 160-byte packets, uniform / incast | >= 100% | 104.3% / 106.7% | 104.3% / 106.7% | 104.2% / 106.7% | 104.2% / 106.7% | 104.3% / 106.7% | 104.3% / 106.7% | 104.2% / 106.7% | bench, linerate (25 of 27 cycles at either clock) |
+| Controller simulation | exact pulses, no short phase at any mode change | passes under the rule of 1.0 to 1.2 (`+static_mode`); fails with the clocks running | passes, 50 seeds at each core period on the RTL and on the final netlist | as 1.1 | passes, as at 900 MHz | passes, 50 seeds at 1.111 ns on the RTL and on the final netlist | passes with the APB select, 50 seeds at 1.111 ns on the RTL and on the final netlist (r37) | passes with the APB select, 50 seeds at 1.111 ns on the final netlist and 3 from a power-up in test mode (r45) | `make occ_draws`, `occ_checks`, `1ghz_occ_checks`, `GRADE=1v4 grade_checks` (r25, r26, r31) |
+| Scan shift through all 16 chains | every chain | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | passes, 9,915 elements | passes, 10,455 elements | own checks |
+| Placed cells | about 50,000 | 58,037 routed | 58,059 routed | 58,737 routed | 58,765 routed | 58,553 routed, 1,848 of them spares | 58,553 routed, 12 spares used | 61,008 routed, 1,848 of them spares | sign-off placement |
+| Utilization | 52% at the floorplan | 55.4% routed | 55.4% routed | 55.7% routed | 55.7% routed | 55.7% routed | 55.7% routed | 57.4% routed; 53.1% at the floorplan in 1.1's outline (open row) | sign-off placement |
+| Die, pins, abstract | 1.2:1, at most 30,971 um2 | 192.78 x 160.65 um | 1.1's ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | 1.2's ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | 1.1's, 1.4's base layers ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | sign-off frozen, `lef_compare` |
+| DRC, LVS, routing | clean | 0 judged markers in 245 of 340 windows over 25 draws (r14), LVS clean, 0 router violations | 0 judged markers in 246 of 340 windows over 26 draws, all 13 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 245 of 340 windows over 25 draws (r20), LVS clean, 0 router violations | 0 judged markers in 256 of 340 windows over 40 draws, all 20 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 244 of 340 windows over 25 draws (r33), LVS clean, 0 router violations | 0 judged markers in 257 of 340 windows over 39 draws, 20 of the 21 with a changed wire and every one with a used spare (r39); LVS clean, 0 router violations | 0 judged markers in 181 of 340 windows over 5 draws (r47), LVS clean, 0 router violations | sign-off decks, routing, r27, r32, r33 |
+| Coverage, lines / branches | >= 90% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 99.2% / 98.2% | sign-off coverage |
+| Mutants, all / control | >= 85% / 70% | 93.3% / 85% (1.0's draw, r11) | 93.3% / 85% | 90% / 80% (the grade's draw) | 90% / 80% | 93.3% / 85% | 93.3% / 85% | 86.7% / 80% (1.6's draw) | sign-off mutants |
+| ECO size: cells added / removed / moved, nets routed again | the plan's: 2,600 / 1,000 / 0 / 7,000 for 1.1, 60 / 40 / 0 / 150 for 1.3, 0 / 0 / 0 / 40 for 1.5 | 2,258 / 891 / 0 / 5,949 | 46 / 24 / 0 / 103 | not an ECO | 52 / 24 / 0 / 103 | not an ECO | 0 / 0 / 0 / 25 (metal only) | not an ECO | sign-off frozen, goals |
+| Equivalence of the final netlist with its RTL | proved | proved (1.1's RTL) | proved (1.3's RTL) | proved (1.1's RTL) | proved (1.3's RTL) | proved (1.3's RTL) | proved in parts (1.5's RTL): the fix's cells, the rest against 1.4 (r38) | proved (1.6's RTL) | own equivalence targets |
+| Cells outside the ECO against the base netlist | same master, same nets | not checked | 58,027 kept, 1 pin behind an added buffer | not an ECO | 58,727 kept, 7 pins behind added buffers | not an ECO | 58,567 kept, 39 pins of the fix changed | not an ECO | `make occ_netlist_compare`, `1ghz_occ_netlist_compare` |
+| Hand-off views against flat timing | within 5 ps | within 4.57 ps | within 4.57 ps | within 4.89 ps | within 4.38 ps | within 2.75 ps | within 2.75 ps | within 1.37 ps | `make views_check`, `GRADE=... views_check` |
+| Spare cells: a whole group / four groups from any point of the standard-cell area | <= 16 / 40 um, the plan's (1.5: 18 / 40 um over whole groups) | none | none | none | none | 88 groups, 1,848 cells: 11.5 / 39.2 um | 12 used in 2 groups; the 86 whole ones 17.3 / 39.2 um | 88 groups, 1,848 cells, none used: 11.5 / 39.2 um | `make GRADE=1v4 spare_cells` |
 
 ## Hand-off
 
@@ -130,7 +150,8 @@ per mode at SS, FF and TT, each written in a session with one corner
 loaded. `make GRADE=1v4 views` writes those of release 1.4 into
 `build/views_1v4`, and `make GRADE=1v4 lef_compare` holds its LEF to
 1.1's; `make GRADE=1v5 views` and `make GRADE=1v5 lef_compare` do the same
-for release 1.5 in `build/views_1v5`. `make views VIEW_SOURCE=build/flow VIEWS_DIR=build/views_1v0`
+for release 1.5 in `build/views_1v5`, and `make GRADE=1v6 views` and `make
+GRADE=1v6 lef_compare` for release 1.6 in `build/views_1v6`. `make views VIEW_SOURCE=build/flow VIEWS_DIR=build/views_1v0`
 writes those of release 1.0, and `make GRADE=1ghz views` those of the
 1 GHz grade into `build/views_1ghz`, whose LEF `make GRADE=1ghz
 lef_compare` holds to 1.1's. `make GRADE=occ views` and `make GRADE=1ghz_occ
@@ -165,7 +186,11 @@ the controller bench with the APB select and its bad inputs on three seeds
 recording and release runs, own checks and views (r38, r40). Bench steps and proofs for
 15 more mutant survivors, after which every draw taken passes both bars
 (r41, r42), and a clean-checkout `make signoff` of all seven layouts,
-each rebuilt to the byte (r43). The controller simulation's listed miss of
+each rebuilt to the byte (r43). Release 1.6: the mends of rows R64 to R73
+with a directed test for each, the review of the mends that found R72 to
+R74 (r44), its layout, sign-off, own checks and views (r45), and the
+crossing entries narrowed to what their reasons state, with the open rows
+of releases 1.0 to 1.5 (r46), and DRC of its layout over five draws (r47). The controller simulation's listed miss of
 release 1.2 (review row R40) is retired: release 1.3 changes mode with the
 PLL clocks running, and releases 1.0 to 1.2 keep the rule that stops every
 clock at a change, under which their controllers pass.
@@ -201,17 +226,38 @@ Open and weak points, with their records in `runs/`:
   every transfer), and a few have no step that reaches them (a wheel
   macro's write-port order, a sweep more than 16 buckets late). The
   dequeue queue's sizing stays a question (review row R23).
-- A pick-order fault found by the bench (r36, *Found on the way* and
-  *Listed miss*): when selection stops for a few cycles and starts again, a
-  lane keeps the search or the word that it had, and picks a queue of that
-  younger bucket before an older one filed in the meantime. The interface
-  asks for the oldest non-empty bucket. It is in every release's RTL, and no
-  RTL change was made for it. `make pick_order_miss` is its listed miss:
-  the test `pick_order_restart`, which sign-off's bench runs leave out,
-  fails on the RTL of 1.0, 1.1, 1.3 and 1.5 in 5 of its 8 trials, and the
-  target fails once the test passes. A scratch copy of `select_lane` that
-  ends the pending search and gives up the held word at a restart passes
-  it.
+- Releases 1.0 to 1.5 keep the ten faults that release 1.6 mends (rows R64
+  to R73 of the design review), among them the pick-order fault that r36
+  found. Their benches do not run the new tests, and their sign-off lists
+  the slot records' 1,248 crossings, in func and in capture, as open rows
+  (`signoff/pending`, r46).
+- In release 1.6 a lane can still send one pick from the word that it holds
+  in the cycle in which it sees an older bucket marked meanwhile; the
+  interface states it. It was argued from the RTL, not tested (r44).
+- Release 1.6's two clocked reset synchronizers take a reset's assertion
+  through one stage, which then drives the synchronous resets of the
+  memory domain and of the request crossing's core side. A metastable
+  stage has one clock period, less the reset tree's delay, to settle; no
+  MTBF figure was worked out (r44).
+- Release 1.6's bench runs took 73 s together in sign-off's simulator, over
+  the 40 s that it advises, because its new tests end existing runs (r44,
+  r45).
+- Release 1.6 keeps release 1.1's outline for the top level's slot, and its
+  mends add about 3,000 cells, so its utilization at the floorplan is 53.1%
+  against the specification's 52% within the floorplan check's 1%. It
+  stands as an open row of that check in `signoff/pending` (r45).
+- Release 1.6's mutant draw passes both bars (86.7% / 80%) with fewer to
+  spare than release 1.5's; its eight survivors, four of them in logic that
+  1.6 added, have no test yet (r45).
+- The reset edges of release 1.6 (R70) are checked by the project's probe
+  bound into the block (`make reset_edge_probe`), since sign-off's crossing
+  search ends at the reset synchronizers and its bench may not look inside
+  the block.
+- DRC of release 1.6 ran on 181 of the 340 windows over 5 draws, every one
+  clean; the 159 never drawn lie in every column, most over the RAM columns
+  and along the west and east edges (`runs/r47_release_1v6_drc_windows.rst`).
+- The formal proofs of mutant survivors (`make mutant_proofs`) run on
+  release 1.0's RTL and say nothing of release 1.6's changed modules.
 - The kit's extraction rules hold one process model, so the hand-off SPEF
   at min RC is the max-RC extraction, and the timing models' delay arcs
   carry no on-chip variation, which the top level must add.
@@ -326,29 +372,39 @@ period and its early check on its placed and stitched design (synthesis,
 placement, timing in all three modes and sign-off's early checks); for
 release 1.3 the bench on the patched sources under both configurations, and
 the controller bench on five seeds at each core period with every bad input
-and the four-state simulation on the patched RTL; and for release 1.4 the
-bench on 1.3's sources under its configuration and its early check on its
-placed and stitched design, with the clock gates and spare cells in, and
-the floorplan and scan check on it and on the 1 GHz grade.
+and the four-state simulation on the patched RTL; for release 1.5 its bench
+under its configuration and the controller bench on its sources with its bad
+inputs; and for release 1.6 its bench under its configuration, its early
+check on its placed and stitched design with the clock gates and spare cells
+in (release 1.4's flow, which 1.6's settings extend, so 1.4's own early
+check is no longer run), the floorplan and scan check on it and on the 1 GHz
+grade, and the reset-edge probe, also on release 1.5's RTL, where it must
+fail.
 
 `make signoff` rebuilds release 1.0 to GDS and runs its whole sign-off and
 the project's own checks on it, then builds the 1.1 ECO on that layout and
 does the same for it: clock skew and insertion, SLVT share, equivalence of
 the final netlists, the simulations on the final netlists, the worst-path
 report, the pin tables of the integration notes, the hand-off views of 1.1
-and their check. It ends with `make GRADE=1ghz grade_signoff` and `make GRADE=1v4
-grade_signoff`, which build the 1 GHz grade and release 1.4 from synthesis
-to GDS on release 1.1's pins and run the same for each, with its views,
-their check and the comparison of its abstract with 1.1's (for 1.4 also the
-controller bench on 50 seeds of its final netlist, select timing and the
-spare-cell check), and with `make modes_signoff`, which runs the controller bench on 50
-seeds at each core period with its bad inputs, builds both release 1.3 ECOs
-and runs for each its own checks (equivalence, the cell-by-cell comparison
-with its base, select timing, skew and insertion, the controller bench on
-its final netlist at both periods, scan shift), its sign-off, its views and
-their check, and the comparison of its LEF with its base's. Other targets: `make synth`, `make place`, `make layout`, `make eco`,
+and their check. It ends with `make GRADE=1ghz grade_signoff`, `make
+GRADE=1v4 grade_signoff` and `make GRADE=1v6 grade_signoff`, which build the
+1 GHz grade and releases 1.4 and 1.6 from synthesis to GDS on release 1.1's
+pins and run the same for each, with its views, their check and the
+comparison of its abstract with 1.1's (for 1.4 and 1.6 also the controller
+bench on 50 seeds of its final netlist, select timing and the spare-cell
+check, and for 1.6 the reset-edge probe).
+
+The ECOs that release 1.6 does not build on stay in the tree outside `make
+signoff`: release 1.3's two layouts (`make modes_signoff`, which runs the
+controller bench on 50 seeds at each core period with its bad inputs,
+builds both release 1.3 ECOs and runs for each its own checks, its
+sign-off, its views and their check) and release 1.5's metal-only fix
+(`make GRADE=1v5 grade_signoff`). They ran as part of `make signoff` at
+commit 8df474d (r43), and their layouts were rebuilt to the same final DEFs
+for r46. Release 1.6 takes their patches as its sources.
+Other targets: `make synth`, `make place`, `make layout`, `make eco`,
 `make views`, `make worst_paths`, `make path_classes`, `make picture`, each
-also with `GRADE=1ghz` or `GRADE=1v4`. Results go to `build/`.
+also with `GRADE=1ghz`, `GRADE=1v4` or `GRADE=1v6`. Results go to `build/`.
 
 ## Tools
 
@@ -373,7 +429,7 @@ their versions and the steps they run.
 | `tools/` | everything that names the team's tools |
 | `scripts/` | view generator, own checks and reports |
 | `tests/` | formal proofs of the mutant survivors (`formal/`), bad inputs of the own checks, the views check's top and its constraints (`cases/`, with `1ghz/` for the grade) |
-| `eco/` | the release 1.1, 1.3 and 1.5 patches, their lists of changed registers and pins, release 1.5's spare-cell connections, and their design descriptions for sign-off |
-| `signoff/` | sign-off configurations of 1.0, 1.1, the 1 GHz grade, both 1.3 layouts, 1.4 and 1.5, and the locked limits |
+| `eco/` | the release 1.1, 1.3, 1.5 and 1.6 patches, their lists of changed registers and pins, release 1.5's spare-cell connections, and their design descriptions for sign-off |
+| `signoff/` | sign-off configurations of 1.0, 1.1, the 1 GHz grade, both 1.3 layouts, 1.4, 1.5 and 1.6, the locked limits, and the open rows (`pending`) |
 | `runs/` | table of runs and their records |
 | `design_1ghz.json` | design description of the 1 GHz grade for sign-off: release 1.1's sources, the bench at `+period_ns=1.0` |
