@@ -243,8 +243,8 @@ Open and weak points, with their records in `runs/`:
   the 40 s that it advises, because its new tests end existing runs (r44,
   r45).
 - Release 1.6 keeps release 1.1's outline for the top level's slot, and its
-  mends add about 3,000 cells, so its utilization at the floorplan is 53.1%
-  against the specification's 52% within the floorplan check's 1%. It
+  mends add about 2,500 routed cells, so its utilization at the floorplan is
+  53.1% against the specification's 52% within the floorplan check's 1%. It
   stands as an open row of that check in `signoff/pending` (r45).
 - Release 1.6's mutant draw passes both bars (86.7% / 80%) with fewer to
   spare than release 1.5's; its eight survivors, four of them in logic that
