@@ -21,9 +21,10 @@ Hierarchy
      - PLL, scan_clk
      - clock controllers A and B
    * - ``u_pclk_mux``
-     - ``clk_mux``
+     - ``apb_clk_select``
      - pclk, scan_clk
-     - test clock mux of the APB domain
+     - glitch-free clock select of the APB domain (``clk_mux`` up to
+       release 1.4)
    * - ``u_rst_*``
      - ``rst_sync``, ``rst_sync_clocked``
      - each
