@@ -481,7 +481,7 @@ cells without tap cells. The record of each run is beside this page.
      - the release layouts
    * - r47
      - fd56c84 (r45 layout)
-     - DRC of release 1.6 over the default draw and seeds 1 to 4: all clean, 181 of 340 windows over 5 draws
+     - DRC of release 1.6 over the default draw and seeds 1 to 6: all clean, 195 of 340 windows over 7 draws
      - not a layout
      - not a layout
      - not a layout

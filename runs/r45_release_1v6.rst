@@ -48,7 +48,7 @@ passed every check with nothing open, and its figures matched the record:
    PASS  record       20 of 20 items passed
    SIGNOFF PASS kimbolton_qm_1v6: 31 passed; not applicable: antenna, levels, faults
 
-It took 41 minutes beside four DRC draws (r47); its bench runs took 80 s.
+It took 41 minutes beside DRC draws of r47; its bench runs took 80 s.
 
 The gating of the parked bits took 0.71 mW at TT (46.86 to 46.15 mW) and
 1,388 cells, and left timing as it was.

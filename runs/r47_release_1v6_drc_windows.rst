@@ -17,11 +17,13 @@ blocks break too and are not judged).
    drc_windows: /var/cache/kqm-main/1v6_drc/s2/drc: 68 windows, 32 not in an earlier folder, 143 of 340 so far
    drc_windows: /var/cache/kqm-main/1v6_drc/s3/drc: 68 windows, 17 not in an earlier folder, 160 of 340 so far
    drc_windows: /var/cache/kqm-main/1v6_drc/s4/drc: 68 windows, 21 not in an earlier folder, 181 of 340 so far
-   drc_windows: 181 of 340 windows checked (53%)
+   drc_windows: /var/cache/kqm-main/1v6_drc/s5/drc: 68 windows, 9 not in an earlier folder, 190 of 340 so far
+   drc_windows: /var/cache/kqm-main/1v6_drc/s6/drc: 68 windows, 5 not in an earlier folder, 195 of 340 so far
+   drc_windows: 195 of 340 windows checked (57%)
 
-The 159 windows never drawn lie in every column of the die, most of them
-over the RAM columns and along the west and east edges (columns 0 to 2 and
-18 to 19). Release 1.4's layout, whose settings release 1.6 takes, reached
+The 145 windows never drawn lie in 18 of the 20 columns, most of them over
+the RAM columns (8, 9, 14) and along the west and east edges (columns 0 to
+2 and 18 to 19). Each later draw added fewer new windows (9 and 5 for seeds
+5 and 6). Release 1.4's layout, whose settings release 1.6 takes, reached
 244 windows over 25 draws (r33); release 1.6 is a new layout, so those
-draws say nothing of it. Draws for seeds 5 and 6 were still running at the
-time of this record and are not counted.
+draws say nothing of it.

@@ -129,7 +129,7 @@ for all, but for the core period.
 | Placed cells | about 50,000 | 58,037 routed | 58,059 routed | 58,737 routed | 58,765 routed | 58,553 routed, 1,848 of them spares | 58,553 routed, 12 spares used | 61,008 routed, 1,848 of them spares | sign-off placement |
 | Utilization | 52% at the floorplan | 55.4% routed | 55.4% routed | 55.7% routed | 55.7% routed | 55.7% routed | 55.7% routed | 57.4% routed; 53.1% at the floorplan in 1.1's outline (open row) | sign-off placement |
 | Die, pins, abstract | 1.2:1, at most 30,971 um2 | 192.78 x 160.65 um | 1.1's ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | 1.2's ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | 1.1's, 1.4's base layers ([frozen], 0 changes) | 1.1's ([frozen], 0 changes) | sign-off frozen, `lef_compare` |
-| DRC, LVS, routing | clean | 0 judged markers in 245 of 340 windows over 25 draws (r14), LVS clean, 0 router violations | 0 judged markers in 246 of 340 windows over 26 draws, all 13 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 245 of 340 windows over 25 draws (r20), LVS clean, 0 router violations | 0 judged markers in 256 of 340 windows over 40 draws, all 20 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 244 of 340 windows over 25 draws (r33), LVS clean, 0 router violations | 0 judged markers in 257 of 340 windows over 39 draws, 20 of the 21 with a changed wire and every one with a used spare (r39); LVS clean, 0 router violations | 0 judged markers in 181 of 340 windows over 5 draws (r47), LVS clean, 0 router violations | sign-off decks, routing, r27, r32, r33 |
+| DRC, LVS, routing | clean | 0 judged markers in 245 of 340 windows over 25 draws (r14), LVS clean, 0 router violations | 0 judged markers in 246 of 340 windows over 26 draws, all 13 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 245 of 340 windows over 25 draws (r20), LVS clean, 0 router violations | 0 judged markers in 256 of 340 windows over 40 draws, all 20 with a changed cell (r27, r32); LVS clean, 0 router violations | 0 judged markers in 244 of 340 windows over 25 draws (r33), LVS clean, 0 router violations | 0 judged markers in 257 of 340 windows over 39 draws, 20 of the 21 with a changed wire and every one with a used spare (r39); LVS clean, 0 router violations | 0 judged markers in 195 of 340 windows over 7 draws (r47), LVS clean, 0 router violations | sign-off decks, routing, r27, r32, r33 |
 | Coverage, lines / branches | >= 90% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 98.5% / 96.7% | 99.2% / 98.2% | sign-off coverage |
 | Mutants, all / control | >= 85% / 70% | 93.3% / 85% (1.0's draw, r11) | 93.3% / 85% | 90% / 80% (the grade's draw) | 90% / 80% | 93.3% / 85% | 93.3% / 85% | 86.7% / 80% (1.6's draw) | sign-off mutants |
 | ECO size: cells added / removed / moved, nets routed again | the plan's: 2,600 / 1,000 / 0 / 7,000 for 1.1, 60 / 40 / 0 / 150 for 1.3, 0 / 0 / 0 / 40 for 1.5 | 2,258 / 891 / 0 / 5,949 | 46 / 24 / 0 / 103 | not an ECO | 52 / 24 / 0 / 103 | not an ECO | 0 / 0 / 0 / 25 (metal only) | not an ECO | sign-off frozen, goals |
@@ -190,7 +190,7 @@ each rebuilt to the byte (r43). Release 1.6: the mends of rows R64 to R73
 with a directed test for each, the review of the mends that found R72 to
 R74 (r44), its layout, sign-off, own checks and views (r45), and the
 crossing entries narrowed to what their reasons state, with the open rows
-of releases 1.0 to 1.5 (r46), and DRC of its layout over five draws (r47). The controller simulation's listed miss of
+of releases 1.0 to 1.5 (r46), and DRC of its layout over seven draws (r47). The controller simulation's listed miss of
 release 1.2 (review row R40) is retired: release 1.3 changes mode with the
 PLL clocks running, and releases 1.0 to 1.2 keep the rule that stops every
 clock at a change, under which their controllers pass.
@@ -253,9 +253,9 @@ Open and weak points, with their records in `runs/`:
   bound into the block (`make reset_edge_probe`), since sign-off's crossing
   search ends at the reset synchronizers and its bench may not look inside
   the block.
-- DRC of release 1.6 ran on 181 of the 340 windows over 5 draws, every one
-  clean; the 159 never drawn lie in every column, most over the RAM columns
-  and along the west and east edges (`runs/r47_release_1v6_drc_windows.rst`).
+- DRC of release 1.6 ran on 195 of the 340 windows over 7 draws, every one
+  clean; the 145 never drawn lie mostly over the RAM columns and along the
+  west and east edges (`runs/r47_release_1v6_drc_windows.rst`).
 - The formal proofs of mutant survivors (`make mutant_proofs`) run on
   release 1.0's RTL and say nothing of release 1.6's changed modules.
 - The kit's extraction rules hold one process model, so the hand-off SPEF
