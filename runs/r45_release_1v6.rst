@@ -128,6 +128,7 @@ CI, ``.ci/run`` on a fresh clone of commit faee0f8 with an empty home
 folder, passed in 1,544 s beside the recording run (load average about 22
 on 15 cores). It now runs release 1.6's bench under its configuration, its
 early check in place of release 1.4's, and the reset-edge probe. A clone of
+commit f114cd4 then passed in 1,459 s beside two DRC draws. A clone of
 commit 72c6c2d had failed the floorplan and scan check on release 1.6's
 utilization and on the APB select's plain flops, which commit 160c30c
 answered.
