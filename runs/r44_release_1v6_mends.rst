@@ -5,8 +5,8 @@ Checks of release 1.5 at its ports found eight faults, present in every
 release since 1.0 (design review rows R64 to R71). Each was mended in a copy
 of release 1.5's sources, and each got a directed test, written from the
 interface and the fault's case, that fails on release 1.5's RTL and passes
-on the new one. A review of the mends by an engineer who had no part in
-them then worked cases through the new RTL and found two more faults (R72,
+on the new one. A review of the mends, made apart from their design, then
+worked cases through the new RTL and found two more faults (R72,
 R73, the first also in every release) and a document fault (R74), which
 were mended and tested the same way. The result is ``eco/mends.patch``,
 applied after the patches of releases 1.1, 1.3 and 1.5.
