@@ -489,3 +489,13 @@ cells without tap cells. The record of each run is beside this page.
      - 0 judged
      - not a layout
      - not a layout
+   * - r48
+     - bb0a547 (r45 layout)
+     - release 1.6's clock arrival, insertion, skew and scan chains read again for the integration notes: 16 chains, 10,455 elements, longest 706; insertion 317.0 ps, skew 23.4 / 13.3 ps
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
+     - not a layout
