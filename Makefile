@@ -377,11 +377,12 @@ clock_arrival: $(ARRIVAL_DB) scripts/clock_arrival.tcl $(LAYOUT_SETTINGS) $(CONS
 		{ tail -40 $(ARRIVAL_DIR)/clock_arrival.log; exit 1; }
 	@cat $(ARRIVAL_DIR)/clock_arrival.txt
 
-# Hand-off views of the block, written from the final layout into build/views:
-# GDS, LEF, netlist, parasitics, constraints and a timing model for each mode
-# and corner, and the two-port RAM views generated again. They come from the
-# release 1.1 layout; VIEW_SOURCE=build/flow VIEWS_DIR=build/views_1v0 writes
-# those of release 1.0.
+# Hand-off views of the block, written from a final layout: GDS, LEF, netlist,
+# parasitics, constraints and a timing model for each mode and corner, and the
+# two-port RAM views generated again. The top level takes release 1.6's, which
+# GRADE=1v6 writes into build/views_1v6. Without a grade they come from the
+# release 1.1 layout into build/views; VIEW_SOURCE=build/flow
+# VIEWS_DIR=build/views_1v0 writes those of release 1.0.
 
 VIEW_SOURCE ?= $(ECO_DIR)
 VIEWS_DIR ?= $(BUILD)/views

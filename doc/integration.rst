@@ -9,25 +9,38 @@ what the top level needs to place, connect, time and test it. The ports and
 registers themselves are specified in *Kimbolton-QM interface*, and the
 design and its budgets in *Kimbolton-QM specification*.
 
-These notes describe release 1.1, a functional ECO on the 1.0 layout (see
-Changes from release 1.0), and its 1 GHz speed grade, release 1.2, whose
-differences for the top level are in Speed grade 1.2 at 1 GHz. Release 1.3
-and release 1.4, which lays release 1.3's function out again at 900 MHz,
-each have a section of their own near the end. Release 1.1's layout was
-signed off by run r13, the first
-whole run of the sign-off command on it. Every check of that run passed
-except the recording of its figures, which a second whole run then wrote.
-The sign-off figures below are those of run r13, and the others come from
-the block's own checks on the r13 layout (``make eco_checks`` and ``make
-views_check``). The text names the report or make target that gave each
-figure, and the project's run records keep the details.
+The top level takes release 1.6, whose views ``make GRADE=1v6 views``
+writes into ``build/views_1v6``. Release 1.6 mends ten faults of the RTL
+that every earlier release shares, and takes release 1.1's slot with
+release 1.1's outline, pins, pin order and abstract (Release 1.6 at
+900 MHz). Releases 1.0 to 1.5, and with them the 1 GHz layouts of
+releases 1.2 and 1.3, are superseded: they keep those faults, and their
+sign-off reads ``SIGNOFF OPEN``. They stay buildable for reference. No
+1 GHz layout of release 1.6 exists.
+
+The sections before Changes from release 1.0 describe release 1.1, a
+functional ECO on the 1.0 layout, and note where a later release differs.
+Their figures are those of release 1.1's layout. Release 1.1's
+layout was signed off by run r13, the first whole run of the sign-off
+command on it. Every check of that run passed except the recording of its
+figures, which a second whole run then wrote. The sign-off figures in
+those sections are those of run r13, and the others come from the block's
+own checks on the r13 layout (``make eco_checks`` and ``make
+views_check``). The sections from Changes from release 1.0 on give what
+each later release changes for the top level, release by release, and
+where a release is laid out again they give its own figures, which replace
+those of the earlier sections for a top level that takes it. Release 1.6
+at 900 MHz gives release 1.6's. The text names the report or make target
+that gave each figure, and the project's run records keep the details.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the final layout, that of the
-release 1.1 ECO, into ``build/views``. The figures in this section are from
-the views of the r13 layout.
+``make GRADE=1v6 views`` writes the hand-off views of release 1.6's final
+layout into ``build/views_1v6``, and ``make views`` writes those of release
+1.1's into ``build/views``. Both hold the files below. The figures in this
+section are from the views of the r13 layout, those of release 1.6's views
+are under Release 1.6 at 900 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -464,6 +477,10 @@ rules:
   again at once after its initialization, so a new command can write a page
   whose old data is still in HBM. Its page free may still be sent, and the
   block drops and counts it.
+- Carry out every command that it takes, also one taken at the edges
+  after a reset's assertion at which the block still offers it: such a
+  command has issued, and after a memory reset the block counts its bytes
+  as sent to HBM (release 1.6; *Kimbolton-QM interface, Resets*).
 - Present no completion while ``rst_mem_n`` or ``rst_core_n`` is low, and
   none before the fourth rising edge of ``clk_mem`` after the later of the
   two rises. Such a completion is ignored, page free included, and the page
@@ -1014,23 +1031,37 @@ that a fix uses.
 Release 1.6 at 900 MHz
 ----------------------
 
-Release 1.6 mends ten faults of the RTL that every earlier release shares
-(*Kimbolton-QM specification, Release 1.6: mends of faults found at the
-ports*). It is laid out again from its RTL with release 1.4's settings and
-release 1.5's constraints, in release 1.1's slot: ports, pins, pin order,
-outline and abstract are release 1.1's. ``make GRADE=1v6 views`` writes
-its views into ``build/views_1v6``.
+Release 1.6 is the release that the top level takes. It mends ten faults
+of the RTL that every earlier release shares (*Kimbolton-QM specification,
+Release 1.6: mends of faults found at the ports*). It is laid out again
+from its RTL with release 1.4's settings and release 1.5's constraints, in
+release 1.1's slot: ports, pins, pin order, outline and abstract are
+release 1.1's. ``make GRADE=1v6 views`` writes its views into
+``build/views_1v6``, and ``make GRADE=1v6 lef_compare`` finds release
+1.1's outline, pins, pin order, directions and shapes in its LEF. Its
+placement, scan chains, clock trees and routing are its own, so the
+figures below are those of its own layout (final DEF ``baa18765``, signed
+off by runs r45, with clock and scan figures from r48), and replace those
+of the earlier sections.
 
 What the top level and its neighbours see change from release 1.5:
 
 - The HBM side. ``evict_valid`` and ``evict_cmd`` now change only at
-  ``clk_mem`` edges. At a reset of the engine the command stays offered
-  until the second rising edge of ``clk_mem`` after the assertion (the third
-  when the assertion comes within a setup time of an edge), and a command
-  taken before then has issued: its completion is of the epoch before the
-  reset. A completion presented at the first edge after the assertion is
-  still taken. The HBM side keeps its completions back from the assertion,
-  as before.
+  ``clk_mem`` edges. At a reset of the engine a command can still be
+  offered at the first and second rising edges of ``clk_mem`` after the
+  assertion, and at the third when the assertion comes within a setup time
+  of the first. From the next edge until the engine runs again,
+  ``evict_valid`` is low. A command taken at any of those edges has
+  issued, and its completion is of the epoch before the reset. After
+  ``rst_mem_n`` the block counts it in ``COMMANDS`` and records it as
+  issued, so its bytes are not rolled back, and the HBM side must carry it
+  out like any other command. After ``rst_core_n`` it is one of the
+  commands issued before the core reset. At power-up ``evict_valid`` may
+  hold any value at the first two rising edges of ``clk_mem``. A completion presented at the
+  first edge after the assertion is still taken, and one at the second
+  edge may also be taken when the assertion comes within a setup time of
+  the first. The HBM side keeps its completions back from the assertion,
+  as before (*Kimbolton-QM interface, Resets*).
 - The token buckets stay empty after a reset of the engine until the
   register set has reached the memory domain again, within five ``pclk``
   cycles, so the first command after a reset comes a little later than in
@@ -1045,16 +1076,78 @@ What the top level and its neighbours see change from release 1.5:
   within 32 cycles once the conflicts stop, also under a dequeue in every
   cycle, where release 1.5 could hold it low for as long as the dequeues
   went on.
+- Power. The block draws 46.15 mW at TT on the workload (r45), against
+  45.2 mW in releases 1.4 and 1.5, so each copy takes about 65.9 mA at
+  0.70 V. Static IR drop is 1.75% on VSS and 1.37% on VDD.
 - Clock arrival. The layout's own trees put the mean arrival of the
-  registers in func at SS at 232.7 ps (core), 191.3 ps (memory) and
-  197.3 ps (APB) from the clock ports, and at 152.8, 127.6 and 130.0 ps at
-  FF (``make GRADE=1v6 clock_arrival``). The hand-off timing models carry
-  them.
-- Nothing else: ports, pins, power, the scan protocol and the clock
-  controllers are release 1.5's. The scan chains are the layout's own.
+  registers in func at SS at 231.9 ps (core), 194.4 ps (memory) and
+  205.0 ps (APB) from the clock ports, and at 152.2, 126.2 and 135.0 ps at
+  FF. In capture the core registers' mean at SS is 267.5 ps, from which
+  the functional ports' budgets count in that mode (Port budgets). Insertion is
+  at most 317.0 ps (core, shift, SS) and the skew at most 23.4 ps (core)
+  and 13.3 ps (memory) (``make GRADE=1v6 clock_arrival`` and ``make
+  GRADE=1v6 clock_report``, r48). The hand-off SDC files and timing models
+  carry these arrivals into the port budgets, so a top level balanced to
+  an earlier release's means must move the block's clock pins by the
+  difference.
+- Hold. The worst hold at FF is +16.1 ps, in shift, and at SS +40.7 ps
+  (r45).
+- Views. The hand-off timing models and constraints agree with the flat
+  timing of the layout within 1.37 ps (``make GRADE=1v6 views_check``,
+  r45).
+- Scan chains. There are still 16 chains, each in one domain, with 10,455
+  elements, but release 1.6 has ten core chains and three APB chains where
+  release 1.4 had nine and four. The longest chain needs 706 shift cycles.
+  The chain list (``build/1v6/chains.txt``) names every element, and the
+  scan shift simulation of the final netlist measured the lengths and
+  inversions below on all 16 chains (r48):
 
-Releases 1.0 to 1.5 keep these faults. The spare groups of release 1.6 lie
-where release 1.4's do, and none is used:
+.. list-table:: Scan chains, release 1.6 (r48)
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Elements each
+     - Inverting
+   * - 0
+     - core
+     - 665
+     - no
+   * - 1
+     - core
+     - 666
+     - no
+   * - 2 to 9
+     - core
+     - 665
+     - yes
+   * - 10
+     - APB
+     - 706
+     - no
+   * - 11, 12
+     - APB
+     - 705
+     - yes
+   * - 13
+     - memory
+     - 562
+     - no
+   * - 14
+     - memory
+     - 563
+     - yes
+   * - 15
+     - memory
+     - 563
+     - no
+
+Nothing else changes for the top level: ports, pins, the power grid and
+its pins, the scan protocol, the clock controllers and the APB clock
+select are release 1.5's.
+
+Releases 1.0 to 1.5 keep the ten faults. The spare groups of release 1.6
+lie where release 1.4's do, and none is used:
 
 .. include:: spare_cells_1v6.rst
 
@@ -1065,7 +1158,7 @@ Open items
    :header-rows: 1
 
    * - Item
-     - State in release 1.1
+     - State in releases 1.1 to 1.6
    * - a port that gives the packet pipeline ``now``
      - not in the block, so the packet pipeline keeps its own copy of the time
-       base. Release 1.1 leaves it out because it would add pins.
+       base. The releases leave it out because it would add pins.

@@ -303,7 +303,8 @@ Eviction command
 
 ``evict_cmd`` holds no defined value while ``evict_valid`` is low. Once
 offered, ``evict_valid`` and ``evict_cmd`` hold until ``evict_ready`` takes
-the command, and only a reset of the engine withdraws it.
+the command, and only a reset of the engine withdraws it (Resets gives the
+edges at which it is still offered).
 
 A command never crosses a 64 KB page: ``offset + length`` is at most 65,536.
 The commands of one VOQ go out in order, and each continues where the last one
@@ -373,9 +374,11 @@ frees in every cycle for eight cycles, and no more than one in two cycles on
 average. A free that finds the queue full is lost without being counted, and
 its page stays taken until the next core reset. Only a core reset empties
 the queue and sets all pages free again, so a memory reset neither clears
-nor stops the queue. Completions presented while the engine is in reset are
-not taken, except at the first edge after the reset's assertion (see
-*Requests that meet*).
+nor stops the queue. A completion presented at the first ``clk_mem`` edge
+after a reset's assertion is taken. From the second edge until the engine
+runs again none is taken, except that one at the second edge may be taken
+when the assertion comes within a setup time of the first (see *Requests
+that meet*).
 
 Registers
 ---------
@@ -587,12 +590,16 @@ the reset must clear, given per reset below.
    * - ``rst_mem_n``
      - 100 ns
      - Clears the engine's request in progress, its command slots and token
-       buckets, and the request crossing from both sides. ``evict_valid`` is
-       low from the second rising edge of ``clk_mem`` after the assertion
-       until the engine runs again, or from the third when the assertion
-       comes within a setup time of an edge. A command that ``evict_ready``
-       takes before then has issued, and the block counts and records it as
-       usual. The same holds at the assertion of ``rst_core_n``. The free pages,
+       buckets, and the request crossing from both sides. ``evict_valid``
+       and ``evict_cmd`` can still be offered at the first and second rising
+       edges of ``clk_mem`` after the assertion, and at the third when the
+       assertion comes within a setup time of the first. A command taken at
+       any of those edges has issued, with the epoch from before the reset,
+       and the block counts it in ``COMMANDS`` and records it as issued, so
+       its bytes are not rolled back. From the next edge until the engine
+       runs again, ``evict_valid`` is low. The same edges hold at the
+       assertion of ``rst_core_n``, where a command taken at them is one of
+       the commands issued before the core reset. The free pages,
        the tail pages and the free queue are kept, and the queue goes on
        applying its page frees during the reset. The epoch advances, so slot
        returns of commands issued before the reset are dropped and counted.
@@ -608,7 +615,8 @@ the reset must clear, given per reset below.
        or a core reset comes.
 
 At power-up the resets count as asserted from the start, so ``evict_valid``
-may hold any value until the second rising edge of ``clk_mem``.
+may hold any value at the first two rising edges of ``clk_mem``, and is low
+from the third until the engine runs.
 ``enq_ready`` and ``verdict_valid`` are low from the first ``clk_core`` edge
 after ``rst_core_n`` falls, and no arrival is taken at an edge at which
 ``rst_core_n`` is low. A dequeue is discarded and counted when its edge
@@ -759,10 +767,11 @@ one after the other in that order.
    * - A completion and a memory reset
      - A completion presented at the first rising edge of ``clk_mem`` after
        the assertion of ``rst_mem_n`` (or ``rst_core_n``) is taken and judged
-       as usual, and so is one at the second edge when the assertion comes
-       within a setup time of the first. From the next edge until the engine
-       runs again, no completion is taken. Its slot return and its page free
-       are both lost, and it is not counted. A
+       as usual. One at the second edge is not taken, unless the assertion
+       comes within a setup time of the first, when it may be taken and is
+       then judged as usual. From the third edge until the engine runs
+       again, no completion is taken. A completion that is not taken loses
+       its slot return and its page free, and it is not counted. A
        completion presented at the fourth rising edge of ``clk_mem`` after
        the later of the two resets rises, or later, is taken. The HBM side
        holds its completions back until then. A completion taken at the last

@@ -61,7 +61,9 @@ Resets inside the block
 Each domain's logic uses a synchronized reset as a synchronous reset.
 ``rst_sync`` clears both of its stages asynchronously, so its output falls
 as soon as its reset input does. ``rst_sync_clocked`` clears only its first
-stage, so its output falls at the next clock edge, like its release. The
+stage, so its output falls at a clock edge, like its release: at the next
+one, or at the one after when the assertion comes within a setup time of
+the next. The
 two resets of the engine and of the core's side of the request crossing
 (``core_xrst_n``, ``mem_rst_n``) use ``rst_sync_clocked``, because flops
 that a memory reset does not clear sit behind them: the core's slot state
@@ -292,8 +294,10 @@ Holds the time base ``now`` (advancing every ``2^cfg_ts_shift`` cycles,
   is not done is rolled back by ``MNT_ROLLBACK(voq, m - issued)``, with
   ``issued`` read from ``slot_issued_bytes``, and the slot is freed. The
   engine's last issue comes at the latest at the second ``clk_mem`` edge
-  after the reset's assertion (2.5 ns), and its done toggle then takes two
-  core stages, so six cycles (6.7 ns) leave the records settled.
+  after the reset's assertion, or the third when the assertion comes within
+  a setup time of the first (2.5 ns and a setup time), and its done toggle
+  then takes two core stages, so six cycles (6.7 ns) leave the records
+  settled.
 - The sweeper: when ``now`` enters bucket ``k - 1`` it issues ``MNT_SWEEP``
   for all 1,024 VOQs with bucket ``k``, then merges the wheel's bucket ``k``
   into ``k + 1``. Late completion counts in ``st_sweep_lates``.

@@ -16,7 +16,8 @@ function out again at 900 MHz, with clock gates on the registers' enables,
 made in metal from 12 of 1.4's spare cells. Release 1.6 mends ten faults of
 the RTL that every earlier release shares (resets that reached state between
 clock edges, admission, selection order, the register transfers) and is laid
-out again at 900 MHz in 1.1's slot.
+out again at 900 MHz in 1.1's slot. Release 1.6 is the one that the router's
+top level takes (Hand-off below).
 
 ## Releases
 
@@ -140,27 +141,34 @@ for all, but for the core period.
 
 ## Hand-off
 
-`make views` writes the views that the router's top level takes into
-`build/views/`, from the final database of release 1.1, none of them
-committed: the GDS (the RAM macros drawn with their pins and supply
-straps), the LEF abstract (outline, signal pins, M7 supply pins,
-obstructions that leave every third M7 track free), the final netlist with
-its scan chains, the SPEF, one standalone SDC per mode, and a timing model
-per mode at SS, FF and TT, each written in a session with one corner
-loaded. `make GRADE=1v4 views` writes those of release 1.4 into
-`build/views_1v4`, and `make GRADE=1v4 lef_compare` holds its LEF to
-1.1's; `make GRADE=1v5 views` and `make GRADE=1v5 lef_compare` do the same
-for release 1.5 in `build/views_1v5`, and `make GRADE=1v6 views` and `make
-GRADE=1v6 lef_compare` for release 1.6 in `build/views_1v6`. `make views VIEW_SOURCE=build/flow VIEWS_DIR=build/views_1v0`
-writes those of release 1.0, and `make GRADE=1ghz views` those of the
-1 GHz grade into `build/views_1ghz`, whose LEF `make GRADE=1ghz
-lef_compare` holds to 1.1's. `make GRADE=occ views` and `make GRADE=1ghz_occ
-views` write those of the two release 1.3 layouts into `build/views_occ` and
-`build/views_1ghz_occ`, and `make occ_signoff` and `make 1ghz_occ_signoff`
-hold their LEFs to those of 1.1 and 1.2. `make views_check` holds the models and
-constraints to the block's flat timing and the LEF to the floorplan. What
-the top level must do with them, and what changed from 1.0, is in
-`doc/integration.rst`.
+The router's top level takes release 1.6. `make GRADE=1v6 views` writes its
+views into `build/views_1v6/`, none of them committed: the GDS (the RAM
+macros drawn with their pins and supply straps), the LEF abstract (outline,
+signal pins, M7 supply pins, obstructions that leave every third M7 track
+free), the final netlist with its scan chains, the SPEF, one standalone SDC
+per mode, and a timing model per mode at SS, FF and TT, each written in a
+session with one corner loaded. `make GRADE=1v6 views_check` holds the
+models and constraints to the block's flat timing and the LEF to the
+floorplan, and `make GRADE=1v6 lef_compare` finds release 1.1's outline,
+pins, pin order, directions and shapes, so release 1.6 takes 1.1's slot.
+What the top level must do with the views is in *Kimbolton-QM integration
+notes* (`doc/`).
+
+Releases 1.0 to 1.5, and with them the 1 GHz layouts of releases 1.2 and
+1.3, are superseded: they keep the ten faults that release 1.6 mends, and
+their sign-off reads `SIGNOFF OPEN`. No 1 GHz layout of release 1.6 exists.
+The superseded releases stay buildable for reference, with their views:
+`make views` writes those of release 1.1 into `build/views/` and `make
+views_check` checks them, `make views VIEW_SOURCE=build/flow
+VIEWS_DIR=build/views_1v0` writes those of release 1.0, `make GRADE=1ghz
+views` those of the 1 GHz grade into `build/views_1ghz`, `make GRADE=occ
+views` and `make GRADE=1ghz_occ views` those of the two release 1.3 layouts
+into `build/views_occ` and `build/views_1ghz_occ`, and `make GRADE=1v4
+views` and `make GRADE=1v5 views` those of releases 1.4 and 1.5 into
+`build/views_1v4` and `build/views_1v5`. `make GRADE=1ghz lef_compare`,
+`make GRADE=1v4 lef_compare` and `make GRADE=1v5 lef_compare` hold those
+LEFs to 1.1's, and `make occ_signoff` and `make 1ghz_occ_signoff` hold the
+release 1.3 LEFs to those of 1.1 and 1.2.
 
 ## What is closed and what is open
 
@@ -190,7 +198,9 @@ each rebuilt to the byte (r43). Release 1.6: the mends of rows R64 to R73
 with a directed test for each, the review of the mends that found R72 to
 R74 (r44), its layout, sign-off, own checks and views (r45), and the
 crossing entries narrowed to what their reasons state, with the open rows
-of releases 1.0 to 1.5 (r46), and DRC of its layout over seven draws (r47). The controller simulation's listed miss of
+of releases 1.0 to 1.5 (r46), DRC of its layout over seven draws (r47),
+and its clock arrival, insertion, skew and scan chains for the integration
+notes (r48). The controller simulation's listed miss of
 release 1.2 (review row R40) is retired: release 1.3 changes mode with the
 PLL clocks running, and releases 1.0 to 1.2 keep the rule that stops every
 clock at a change, under which their controllers pass.
@@ -258,6 +268,13 @@ Open and weak points, with their records in `runs/`:
   west and east edges (`runs/r47_release_1v6_drc_windows.rst`).
 - The formal proofs of mutant survivors (`make mutant_proofs`) run on
   release 1.0's RTL and say nothing of release 1.6's changed modules.
+- A comment in release 1.6's RTL, at the pick unit's rollback counter in
+  `eco/mends.patch`, names the second `clk_mem` edge after a reset's
+  assertion as the engine's last possible issue and leaves out the third,
+  which an assertion within a setup time of the first allows. The six-cycle
+  wait covers both (*Kimbolton-QM specification, Resets*). The comment
+  stays as it is, because a change to the patch changes release 1.6's
+  signed-off sources.
 - The kit's extraction rules hold one process model, so the hand-off SPEF
   at min RC is the max-RC extraction, and the timing models' delay arcs
   carry no on-chip variation, which the top level must add.
