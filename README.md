@@ -79,7 +79,9 @@ RTL; commit 84b70ea builds it. CI passed in 1,052 s on an idle machine on
 commit e49233b (r40), and in 1,093 s and 1,159 s on 8c7ea21 and b17a0ef
 beside the clean-checkout run (r43). With release 1.6's bench, early check
 and probe, it passed in 1,544 s on commit faee0f8 beside a whole sign-off
-run, and in 1,459 s on commit f114cd4 beside two DRC draws (r45).
+run, and in 1,459 s on commit f114cd4 beside two DRC draws (r45). A fresh
+clone of e667813, whose changes from bb0a547 are documents only, passed in
+1,185 s on an idle machine.
 
 ![Routed layout, release 1.1](doc/layout.png)
 ![Routed layout, release 1.2 at 1 GHz](doc/layout_1ghz.png)
